@@ -1,0 +1,77 @@
+{
+  "top": "tbm_slice",
+  "files": [
+    "rtl/tbm_clock_gate.sv",
+    "rtl/tbm_sync_2ff.sv",
+    "rtl/tbm_sram_2p128x64.sv",
+    "rtl/tbm_bank_map.sv",
+    "rtl/tbm_read_xbar.sv",
+    "rtl/tbm_hazard.sv",
+    "rtl/tbm_depth_lane.sv",
+    "rtl/tbm_blend_lane.sv",
+    "rtl/tbm_write_xbar.sv",
+    "rtl/tbm_resolve.sv",
+    "rtl/tbm_slice_ctrl.sv",
+    "rtl/tbm_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "igloo_tbm_tb",
+    "files": [
+      "rtl/tbm_clock_mux.sv",
+      "rtl/tbm_delay_cell.sv",
+      "rtl/tbm_reset_sync.sv",
+      "rtl/tbm_sram_1p256x32.sv",
+      "rtl/tbm_quad_ingress.sv",
+      "rtl/tbm_distributor.sv",
+      "rtl/tbm_cmd.sv",
+      "rtl/tbm_stage.sv",
+      "rtl/tbm_axi_master.sv",
+      "rtl/tbm_ring_head.sv",
+      "rtl/tbm_clock_ctrl.sv",
+      "rtl/igloo_tbm.sv",
+      "model/tbm_ref_pkg.sv",
+      "tb/igloo_tbm_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=fill"
+    ],
+    "instance": "dut.u_slice0"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/tbm_ref_pkg.sv",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/tbm_slice/config.mk",
+    "sdc": [
+      "constraints/tbm_slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
