@@ -462,8 +462,9 @@ Core reset
   its data or with the error.
 
 Ring reset
-  ``ring_out`` is 0x00 while ``ring_rst_n`` is low, from the moment the pin
-  falls. A request in progress is dropped without an answer, ``SCRATCH`` is
+  ``ring_rst_n`` is the reset of the whole ring, so the next node is in reset
+  with the block. ``ring_out`` is 0x00 while ``ring_rst_n`` is low, from the
+  moment the pin falls. A request in progress is dropped without an answer, ``SCRATCH`` is
   cleared, and the core domain keeps running, its counters included.
 
 Slice ports

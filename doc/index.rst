@@ -1,0 +1,28 @@
+Igloo-TBM
+=========
+
+Igloo-TBM is the tile-buffer bank mapper of a tile-based mobile GPU. It takes
+2x2 quads from four shader cores, keeps four 16x16 tiles at 4x MSAA in four
+slices, and loads and stores them over AXI4. It is built in ASAP7 as a top
+level that holds four copies of one hardened slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - document
+     - contents
+   * - Igloo-TBM specification
+     - the plan: structure, slice pipeline, clocks and modes, floorplan,
+       power grid, scan, memories, and the main sizes and margins derived
+   * - Igloo-TBM interface
+     - every port and register of both levels, the encodings, ordering and
+       reset behaviour, written to verify from
+   * - Model checking
+     - the Murphi models of ordering and of the slice pipeline, what they
+       check and what they leave out
+   * - Design review
+     - the failing cases found in the reviews of the plan, their fixes and
+       the runs that cover them
+   * - Integration notes
+     - what chip integration needs from the block, to be added with the
+       hand-off views
