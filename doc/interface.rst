@@ -288,10 +288,21 @@ Commands and quads of one slot
   for its slot accepted in a later cycle.
 
 Commands
-  Commands take effect in the order they were accepted, for each slot. A
-  load's first read request is issued only after the write responses of
-  every store accepted before that load, whatever its slot, so a load always
-  reads what an earlier store wrote.
+  Commands take effect in the order they were accepted, for each slot.
+
+Loads and stores
+  Loads and stores take effect in memory in the order they were accepted,
+  whatever their slots, so a load reads what every earlier store wrote and a
+  store never changes what an earlier load reads. The block keeps this order
+  by these rules:
+
+  * A load's first read request is issued only after its slice has taken the
+    load, after the write responses of every store accepted before it, and
+    after the read requests of every load accepted before it.
+  * A store is handed to its slice, and its first write request issued, only
+    after the last read data of every load accepted before it has arrived.
+  * All writes use one AXI ID, so the L2 applies the bursts of several stores
+    in the order they were issued.
 
 Quads of one port
   Quads of one port for one slot are processed in the order accepted.
@@ -338,9 +349,10 @@ AXI4 master
 -----------
 
 The master uses 128-bit data, incrementing bursts of 16 beats (256 bytes),
-2-bit IDs equal to the slot, and 40-bit addresses. Signals that this list does
-not name take the AXI4 defaults: full-width beats, INCR bursts, every byte
-strobe set, normal non-secure data access, no lock and no QoS.
+one write ID, 2-bit read IDs equal to the slot, and 40-bit addresses.
+Signals that this list does not name take the AXI4 defaults: write ID 0,
+full-width beats, INCR bursts, every byte strobe set, normal non-secure data
+access, no lock and no QoS.
 
 .. list-table::
    :header-rows: 1
@@ -348,11 +360,11 @@ strobe set, normal non-secure data access, no lock and no QoS.
    * - channel
      - signals
    * - write address
-     - ``axi_awvalid``, ``axi_awready``, ``axi_awid[1:0]``, ``axi_awaddr[39:0]``, ``axi_awlen[7:0]``
+     - ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[39:0]``, ``axi_awlen[7:0]``
    * - write data
      - ``axi_wvalid``, ``axi_wready``, ``axi_wdata[127:0]``, ``axi_wlast``
    * - write response
-     - ``axi_bvalid``, ``axi_bready``, ``axi_bid[1:0]``, ``axi_bresp[1:0]``
+     - ``axi_bvalid``, ``axi_bready``, ``axi_bresp[1:0]``
    * - read address
      - ``axi_arvalid``, ``axi_arready``, ``axi_arid[1:0]``, ``axi_araddr[39:0]``, ``axi_arlen[7:0]``
    * - read data
