@@ -2,13 +2,14 @@
   "top": "tbm_slice",
   "files": [
     "rtl/tbm_clock_gate.sv",
-    "rtl/tbm_sync_2ff.sv",
     "rtl/tbm_sram_2p128x64.sv",
     "rtl/tbm_bank_map.sv",
     "rtl/tbm_read_xbar.sv",
     "rtl/tbm_hazard.sv",
     "rtl/tbm_depth_lane.sv",
+    "rtl/tbm_blend_terms.sv",
     "rtl/tbm_blend_lane.sv",
+    "rtl/tbm_color_lane.sv",
     "rtl/tbm_write_xbar.sv",
     "rtl/tbm_resolve.sv",
     "rtl/tbm_slice_ctrl.sv",
@@ -32,6 +33,7 @@
     "files": [
       "rtl/tbm_clock_mux.sv",
       "rtl/tbm_delay_cell.sv",
+      "rtl/tbm_sync_2ff.sv",
       "rtl/tbm_reset_sync.sv",
       "rtl/tbm_sram_1p256x32.sv",
       "rtl/tbm_quad_ingress.sv",
@@ -40,9 +42,13 @@
       "rtl/tbm_stage.sv",
       "rtl/tbm_axi_master.sv",
       "rtl/tbm_ring_head.sv",
+      "rtl/tbm_core_regs.sv",
       "rtl/tbm_clock_ctrl.sv",
       "rtl/igloo_tbm.sv",
       "model/tbm_ref_pkg.sv",
+      "tb/tbm_bench_pkg.sv",
+      "tb/tbm_axi_memory.sv",
+      "tb/tbm_ring_master.sv",
       "tb/igloo_tbm_tb.sv"
     ],
     "inc": [],
@@ -50,7 +56,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=fill"
+      "+test=fill",
+      "+test=workload",
+      "+test=resolve",
+      "+test=same_sample",
+      "+test=stencil",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=backpressure",
+      "+test=ordering",
+      "+test=shift",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ],
     "instance": "dut.u_slice0"
   },
