@@ -340,10 +340,17 @@ Rates
    * - store raw, one slice
      - one sample a cycle, a write beat every second cycle
    * - stores of several slices at once
-     - one write beat a cycle in all, shared between them
+     - about 0.73 write beats a cycle in all, shared between them
 
 Resolve throughput is measured from the first to the last write beat of one
-store with resolve while ``axi_wready`` is held high.
+store with resolve while ``axi_wready`` is held high. Several slices storing
+at once get less than one beat a cycle in all, because a beat that waits in a
+staging buffer costs two accesses of its single-port SRAM.
+
+The command port takes one command at a time. A command waits at the port
+until its slot is idle, which for a store means until its last write
+response, so a command for a busy slot holds up later commands for other
+slots.
 
 AXI4 master
 -----------
@@ -374,7 +381,8 @@ access, no lock and no QoS.
 bursts and a raw store or a load 32, at rising addresses. Beat n of a burst
 carries bytes 16n to 16n+15 of it, the lower address in the lower bits.
 Write data of a burst follows its address in the order the addresses were
-issued, and never interleaves with another burst. The master accepts read
+issued, and never interleaves with another burst, but a W beat may be
+offered before its burst's address has been accepted. The master accepts read
 data of different IDs interleaved at burst boundaries or within them, and
 keeps ``axi_bready`` high.
 
@@ -397,7 +405,8 @@ cycles by four data bytes, least significant first. The block answers each
 request with five bytes on ``ring_out``: a status byte ``{1, write, error,
 00000}`` and four data bytes, least significant first (read data, or zero for
 a write). Only one request may be outstanding: a header that arrives before
-the last byte of the previous answer has been sent is ignored. Error is 1 for
+the cycle in which the last byte of the previous answer is on ``ring_out``
+is ignored. A header in that cycle is taken. Error is 1 for
 an address that no register uses, a write to a read-only register, and an
 access to a core register while the core domain is in reset.
 
@@ -418,7 +427,10 @@ access to a core register while the core domain is in reset.
      - ``STATUS``
      - read
      - core
-     - bits [3:0] slices busy, bit 4 command unit busy, bit 5 AXI transfers outstanding
+     - bits [3:0] slices busy (``sts_busy``), bit 4 a command waits at the
+       port, runs in a slice or is a store waiting for write responses, bit 5
+       an address is offered on AW or AR or a burst has not had its last
+       response
    * - 0x02
      - ``QUAD_COUNT``
      - read
@@ -428,7 +440,7 @@ access to a core register while the core domain is in reset.
      - ``COMMAND_COUNT``
      - read
      - core
-     - commands completed, wrapping
+     - commands completed, wrapping; reserved opcodes do not count
    * - 0x04
      - ``ERROR_LOG``
      - read
@@ -438,7 +450,7 @@ access to a core register while the core domain is in reset.
      - ``ERROR_CLEAR``
      - write
      - core
-     - any write clears ``ERROR_LOG``
+     - any write clears ``ERROR_LOG``; a read returns 0
    * - 0x06
      - ``SCRATCH``
      - read, write
@@ -449,7 +461,11 @@ A command completes when its effect is final in the tile or in memory: a
 clear when its last row is written, a load when its last sample is written, a
 store when its last write response has arrived, and a set command when it
 takes effect. Error codes: 1 reserved opcode, 2 write response error, 3 read
-response error.
+response error. Every B response and every R beat with SLVERR or DECERR counts
+as one error. Errors of one cycle add up and the lowest code among them
+becomes the first code. A write of ``ERROR_CLEAR`` wins over errors of the
+same cycle. The counters and ``STATUS`` may lag the events by up to two
+cycles.
 
 Resets
 ------
@@ -532,9 +548,11 @@ Slice ports
 
 ``quad_ready`` and ``ctl_ready`` come from flops. The slice takes a command
 only when no other command is in progress. A quad and a command taken in the
-same cycle are ordered quad first. It then holds ``quad_ready`` low,
-waits for the quads in its pipeline to finish, and carries the command out.
-Opcodes 6 and 7 never reach a slice.
+same cycle are ordered quad first. After taking a command the slice holds
+``quad_ready`` low, waits until every quad in its pipeline has written its
+result to the banks, and carries the command out. ``ctl_ready`` stays low
+from the cycle after a take until the command's effect is final. Opcodes 6
+and 7 never reach a slice.
 
 A store with resolve sends 128 beats of two pixels, in raster order: beat j
 carries pixel (2 (j mod 8), j div 8) in ``res_data[31:0]`` and the pixel to its
