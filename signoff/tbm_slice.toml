@@ -10,3 +10,35 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains and lockup latches are stitched after global placement"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tbm_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tbm_slice_shift.sdc"]
+
+# Scan segments pass between staggered groups; the shift constraints derive them.
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [1.0, 2.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# A top flop registers every slice port next to its pin; the functional
+# constraints derive these budgets.
+[[timing.port]]
+name = "*"
+input_ns = [0.025, 0.15]
+output_ns = [0.0, 0.1]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10

@@ -1,0 +1,34 @@
+# Abstract of the placed slice at one corner: Liberty, and the LEF once
+
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/3_place.odb
+source $::env(LAYER_PARASITICS_FILE)
+
+# The flow's constraints leave test_mode and scan_en free, so the view has
+# arcs for them and for the scan paths, which the top times in shift. The
+# view must not count a driving cell into its arcs (on the clock port it
+# adds about 25 ps to every arc), so they are read with set_driving_cell
+# turned off.
+rename set_driving_cell set_driving_cell_in_sdc
+proc set_driving_cell { args } {}
+read_sdc $::env(TBM_ROOT)/constraints/tbm_slice_flow.sdc
+estimate_parasitics -placement
+
+# the model carries the slice's own latency, not the source's
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name tbm_slice_$::env(TBM_CORNER) -cell_name tbm_slice \
+  $::env(TBM_ABSTRACT)/tbm_slice_$::env(TBM_CORNER).lib
+
+# The M6 blockages keep the slice's own wiring out of the bands that the
+# top's buses use. The top must see those bands open, so they are left out
+# of the LEF (this session writes no database).
+if { $::env(TBM_CORNER) eq "slow" } {
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    if { [[[$obstruction getBBox] getTechLayer] getName] eq "M6" } {
+      odb::dbObstruction_destroy $obstruction
+    }
+  }
+  write_abstract_lef $::env(TBM_ABSTRACT)/tbm_slice.lef
+}
