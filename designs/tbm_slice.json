@@ -31,6 +31,7 @@
   "bench": {
     "top": "igloo_tbm_tb",
     "files": [
+      "macros/fakeram7_256x32.v",
       "rtl/tbm_clock_mux.sv",
       "rtl/tbm_delay_cell.sv",
       "rtl/tbm_sync_2ff.sv",

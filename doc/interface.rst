@@ -305,7 +305,9 @@ Loads and stores
     in the order they were issued.
 
 Quads of one port
-  Quads of one port for one slot are processed in the order accepted.
+  Quads of one port for one slot are processed in the order accepted. Ports
+  that send to one slot are served round-robin, so each of them gets a quad
+  into the slot at least once every four quads that the slot takes.
 
 Quads of different ports
   Quads from different ports that cover the same sample of one slot are
@@ -378,7 +380,8 @@ access, no lock and no QoS.
      - ``axi_rvalid``, ``axi_rready``, ``axi_rid[1:0]``, ``axi_rdata[127:0]``, ``axi_rresp[1:0]``, ``axi_rlast``
 
 ``axi_awlen`` and ``axi_arlen`` are always 15. A store with resolve writes 4
-bursts and a raw store or a load 32, at rising addresses. Beat n of a burst
+bursts and a raw store or a load 32, at rising addresses. The bursts of
+stores of different slots may interleave on AW and W at burst boundaries. Beat n of a burst
 carries bytes 16n to 16n+15 of it, the lower address in the lower bits.
 Write data of a burst follows its address in the order the addresses were
 issued, and never interleaves with another burst, but a W beat may be
@@ -427,7 +430,8 @@ access to a core register while the core domain is in reset.
      - ``STATUS``
      - read
      - core
-     - bits [3:0] slices busy (``sts_busy``), bit 4 a command waits at the
+     - bits [3:0] slices busy (``sts_busy``, which ends when a store's last
+       beat has left the slice), bit 4 a command waits at the
        port, runs in a slice or is a store waiting for write responses, bit 5
        an address is offered on AW or AR or a burst has not had its last
        response
@@ -484,7 +488,10 @@ Core reset
   as the pin falls (see `AXI4 master`_). The reset clears the quad path, the
   commands in progress, the staging buffers, the AXI master, the counters
   ``QUAD_COUNT`` and ``COMMAND_COUNT``, ``ERROR_LOG`` and every slot's
-  stencil state and clear color. The ring keeps running: a ring access to a
+  stencil state and clear color. Quads, loads and clears that were in
+  progress when the reset asserted may or may not have reached the tile, and
+  a store cut off by the reset leaves its memory range partly written. The
+  ring keeps running: a ring access to a
   core register during the reset is answered with error 1, and one that was
   waiting on the core domain when the reset asserted is answered either with
   its data or with the error.
@@ -492,8 +499,10 @@ Core reset
 Ring reset
   ``ring_rst_n`` is the reset of the whole ring, so the next node is in reset
   with the block. ``ring_out`` is 0x00 while ``ring_rst_n`` is low, from the
-  moment the pin falls. A request in progress is dropped without an answer, ``SCRATCH`` is
-  cleared, and the core domain keeps running, its counters included.
+  moment the pin falls. A request in progress is dropped without an answer,
+  ``SCRATCH`` is cleared, and the core domain keeps running, its counters
+  included. The ring takes requests again from the fourth ``ring_clk`` edge
+  after ``ring_rst_n`` rises.
 
 Slice ports
 -----------
