@@ -1,0 +1,40 @@
+Runs
+====
+
+One row per run that decided something. Slack is the worst setup and hold
+slack in func at SS (hold also at FF where routed), in ps; area is standard
+cell area. Each run has its record beside this page.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - slice_place_bl4
+     - slice
+     - detailed placement
+     - +80.9
+     - 0
+     - +17.3
+     - not routed
+     - not routed
+     - 4,841.5
+     - Slice, first synthesis and placement with four blend lanes
+   * - slice_place
+     - slice
+     - detailed placement
+     - +18.5
+     - 0
+     - +16.7
+     - not routed
+     - not routed
+     - 4,580.7
+     - Slice placement with two blend lanes
