@@ -303,6 +303,9 @@ Loads and stores
     after the last read data of every load accepted before it has arrived.
   * All writes use one AXI ID, so the L2 applies the bursts of several stores
     in the order they were issued.
+  * A store's first write request is issued only after the last write
+    response of every earlier store whose address range overlaps its own.
+    Stores to different ranges may interleave their bursts.
 
 Quads of one port
   Quads of one port for one slot are processed in the order accepted. Ports
@@ -341,8 +344,8 @@ Rates
      - two pixels a cycle, a write beat every second cycle
    * - store raw, one slice
      - one sample a cycle, a write beat every second cycle
-   * - stores of several slices at once
-     - about 0.73 write beats a cycle in all, shared between them
+   * - raw stores of two, three or four slices at once
+     - 0.62, 0.68 and 0.73 write beats a cycle in all
 
 Resolve throughput is measured from the first to the last write beat of one
 store with resolve while ``axi_wready`` is held high. Several slices storing
@@ -351,8 +354,8 @@ staging buffer costs two accesses of its single-port SRAM.
 
 The command port takes one command at a time. A command waits at the port
 until its slot is idle, which for a store means until its last write
-response, so a command for a busy slot holds up later commands for other
-slots.
+response, and a store also waits there for the last read data of every
+earlier load. A waiting command holds up later commands for other slots.
 
 AXI4 master
 -----------

@@ -261,17 +261,18 @@ package tbm_ref_pkg;
           tile_known[slot][i] = 64'd0;
         end
       order = 0;
-      core_reset();
+      core_reset(4'hF);
     endfunction
 
-    // Core reset: tile contents become unknown because quads and loads in
-    // flight may or may not have landed
-    function void core_reset();
+    // Core reset. Tiles are kept, except that quads, clears and loads in
+    // flight may or may not have landed in the slots named by busy_slots.
+    function void core_reset(bit [3:0] busy_slots);
       for (int slot = 0; slot < 4; slot++) begin
         stencil[slot] = STENCIL_DEFAULT;
         clear_color[slot] = 32'd0;
-        for (int i = 0; i < SAMPLES; i++)
-          tile_known[slot][i] = 64'd0;
+        if (busy_slots[slot])
+          for (int i = 0; i < SAMPLES; i++)
+            tile_known[slot][i] = 64'd0;
       end
       quad_count = 0;
       command_count = 0;

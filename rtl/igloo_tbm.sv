@@ -29,7 +29,6 @@ module igloo_tbm (
 
   output logic         axi_awvalid,
   input  logic         axi_awready,
-  output logic [1:0]   axi_awid,
   output logic [39:0]  axi_awaddr,
   output logic [7:0]   axi_awlen,
   output logic         axi_wvalid,
@@ -38,7 +37,6 @@ module igloo_tbm (
   output logic         axi_wlast,
   input  logic         axi_bvalid,
   output logic         axi_bready,
-  input  logic [1:0]   axi_bid,
   input  logic [1:0]   axi_bresp,
   output logic         axi_arvalid,
   input  logic         axi_arready,
@@ -73,22 +71,24 @@ module igloo_tbm (
   logic [3:0]          quad_valid;
   logic [3:0]          quad_ready;
   logic [3:0][254:0]   quad_data;
-  logic [3:0]          quad_accepted;
+  logic [3:0]          quad_seen;
   logic [3:0][3:0]     before_cmd;
   logic [3:0]          before_cmd_any;
   logic [3:0]          head_valid;
-  logic [3:0][254:0]   head_data;
+  logic [3:0][3:0]     head_slot;
   logic [3:0]          head_pop;
+  logic [3:0][252:0]   head_data;
+  logic [3:0]          quad_pending;
 
   logic                cmd_waiting;
   logic [1:0]          cmd_slot;
-  logic                cmd_release;
   logic [3:0]          load_start;
   logic [3:0]          store_start;
   logic                store_raw;
   logic [29:0]         start_address;
   logic [3:0]          store_busy;
   logic                store_done;
+  logic                load_reading;
   logic [3:0]          slice_done;
   logic                reserved_error;
   logic                cmd_busy;
@@ -98,8 +98,8 @@ module igloo_tbm (
   logic [3:0][252:0]   slice_quad_data;
   logic [3:0]          ctl_valid;
   logic [3:0]          ctl_ready;
-  logic [2:0]          ctl_op;
-  logic [31:0]         ctl_data;
+  logic [3:0][2:0]     ctl_op;
+  logic [3:0][31:0]    ctl_data;
   logic [3:0]          sts_busy;
   logic [3:0]          res_valid;
   logic [3:0]          res_ready;
@@ -114,12 +114,13 @@ module igloo_tbm (
   logic                b_ready;
   logic                ar_valid;
   logic                r_ready;
-  logic                w_owner_valid;
-  logic [1:0]          w_owner;
-  logic                w_burst_committed;
+  logic                aw_push;
+  logic [3:0]          aw_slot;
+  logic [3:0]          burst_sent;
   logic [3:0]          load_credit;
   logic [3:0]          ar_issued;
   logic                r_beat;
+  logic [3:0]          r_beat_slot;
   logic                r_beat_last;
   logic                r_beat_error;
   logic                write_error;
@@ -187,14 +188,14 @@ module igloo_tbm (
       .quad_valid    (quad_valid[p]),
       .quad_ready    (quad_ready[p]),
       .quad_data     (quad_data[p]),
-      .quad_accepted (quad_accepted[p]),
+      .quad_seen     (quad_seen[p]),
       .cmd_waiting   (cmd_waiting),
       .cmd_slot      (cmd_slot),
-      .cmd_release   (cmd_release),
       .before_cmd    (before_cmd[p]),
       .head_valid    (head_valid[p]),
-      .head_data     (head_data[p]),
-      .head_pop      (head_pop[p])
+      .head_slot     (head_slot[p]),
+      .head_pop      (head_pop[p]),
+      .head_data     (head_data[p])
     );
   end
 
@@ -205,8 +206,10 @@ module igloo_tbm (
     .rst_n            (core_logic_rst_n),
     .test_mode        (test_mode),
     .head_valid       (head_valid),
-    .head_data        (head_data),
+    .head_slot        (head_slot),
     .head_pop         (head_pop),
+    .head_data        (head_data),
+    .quad_pending     (quad_pending),
     .slice_quad_valid (slice_quad_valid),
     .slice_quad_ready (slice_quad_ready),
     .slice_quad_data  (slice_quad_data)
@@ -223,9 +226,8 @@ module igloo_tbm (
     .cmd_fields     ({cmd_data[47:8], cmd_data[4:0]}),
     .cmd_waiting    (cmd_waiting),
     .cmd_slot       (cmd_slot),
-    .cmd_release    (cmd_release),
     .before_cmd     (before_cmd_any),
-    .quad_waiting   (slice_quad_valid),
+    .quad_pending   (quad_pending),
     .ctl_valid      (ctl_valid),
     .ctl_ready      (ctl_ready),
     .ctl_op         (ctl_op),
@@ -235,6 +237,7 @@ module igloo_tbm (
     .store_raw      (store_raw),
     .start_address  (start_address),
     .store_busy     (store_busy),
+    .load_reading   (load_reading),
     .slice_done     (slice_done),
     .reserved_error (reserved_error),
     .busy           (cmd_busy)
@@ -256,8 +259,8 @@ module igloo_tbm (
     .quad_data  (slice_quad_data[0]),
     .ctl_valid  (ctl_valid[0]),
     .ctl_ready  (ctl_ready[0]),
-    .ctl_op     (ctl_op),
-    .ctl_data   (ctl_data),
+    .ctl_op     (ctl_op[0]),
+    .ctl_data   (ctl_data[0]),
     .sts_busy   (sts_busy[0]),
     .res_valid  (res_valid[0]),
     .res_ready  (res_ready[0]),
@@ -279,8 +282,8 @@ module igloo_tbm (
     .quad_data  (slice_quad_data[1]),
     .ctl_valid  (ctl_valid[1]),
     .ctl_ready  (ctl_ready[1]),
-    .ctl_op     (ctl_op),
-    .ctl_data   (ctl_data),
+    .ctl_op     (ctl_op[1]),
+    .ctl_data   (ctl_data[1]),
     .sts_busy   (sts_busy[1]),
     .res_valid  (res_valid[1]),
     .res_ready  (res_ready[1]),
@@ -302,8 +305,8 @@ module igloo_tbm (
     .quad_data  (slice_quad_data[2]),
     .ctl_valid  (ctl_valid[2]),
     .ctl_ready  (ctl_ready[2]),
-    .ctl_op     (ctl_op),
-    .ctl_data   (ctl_data),
+    .ctl_op     (ctl_op[2]),
+    .ctl_data   (ctl_data[2]),
     .sts_busy   (sts_busy[2]),
     .res_valid  (res_valid[2]),
     .res_ready  (res_ready[2]),
@@ -325,8 +328,8 @@ module igloo_tbm (
     .quad_data  (slice_quad_data[3]),
     .ctl_valid  (ctl_valid[3]),
     .ctl_ready  (ctl_ready[3]),
-    .ctl_op     (ctl_op),
-    .ctl_data   (ctl_data),
+    .ctl_op     (ctl_op[3]),
+    .ctl_data   (ctl_data[3]),
     .sts_busy   (sts_busy[3]),
     .res_valid  (res_valid[3]),
     .res_ready  (res_ready[3]),
@@ -357,12 +360,13 @@ module igloo_tbm (
     .r_data            (axi_rdata),
     .r_error           (axi_rresp[1]),
     .r_last            (axi_rlast),
-    .w_owner_valid     (w_owner_valid),
-    .w_owner           (w_owner),
-    .w_burst_committed (w_burst_committed),
+    .aw_push           (aw_push),
+    .aw_slot           (aw_slot),
+    .burst_sent        (burst_sent),
     .ar_issued         (ar_issued),
     .load_credit       (load_credit),
     .r_beat            (r_beat),
+    .r_beat_slot       (r_beat_slot),
     .r_beat_last       (r_beat_last),
     .r_beat_error      (r_beat_error)
   );
@@ -377,16 +381,15 @@ module igloo_tbm (
     .start_address     (start_address),
     .store_busy        (store_busy),
     .store_done        (store_done),
+    .load_reading      (load_reading),
     .aw_valid          (aw_valid),
     .aw_ready          (axi_awready),
-    .aw_id             (axi_awid),
     .aw_address        (axi_awaddr),
-    .w_owner_valid     (w_owner_valid),
-    .w_owner           (w_owner),
-    .w_burst_committed (w_burst_committed),
+    .aw_push           (aw_push),
+    .aw_slot           (aw_slot),
+    .burst_sent        (burst_sent),
     .b_valid           (axi_bvalid),
     .b_ready           (b_ready),
-    .b_id              (axi_bid),
     .b_error           (axi_bresp[1]),
     .ar_valid          (ar_valid),
     .ar_ready          (axi_arready),
@@ -395,6 +398,7 @@ module igloo_tbm (
     .load_credit       (load_credit),
     .ar_issued         (ar_issued),
     .r_beat            (r_beat),
+    .r_beat_slot       (r_beat_slot),
     .r_beat_last       (r_beat_last),
     .r_beat_error      (r_beat_error),
     .write_error       (write_error),
@@ -416,7 +420,7 @@ module igloo_tbm (
   tbm_core_regs u_core_regs (
     .clk              (top_clk),
     .rst_n            (core_logic_rst_n),
-    .quad_accepted    (quad_accepted),
+    .quad_seen        (quad_seen),
     .slice_done       (slice_done),
     .store_done       (store_done),
     .reserved_error   (reserved_error),

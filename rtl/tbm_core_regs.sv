@@ -7,7 +7,7 @@ module tbm_core_regs (
   input  logic        clk,
   input  logic        rst_n,
 
-  input  logic [3:0]  quad_accepted,
+  input  logic [3:0]  quad_seen,
   input  logic [3:0]  slice_done,
   input  logic        store_done,
   input  logic        reserved_error,
@@ -44,7 +44,6 @@ module tbm_core_regs (
   logic [1:0]  error_new;
   logic [8:0]  error_sum;
   logic [2:0]  first_code;
-  logic [3:0]  quads_seen;
   logic [4:0]  commands_seen;
   logic [2:0]  quads_now;
   logic [2:0]  commands_now;
@@ -91,13 +90,13 @@ module tbm_core_regs (
 
   assign error_clear = captured & write & (address == ADDRESS_ERROR_CLEAR);
 
-  // Counters. The events are registered first because the quad accepts come
-  // almost straight from the port pins.
+  // Counters. The ingress buffers register the quad accepts, and the
+  // command events are registered here.
   always_comb begin
     quads_now = 3'd0;
     commands_now = 3'd0;
     for (int i = 0; i < 4; i++) begin
-      quads_now = quads_now + {2'd0, quads_seen[i]};
+      quads_now = quads_now + {2'd0, quad_seen[i]};
     end
     for (int i = 0; i < 5; i++) begin
       commands_now = commands_now + {2'd0, commands_seen[i]};
@@ -106,13 +105,11 @@ module tbm_core_regs (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      quads_seen    <= 4'd0;
       commands_seen <= 5'd0;
       quad_count    <= 32'd0;
       command_count <= 32'd0;
       status        <= 6'd0;
     end else begin
-      quads_seen    <= quad_accepted;
       commands_seen <= {store_done, slice_done};
       quad_count    <= quad_count + {29'd0, quads_now};
       command_count <= command_count + {29'd0, commands_now};

@@ -1,107 +1,163 @@
-// Crossbar from the four quad ports to the four slices. Each slice takes the
-// head of one port a cycle, chosen round-robin among the ports whose head
-// quad names its slot, into an output register that drives the slice's quad
-// port. Quads of one port leave in order because only heads compete.
+// Crossbar from the four quad ports to the four slices. Each slot grants one
+// port's head a cycle, round-robin, from registered state, and the registered
+// one-hot grant selects that port's data into the slot's output register in
+// the next cycle. The output drives the slice's quad port and has a skid
+// register behind it, and a slot only grants while the quad arriving in the
+// next cycle is sure to find room. Quads of one port stay in order because
+// only heads compete.
 module tbm_distributor (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              test_mode,
 
   input  logic [3:0]        head_valid,
-  input  logic [3:0][254:0] head_data,
+  input  logic [3:0][3:0]   head_slot,
   output logic [3:0]        head_pop,
+  input  logic [3:0][252:0] head_data,
+
+  output logic [3:0]        quad_pending,
 
   output logic [3:0]        slice_quad_valid,
   input  logic [3:0]        slice_quad_ready,
   output logic [3:0][252:0] slice_quad_data
 );
 
-  logic [3:0][3:0]   request;
-  logic [3:0][3:0]   grant;
-  logic [3:0][1:0]   last_port;
-  logic [3:0][1:0]   grant_port;
-  logic [3:0]        take;
-  logic [3:0]        out_clk;
-  logic [3:0][254:0] selected;
+  logic [3:0][3:0] request;
+  logic [3:0][3:0] grant;
+  logic [3:0][3:0] grant_q;
+  logic [3:0][3:0] last_grant;
+  logic [3:0]      room;
+  logic [3:0]      moving;
+  logic [3:0]      take;
+  logic [3:0]      skid_valid;
 
   // requests by slot
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       for (int p = 0; p < 4; p++) begin
-        request[s][p] = head_valid[p] & (head_data[p][237:236] == s[1:0]);
+        request[s][p] = head_valid[p] & head_slot[p][s];
       end
     end
   end
 
-  // round-robin grant, starting after the last port served
+  // A slot has room for a grant when its output holds at most one quad after
+  // this cycle. The skid is only full while the output is full.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      grant[s] = 4'b0000;
-      grant_port[s] = last_port[s];
-      for (int k = 4; k >= 1; k--) begin
-        if (request[s][last_port[s] + k[1:0]]) begin
-          grant_port[s] = last_port[s] + k[1:0];
-        end
-      end
-      grant[s][grant_port[s]] = |request[s];
-    end
-  end
-
-  // the output register takes a quad when it is empty or being emptied
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      take[s] = (~slice_quad_valid[s] | slice_quad_ready[s]) & |request[s];
-    end
-    for (int p = 0; p < 4; p++) begin
-      head_pop[p] = 1'b0;
-      for (int s = 0; s < 4; s++) begin
-        head_pop[p] = head_pop[p] | (grant[s][p] & take[s]);
+      moving[s] = |grant_q[s];
+      take[s] = slice_quad_valid[s] & slice_quad_ready[s];
+      if (take[s]) begin
+        room[s] = ~(skid_valid[s] & moving[s]);
+      end else begin
+        room[s] = ~(slice_quad_valid[s] & (skid_valid[s] | moving[s]));
       end
     end
   end
 
-  // one-hot select of the granted head
+  // Round-robin grant. Priority starts at the port after the last winner, and
+  // a port wins if it requests and no port of higher priority does.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      selected[s] = '0;
       for (int p = 0; p < 4; p++) begin
-        selected[s] = selected[s] | ({255{grant[s][p]}} & head_data[p]);
+        logic blocked;
+        blocked = 1'b0;
+        for (int last = 0; last < 4; last++) begin
+          for (int q = 0; q < 4; q++) begin
+            if ((q - last + 3) % 4 < (p - last + 3) % 4) begin
+              blocked = blocked | (last_grant[s][last] & request[s][q]);
+            end
+          end
+        end
+        grant[s][p] = room[s] & request[s][p] & ~blocked;
       end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      head_pop[p] = grant[0][p] | grant[1][p] | grant[2][p] | grant[3][p];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slice_quad_valid <= 4'b0000;
-      last_port        <= '0;
+      grant_q    <= '0;
+      last_grant <= {4{4'b0001}};
     end else begin
+      grant_q <= grant;
       for (int s = 0; s < 4; s++) begin
-        if (take[s]) begin
-          slice_quad_valid[s] <= 1'b1;
-          last_port[s]        <= grant_port[s];
-        end else if (slice_quad_ready[s]) begin
-          slice_quad_valid[s] <= 1'b0;
+        if (|grant[s]) begin
+          last_grant[s] <= grant[s];
         end
       end
     end
   end
 
-  // output registers; the slice format drops the slot and the reserved bits
+  assign quad_pending = moving | slice_quad_valid | skid_valid;
+
+  // output and skid registers of each slot
   for (genvar s = 0; s < 4; s++) begin : g_out
-    tbm_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (take[s]),
-      .test_enable (test_mode),
-      .gated_clk   (out_clk[s])
-    );
+    logic [252:0] incoming;
+    logic [252:0] output_stored;
+    logic [252:0] skid_stored;
+    logic         output_free;
+    logic         output_load;
+    logic         skid_load;
+    logic         output_clk;
+    logic         skid_clk;
 
-    logic [252:0] stored;
-
-    always_ff @(posedge out_clk[s]) begin
-      stored <= {selected[s][254:238], selected[s][235:0]};
+    always_comb begin
+      incoming = '0;
+      for (int p = 0; p < 4; p++) begin
+        incoming = incoming | ({253{grant_q[s][p]}} & head_data[p]);
+      end
     end
 
-    assign slice_quad_data[s] = stored;
+    assign output_free = ~slice_quad_valid[s] | slice_quad_ready[s];
+    assign output_load = output_free & (skid_valid[s] | moving[s]);
+    assign skid_load = moving[s] & ~(output_free & ~skid_valid[s]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slice_quad_valid[s] <= 1'b0;
+        skid_valid[s]       <= 1'b0;
+      end else begin
+        if (output_load) begin
+          slice_quad_valid[s] <= 1'b1;
+        end else if (slice_quad_ready[s]) begin
+          slice_quad_valid[s] <= 1'b0;
+        end
+        if (skid_load) begin
+          skid_valid[s] <= 1'b1;
+        end else if (output_free) begin
+          skid_valid[s] <= 1'b0;
+        end
+      end
+    end
+
+    tbm_clock_gate u_output_gate (
+      .clk         (clk),
+      .enable      (output_load),
+      .test_enable (test_mode),
+      .gated_clk   (output_clk)
+    );
+
+    tbm_clock_gate u_skid_gate (
+      .clk         (clk),
+      .enable      (skid_load),
+      .test_enable (test_mode),
+      .gated_clk   (skid_clk)
+    );
+
+    always_ff @(posedge output_clk) begin
+      output_stored <= skid_valid[s] ? skid_stored : incoming;
+    end
+
+    always_ff @(posedge skid_clk) begin
+      skid_stored <= incoming;
+    end
+
+    assign slice_quad_data[s] = output_stored;
   end
 
 endmodule

@@ -1,8 +1,9 @@
-// Two-entry skid buffer of one quad port. The port data goes straight into
-// clock-gated entry registers and ready is a flop, so nothing stands between
-// the pins and the first flops. An entry accepted while a tile command waits
-// is marked, and a marked quad for that command's slot stays at the head until
-// the command has been released to its slice.
+// Two-entry buffer of one quad port, written straight from the pins into
+// clock-gated entries, with ready from a flop. The distributor pops the head
+// in the cycle it grants it and reads the popped entry in the next cycle, so
+// head_data follows the previous cycle's read pointer. A quad accepted while
+// a tile command for its slot waits at the port is held until the command
+// has left.
 module tbm_quad_ingress (
   input  logic         clk,
   input  logic         rst_n,
@@ -12,35 +13,36 @@ module tbm_quad_ingress (
   input  logic         quad_valid,
   output logic         quad_ready,
   input  logic [254:0] quad_data,
-  output logic         quad_accepted,
+  output logic         quad_seen,
 
   input  logic         cmd_waiting,
   input  logic [1:0]   cmd_slot,
-  input  logic         cmd_release,
   output logic [3:0]   before_cmd,
 
   output logic         head_valid,
-  output logic [254:0] head_data,
-  input  logic         head_pop
+  output logic [3:0]   head_slot,
+  input  logic         head_pop,
+  output logic [252:0] head_data
 );
 
+  logic         accept;
   logic [1:0]   entry_valid;
-  logic [1:0]   entry_mark;
+  logic [1:0]   entry_valid_next;
+  logic [1:0]   entry_hold;
   logic [1:0]   entry_write;
   logic [1:0]   entry_clk;
   logic [254:0] entry_data [2];
-  logic [1:0]   entry_valid_next;
+  logic         hold_in;
   logic         write_ptr;
   logic         read_ptr;
-  logic         mark_in;
-  logic [1:0]   head_slot;
+  logic         data_ptr;
 
-  assign quad_accepted = quad_valid & quad_ready;
-  assign mark_in = cmd_waiting & ~cmd_release;
+  assign accept = quad_valid & quad_ready;
+  assign hold_in = cmd_waiting & (quad_data[237:236] == cmd_slot);
 
   // entry registers
   for (genvar e = 0; e < 2; e++) begin : g_entry
-    assign entry_write[e] = quad_accepted & (write_ptr == e[0]);
+    assign entry_write[e] = accept & (write_ptr == e[0]);
     assign entry_valid_next[e] = entry_write[e] | (entry_valid[e] & ~(head_pop & (read_ptr == e[0])));
 
     tbm_clock_gate u_gate (
@@ -59,26 +61,32 @@ module tbm_quad_ingress (
     assign entry_data[e] = stored;
   end
 
-  // pointers, valid and marks
+  // Pointers, valid bits and holds. A hold lasts while the command waits and
+  // is dropped in the cycle after it has left, so a stale hold never meets the
+  // next command.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr   <= 1'b0;
       read_ptr    <= 1'b0;
+      data_ptr    <= 1'b0;
       entry_valid <= 2'b00;
-      entry_mark  <= 2'b00;
+      entry_hold  <= 2'b00;
+      quad_seen   <= 1'b0;
     end else begin
-      if (quad_accepted) begin
+      if (accept) begin
         write_ptr <= ~write_ptr;
       end
       if (head_pop) begin
         read_ptr <= ~read_ptr;
       end
+      data_ptr    <= read_ptr;
       entry_valid <= entry_valid_next;
+      quad_seen   <= accept;
       for (int e = 0; e < 2; e++) begin
         if (entry_write[e]) begin
-          entry_mark[e] <= mark_in;
-        end else if (cmd_release) begin
-          entry_mark[e] <= 1'b0;
+          entry_hold[e] <= hold_in;
+        end else if (!cmd_waiting) begin
+          entry_hold[e] <= 1'b0;
         end
       end
     end
@@ -94,16 +102,21 @@ module tbm_quad_ingress (
     end
   end
 
-  // head and hold
-  assign head_data = entry_data[read_ptr];
-  assign head_slot = head_data[237:236];
-  assign head_valid = entry_valid[read_ptr] & ~(entry_mark[read_ptr] & (head_slot == cmd_slot));
+  // head for the grant
+  always_comb begin
+    head_valid = entry_valid[read_ptr] & ~entry_hold[read_ptr];
+    head_slot = 4'b0000;
+    head_slot[entry_data[read_ptr][237:236]] = 1'b1;
+  end
 
-  // quads of each slot accepted before the waiting command
+  // The slice format drops the slot and the reserved bits.
+  assign head_data = {entry_data[data_ptr][254:238], entry_data[data_ptr][235:0]};
+
+  // quads of each slot that the waiting command must wait for
   always_comb begin
     before_cmd = 4'b0000;
     for (int e = 0; e < 2; e++) begin
-      if (entry_valid[e] && !entry_mark[e]) begin
+      if (entry_valid[e] && !entry_hold[e]) begin
         before_cmd[entry_data[e][237:236]] = 1'b1;
       end
     end

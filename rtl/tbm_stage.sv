@@ -1,9 +1,11 @@
 // Load and store staging between the AXI data channels and the slices. Each
-// direction has a 256x128 buffer of four single-port SRAMs, split into one
-// 64-word region per slot. Data passes straight through while the far side
-// is ready and only goes into its slot's region under back-pressure. Once a
-// region holds data, that slot's later data queues behind it, and we give the
-// region's reads priority so that it drains at a word a cycle.
+// direction has a 256x128 buffer of four single-port SRAMs with a 64-word
+// region per slot, and data passes straight through while the far side is
+// ready, going into its slot's region only under back-pressure. On the store
+// side the write bursts are sent in the order of their addresses, the owner
+// of the current burst reads its region first, and a write into the buffer is
+// planned one cycle ahead. On the load side the R channel closes while a
+// region can drain.
 module tbm_stage (
   input  logic              clk,
   input  logic              rst_n,
@@ -29,14 +31,15 @@ module tbm_stage (
   input  logic              r_error,
   input  logic              r_last,
 
-  input  logic              w_owner_valid,
-  input  logic [1:0]        w_owner,
-  output logic              w_burst_committed,
+  input  logic              aw_push,
+  input  logic [3:0]        aw_slot,
+  output logic [3:0]        burst_sent,
 
   input  logic [3:0]        ar_issued,
   output logic [3:0]        load_credit,
 
   output logic              r_beat,
+  output logic [3:0]        r_beat_slot,
   output logic              r_beat_last,
   output logic              r_beat_error
 );
@@ -61,20 +64,41 @@ module tbm_stage (
   logic [3:0]        word_ready;
   logic [3:0][127:0] word;
 
+  logic [3:0]        burst_order [8];
+  logic [2:0]        order_write;
+  logic [2:0]        order_read;
+  logic [3:0]        order_count;
+  logic [3:0]        owner_first;
+  logic [3:0]        owner_second;
+  logic [3:0]        owner_third;
+  logic [3:0]        owner_next;
+  logic [3:0]        w_owner;
+  logic              w_burst_done;
+
   logic [3:0][6:0]   store_count;
+  logic [3:0][6:0]   store_count_next;
+  logic [3:0]        store_empty;
+  logic [3:0]        store_full;
   logic [3:0][5:0]   store_write_ptr;
   logic [3:0][5:0]   store_read_ptr;
   logic [3:0]        store_candidate;
-  logic [1:0]        store_pick;
-  logic [1:0]        store_last_pick;
+  logic [3:0]        store_pick;
+  logic [3:0]        store_last_pick;
+  logic [3:0]        write_slot;
+  logic              write_scheduled;
+  logic [7:0]        write_address;
+  logic              owner_word;
+  logic              owner_empty;
+  logic              owner_write;
+  logic [127:0]      owner_data;
+  logic [127:0]      write_word;
+  logic [7:0]        read_address;
+  logic [7:0]        pick_address;
   logic              w_free;
   logic              pass;
   logic              store_read;
   logic              store_read_wanted;
   logic              store_write;
-  logic              write_scheduled;
-  logic [1:0]        write_slot;
-  logic [7:0]        write_address;
   logic              store_pending_next;
   logic              store_pending;
   logic              store_pending_last;
@@ -93,7 +117,6 @@ module tbm_stage (
   logic [127:0]      w_skid_data;
   logic [127:0]      store_read_data;
   logic [7:0]        store_address;
-  logic [127:0]      store_write_data;
 
   // slice store beats: a two-entry skid buffer per slot
   for (genvar s = 0; s < 4; s++) begin : g_res
@@ -159,30 +182,90 @@ module tbm_stage (
     end
   end
 
+  // Order of the write bursts, from the write addresses. At most two bursts a
+  // slot are ahead of their data. The owner of the current burst and the one
+  // after it are kept in registers, so that the end of a burst only selects
+  // between two flops.
+  always_ff @(posedge clk) begin
+    if (aw_push) begin
+      burst_order[order_write] <= aw_slot;
+    end
+  end
+
+  always_comb begin
+    owner_first = (order_count != 4'd0) ? burst_order[order_read] : 4'b0000;
+    owner_second = (order_count > 4'd1) ? burst_order[order_read + 3'd1] : 4'b0000;
+    owner_third = (order_count > 4'd2) ? burst_order[order_read + 3'd2] : 4'b0000;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_write <= 3'd0;
+      order_read  <= 3'd0;
+      order_count <= 4'd0;
+      w_owner     <= 4'b0000;
+      owner_next  <= 4'b0000;
+      burst_sent  <= 4'b0000;
+    end else begin
+      if (aw_push) begin
+        order_write <= order_write + 3'd1;
+      end
+      if (w_burst_done) begin
+        order_read <= order_read + 3'd1;
+      end
+      order_count <= order_count + {3'd0, aw_push} - {3'd0, w_burst_done};
+      w_owner     <= w_burst_done ? owner_next : owner_first;
+      owner_next  <= w_burst_done ? owner_third : owner_second;
+      burst_sent  <= w_burst_done ? w_owner : 4'b0000;
+    end
+  end
+
   // The owner of the current write burst sends its words straight to W while
   // its region is empty. Any other slot parks its words in its region.
+  always_comb begin
+    owner_data = '0;
+    write_word = '0;
+    read_address = '0;
+    pick_address = '0;
+    for (int s = 0; s < 4; s++) begin
+      owner_data = owner_data | ({128{w_owner[s]}} & word[s]);
+      write_word = write_word | ({128{write_slot[s]}} & word[s]);
+      read_address = read_address | ({8{w_owner[s]}} & {s[1:0], store_read_ptr[s]});
+      pick_address = pick_address | ({8{store_pick[s]}} & {s[1:0], store_write_ptr[s]});
+    end
+  end
+
+  assign owner_word = |(w_owner & word_ready);
+  assign owner_empty = |(w_owner & store_empty);
+  assign owner_write = write_scheduled & |(w_owner & write_slot);
   assign w_free = ~w_skid_valid;
   assign store_consume = store_pending & w_free;
-  assign pass = w_owner_valid & word_ready[w_owner] & (store_count[w_owner] == 7'd0) & ~store_pending & w_free;
-  assign store_read_wanted = w_owner_valid & (store_count[w_owner] != 7'd0);
+  assign pass = owner_word & owner_empty & ~owner_write & ~store_pending & w_free;
+  assign store_read_wanted = |(w_owner & ~store_empty);
   assign store_read = store_read_wanted & (~store_pending | store_consume) & ~write_scheduled;
   assign store_pending_next = store_read | (store_pending & ~store_consume);
   assign commit = pass | store_read;
-  assign w_burst_committed = commit & (beat_index == 4'd15);
+  assign w_burst_done = commit & (beat_index == 4'd15);
 
-  // A write into the buffer is chosen one cycle ahead and its word stays at
-  // the head of its skid buffer until the write is done, so that the data
-  // select in front of the SRAMs comes from a flop. A write is only planned
-  // when no read can want the port in the next cycle.
+  // A write into the buffer is chosen one cycle ahead, and its word stays at
+  // the head of its skid buffer until the write is made. A write is only
+  // planned when no read can want the port in the next cycle, because a
+  // write cycle changes the read data that a pending read still holds.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      store_candidate[s] = word_ready[s] & ~(w_owner_valid & (w_owner == s[1:0])) & (store_count[s] != 7'd64) & ~(write_scheduled & (write_slot == s[1:0]));
+      store_candidate[s] = word_ready[s] & ~w_owner[s] & ~store_full[s] & ~(write_scheduled & write_slot[s]);
     end
-    store_pick = store_last_pick;
-    for (int k = 4; k >= 1; k--) begin
-      if (store_candidate[store_last_pick + k[1:0]]) begin
-        store_pick = store_last_pick + k[1:0];
+    for (int p = 0; p < 4; p++) begin
+      logic blocked;
+      blocked = 1'b0;
+      for (int last = 0; last < 4; last++) begin
+        for (int q = 0; q < 4; q++) begin
+          if ((q - last + 3) % 4 < (p - last + 3) % 4) begin
+            blocked = blocked | (store_last_pick[last] & store_candidate[q]);
+          end
+        end
       end
+      store_pick[p] = store_candidate[p] & ~blocked;
     end
   end
 
@@ -190,13 +273,13 @@ module tbm_stage (
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      res_pop[s] = low_load[s] | (word_ready[s] & ((pass & (w_owner == s[1:0])) | (write_scheduled & (write_slot == s[1:0]))));
+      res_pop[s] = low_load[s] | (word_ready[s] & ((pass & w_owner[s]) | (write_scheduled & write_slot[s])));
+      store_count_next[s] = store_count[s] + {6'd0, write_scheduled & write_slot[s]} - {6'd0, store_read & w_owner[s]};
     end
   end
 
   // store buffer
-  assign store_address = write_scheduled ? write_address : {w_owner, store_read_ptr[w_owner]};
-  assign store_write_data = word[write_slot];
+  assign store_address = write_scheduled ? write_address : read_address;
 
   for (genvar m = 0; m < 4; m++) begin : g_store_sram
     tbm_sram_1p256x32 u_sram (
@@ -204,7 +287,7 @@ module tbm_stage (
       .enable       (store_read | write_scheduled),
       .write_enable (write_scheduled),
       .addr         (store_address),
-      .write_data   (store_write_data[32*m +: 32]),
+      .write_data   (write_word[32*m +: 32]),
       .read_data    (store_read_data[32*m +: 32])
     );
   end
@@ -212,24 +295,25 @@ module tbm_stage (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       store_count        <= '0;
+      store_empty        <= 4'b1111;
+      store_full         <= 4'b0000;
       store_write_ptr    <= '0;
       store_read_ptr     <= '0;
-      store_last_pick    <= 2'd0;
+      store_last_pick    <= 4'b0001;
       write_scheduled    <= 1'b0;
+      write_slot         <= 4'b0000;
       store_pending      <= 1'b0;
       store_pending_last <= 1'b0;
       beat_index         <= 4'd0;
     end else begin
+      store_count <= store_count_next;
       for (int s = 0; s < 4; s++) begin
-        if (store_write && store_pick == s[1:0] && !(store_read && w_owner == s[1:0])) begin
-          store_count[s] <= store_count[s] + 7'd1;
-        end else if (store_read && w_owner == s[1:0] && !(store_write && store_pick == s[1:0])) begin
-          store_count[s] <= store_count[s] - 7'd1;
-        end
-        if (store_write && store_pick == s[1:0]) begin
+        store_empty[s] <= store_count_next[s] == 7'd0;
+        store_full[s]  <= store_count_next[s] == 7'd64;
+        if (write_scheduled && write_slot[s]) begin
           store_write_ptr[s] <= store_write_ptr[s] + 6'd1;
         end
-        if (store_read && w_owner == s[1:0]) begin
+        if (store_read && w_owner[s]) begin
           store_read_ptr[s] <= store_read_ptr[s] + 6'd1;
         end
       end
@@ -237,20 +321,20 @@ module tbm_stage (
         store_last_pick <= store_pick;
       end
       write_scheduled <= store_write;
+      write_slot      <= store_write ? store_pick : 4'b0000;
       if (commit) begin
         beat_index <= beat_index + 4'd1;
       end
       store_pending <= store_pending_next;
       if (store_read) begin
-        store_pending_last <= w_burst_committed;
+        store_pending_last <= w_burst_done;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (store_write) begin
-      write_slot    <= store_pick;
-      write_address <= {store_pick, store_write_ptr[store_pick]};
+      write_address <= pick_address;
     end
   end
 
@@ -259,8 +343,8 @@ module tbm_stage (
   // A pending read makes every other source impossible, so the data select
   // comes from a flop.
   assign w_in = pass | store_consume;
-  assign w_in_data = store_pending ? store_read_data : word[w_owner];
-  assign w_in_last = store_pending ? store_pending_last : w_burst_committed;
+  assign w_in_data = store_pending ? store_read_data : owner_data;
+  assign w_in_last = store_pending ? store_pending_last : w_burst_done;
   assign w_out_load = (~w_valid | w_ready) & (w_skid_valid | w_in);
   assign w_skid_load = w_in & w_valid & ~w_ready;
 
@@ -311,30 +395,31 @@ module tbm_stage (
   // load side
 
   logic              r_seen;
-  logic [1:0]        r_seen_id;
+  logic [3:0]        r_seen_slot;
   logic [127:0]      r_seen_data;
   logic              r_seen_last;
   logic              r_seen_error;
   logic [3:0]        ld_free;
   logic [3:0]        ld_load;
+  logic [3:0]        ld_delivered;
   logic [3:0]        ld_clk;
   logic [3:0][6:0]   load_count;
   logic [3:0][6:0]   load_count_next;
+  logic [3:0]        load_empty;
   logic [3:0][5:0]   load_write_ptr;
   logic [3:0][5:0]   load_read_ptr;
   logic [3:0][6:0]   load_open;
   logic [3:0][6:0]   load_open_next;
-  logic [3:0]        load_wanted;
   logic [3:0]        load_backlog;
-  logic [1:0]        load_pick;
-  logic [1:0]        load_last_pick;
+  logic [3:0]        load_pick;
+  logic [3:0]        load_pending_slot;
+  logic [3:0]        load_consume;
   logic              load_pending;
-  logic              load_pending_next;
-  logic [1:0]        load_pending_slot;
-  logic              load_consume;
   logic              r_pass;
   logic              load_write;
   logic              load_read;
+  logic [7:0]        load_write_address;
+  logic [7:0]        load_read_address;
   logic [7:0]        load_address;
   logic [127:0]      load_read_data;
 
@@ -349,53 +434,57 @@ module tbm_stage (
   end
 
   always_ff @(posedge clk) begin
-    r_seen_id    <= r_id;
+    r_seen_slot  <= 4'b0001 << r_id;
     r_seen_data  <= r_data;
     r_seen_last  <= r_last;
     r_seen_error <= r_error;
   end
 
   assign r_beat = r_seen;
+  assign r_beat_slot = r_seen_slot;
   assign r_beat_last = r_seen_last;
   assign r_beat_error = r_seen_error;
 
+  // A beat passes to its slice when the slot's region is empty, no read of
+  // the slot is pending and the slice's load register is free. Regions drain
+  // in slot order while the R channel is closed.
   assign ld_free = ~ld_valid | ld_ready;
-  assign load_consume = load_pending & ld_free[load_pending_slot];
-  assign r_pass = r_seen & (load_count[r_seen_id] == 7'd0) & ~(load_pending & (load_pending_slot == r_seen_id)) & ld_free[r_seen_id];
+  assign load_pending = |load_pending_slot;
+  assign load_consume = load_pending_slot & ld_free;
+  assign r_pass = r_seen & |(r_seen_slot & load_empty & ~load_pending_slot & ld_free);
   assign load_write = r_seen & ~r_pass;
+  assign load_backlog = ~load_empty & ld_free;
+  assign load_read = |load_backlog & ~r_ready & ~load_write & (~load_pending | |load_consume);
 
   always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      load_wanted[s] = (load_count[s] != 7'd0) & ld_free[s];
-    end
-    load_pick = load_last_pick;
-    for (int k = 4; k >= 1; k--) begin
-      if (load_wanted[load_last_pick + k[1:0]]) begin
-        load_pick = load_last_pick + k[1:0];
+    load_pick = 4'b0000;
+    for (int s = 3; s >= 0; s--) begin
+      if (load_backlog[s]) begin
+        load_pick = 4'b0000;
+        load_pick[s] = 1'b1;
       end
     end
   end
 
-  assign load_read = |load_wanted & ~r_ready & ~load_write & (~load_pending | load_consume);
-  assign load_pending_next = load_read | (load_pending & ~load_consume);
+  always_comb begin
+    load_write_address = '0;
+    load_read_address = '0;
+    for (int s = 0; s < 4; s++) begin
+      load_write_address = load_write_address | ({8{r_seen_slot[s]}} & {s[1:0], load_write_ptr[s]});
+      load_read_address = load_read_address | ({8{load_pick[s]}} & {s[1:0], load_read_ptr[s]});
+    end
+  end
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      ld_load[s] = (r_pass & (r_seen_id == s[1:0])) | (load_consume & (load_pending_slot == s[1:0]));
-      load_count_next[s] = load_count[s];
-      if (load_write && r_seen_id == s[1:0]) begin
-        load_count_next[s] = load_count_next[s] + 7'd1;
-      end
-      if (load_read && load_pick == s[1:0]) begin
-        load_count_next[s] = load_count_next[s] - 7'd1;
-      end
-      load_backlog[s] = (load_count_next[s] != 7'd0) & ld_free[s];
-      load_open_next[s] = load_open[s] + (ar_issued[s] ? 7'd16 : 7'd0) - {6'd0, ld_load[s]};
+      ld_load[s] = (r_pass & r_seen_slot[s]) | load_consume[s];
+      load_count_next[s] = load_count[s] + {6'd0, load_write & r_seen_slot[s]} - {6'd0, load_read & load_pick[s]};
+      load_open_next[s] = load_open[s] + (ar_issued[s] ? 7'd16 : 7'd0) - {6'd0, ld_delivered[s]};
     end
   end
 
   // load buffer
-  assign load_address = load_write ? {r_seen_id, load_write_ptr[r_seen_id]} : {load_pick, load_read_ptr[load_pick]};
+  assign load_address = load_write ? load_write_address : load_read_address;
 
   for (genvar m = 0; m < 4; m++) begin : g_load_sram
     tbm_sram_1p256x32 u_sram (
@@ -408,25 +497,29 @@ module tbm_stage (
     );
   end
 
+  // A slot may have at most 64 beats between its read requests and its slice,
+  // the size of its region. Deliveries count one cycle late, which only
+  // delays a credit.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       load_count        <= '0;
+      load_empty        <= 4'b1111;
       load_write_ptr    <= '0;
       load_read_ptr     <= '0;
       load_open         <= '0;
       load_credit       <= 4'b0000;
-      load_last_pick    <= 2'd0;
-      load_pending      <= 1'b0;
-      load_pending_slot <= 2'd0;
+      load_pending_slot <= 4'b0000;
+      ld_delivered      <= 4'b0000;
       r_ready           <= 1'b0;
       ld_valid          <= 4'b0000;
     end else begin
       load_count <= load_count_next;
       for (int s = 0; s < 4; s++) begin
-        if (load_write && r_seen_id == s[1:0]) begin
+        load_empty[s] <= load_count_next[s] == 7'd0;
+        if (load_write && r_seen_slot[s]) begin
           load_write_ptr[s] <= load_write_ptr[s] + 6'd1;
         end
-        if (load_read && load_pick == s[1:0]) begin
+        if (load_read && load_pick[s]) begin
           load_read_ptr[s] <= load_read_ptr[s] + 6'd1;
         end
         load_open[s] <= load_open_next[s];
@@ -437,12 +530,13 @@ module tbm_stage (
           ld_valid[s] <= 1'b0;
         end
       end
+      ld_delivered <= ld_load;
       if (load_read) begin
-        load_last_pick    <= load_pick;
         load_pending_slot <= load_pick;
+      end else if (|load_consume) begin
+        load_pending_slot <= 4'b0000;
       end
-      load_pending <= load_pending_next;
-      r_ready      <= ~load_pending_next & ~|load_backlog;
+      r_ready <= ~|load_backlog & ~(load_pending & ~|load_consume);
     end
   end
 
@@ -458,7 +552,7 @@ module tbm_stage (
     logic [127:0] stored;
 
     always_ff @(posedge ld_clk[s]) begin
-      stored <= (load_pending & (load_pending_slot == s)) ? load_read_data : r_seen_data;
+      stored <= load_pending_slot[s] ? load_read_data : r_seen_data;
     end
 
     assign ld_data[s] = stored;

@@ -169,8 +169,12 @@ module igloo_tbm_tb;
   longint unsigned quads_accepted = 0;
   longint unsigned commands_accepted = 0;
   int same_cycle_commands = 0;
-  int port_wait [4] = '{0, 0, 0, 0};
-  int longest_wait [4] = '{0, 0, 0, 0};
+  bit [3:0] port_played = '0;
+  bit command_played = 1'b0;
+  bit [3:0] slots_in_flight = '0;
+  int shared_slot = -1;
+  int others_while_waiting [4] = '{0, 0, 0, 0};
+  int most_others_while_waiting = 0;
 
   // Injected AXI error responses for the next store or load: the response
   // and the number of bursts or beats that carry it
@@ -186,6 +190,9 @@ module igloo_tbm_tb;
   store_record_t stores [$];
 
   int region = 1;
+
+  // Quads of other ports that a shared slot may take while one port waits
+  localparam int FAIR_SHARE_LIMIT = 12;
 
   function automatic bit chance(int percent);
     return tbm_stimulus::chance(percent);
@@ -291,12 +298,6 @@ module igloo_tbm_tb;
         fail("cmd_ready high in reset");
     end
 
-    for (int p = 0; p < 4; p++) begin
-      port_wait[p] = (quad_valid[p] && quad_ready[p] !== 1'b1) ? port_wait[p] + 1 : 0;
-      if (port_wait[p] > longest_wait[p])
-        longest_wait[p] = port_wait[p];
-    end
-
     accepted.delete();
     for (int p = 0; p < 4; p++)
       if (quad_valid[p] && quad_ready[p] === 1'b1 && !shifting) begin
@@ -304,7 +305,24 @@ module igloo_tbm_tb;
         if (!discard) begin
           accepted.push_back(quad_current[p]);
           quads_accepted++;
+          slots_in_flight[quad_current[p].slot] = 1'b1;
         end
+      end
+
+    // Round-robin at a shared slot. While a port waits, the slot takes at
+    // most three quads of other ports before one of this port's, and each of
+    // the three other ports may fill its two ingress entries and one more
+    // while its ready flop catches up, so the limit is 3 + 3 * 3.
+    if (shared_slot >= 0)
+      for (int p = 0; p < 4; p++) begin
+        if (!(quad_valid[p] && quad_ready[p] !== 1'b1 && quad_current[p].slot == 2'(shared_slot)))
+          others_while_waiting[p] = 0;
+        else
+          foreach (accepted[i])
+            if (accepted[i].slot == 2'(shared_slot))
+              others_while_waiting[p]++;
+        if (others_while_waiting[p] > most_others_while_waiting)
+          most_others_while_waiting = others_while_waiting[p];
       end
     command_accepted = 1'b0;
     command_word = cmd_data;
@@ -313,6 +331,8 @@ module igloo_tbm_tb;
       if (!discard) begin
         command_accepted = 1'b1;
         commands_accepted++;
+        if (command_word[2:0] == OP_CLEAR || command_word[2:0] == OP_LOAD)
+          slots_in_flight[command_word[4:3]] = 1'b1;
       end
     end
 
@@ -366,7 +386,7 @@ module igloo_tbm_tb;
   // Half cycle: drive the quad and command ports
   always @(negedge core_clk) begin
     for (int p = 0; p < 4; p++) begin
-      if (!quad_valid[p] || quad_taken[p]) begin
+      if (!port_played[p] && (!quad_valid[p] || quad_taken[p])) begin
         quad_taken[p] = 1'b0;
         if (quad_queue[p].size() > 0 && !chance(quad_gap_percent)) begin
           quad_current[p] = quad_queue[p].pop_front();
@@ -378,7 +398,7 @@ module igloo_tbm_tb;
         quad_data[p] = quad_current[p];
       end
     end
-    if (!cmd_valid || cmd_taken) begin
+    if (!command_played && (!cmd_valid || cmd_taken)) begin
       cmd_taken = 1'b0;
       if (cmd_queue.size() > 0 && !chance(cmd_gap_percent)) begin
         cmd_data = cmd_queue.pop_front();
@@ -416,7 +436,8 @@ module igloo_tbm_tb;
         model.forget_memory(stores[i].address, stores[i].bytes);
     u_memory.abandon();
     stores.delete();
-    model.core_reset();
+    model.core_reset(slots_in_flight);
+    slots_in_flight = '0;
     #0.001;
     if (armed && !shifting)
       check_axi_quiet("just after core_rst_n fell");
@@ -430,6 +451,8 @@ module igloo_tbm_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+    if (test_name == "ordering" || test_name == "backpressure")
+      watchdog_cycles = 80000;
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     wait (cycle >= longint'(watchdog_cycles));
     fail($sformatf("watchdog: %0d core cycles", watchdog_cycles));
@@ -563,8 +586,10 @@ module igloo_tbm_tb;
     wait_axi();
     for (int attempt = 0; attempt < 40; attempt++) begin
       ring_access(1'b0, REG_STATUS, 32'd0, 1'b0, status);
-      if (status == 32'd0)
+      if (status == 32'd0) begin
+        slots_in_flight = '0;
         return;
+      end
     end
     fail($sformatf("STATUS stays 0x%08h when idle", status));
   endtask
@@ -589,11 +614,133 @@ module igloo_tbm_tb;
     ring_expect(REG_SCRATCH, scratch);
   endtask
 
+  // Exact timing on one quad port and on the command port. A quad goes out
+  // for its planned edge, counted from the first edge of the play, and must
+  // be taken there. The one exception is the cycle after a blended quad,
+  // which a slice with two blend lanes does not take. A command goes out no
+  // earlier than its edge and waits while cmd_ready is low.
+  task automatic play(int port, quad_t quads[$], int quad_edges[$], bit [63:0] words[$], int word_edges[$]);
+    int next_quad;
+    int next_word;
+    int slip;
+    int blend_step;
+    wait_sent();
+    while (!(cmd_ready === 1'b1 && quad_ready[port] === 1'b1))
+      @(posedge core_clk);
+    #0.1;
+    port_played[port] = 1'b1;
+    command_played = 1'b1;
+    quad_taken[port] = 1'b0;
+    cmd_taken = 1'b0;
+    next_quad = 0;
+    next_word = 0;
+    slip = 0;
+    blend_step = -10;
+    for (int step = 0; next_quad < quads.size() || next_word < words.size() || quad_valid[port] || cmd_valid; step++) begin
+      if (quad_valid[port] && quad_taken[port]) begin
+        quad_valid[port] = 1'b0;
+        if (quad_current[port].blend)
+          blend_step = step - 1;
+      end else if (quad_valid[port]) begin
+        if (step - 1 != blend_step + 1)
+          fail($sformatf("quad on port %0d not taken at edge %0d of its play", port, step - 1));
+        slip++;
+      end
+      quad_taken[port] = 1'b0;
+      if (!quad_valid[port]) begin
+        if (next_quad < quads.size() && quad_edges[next_quad] + slip == step) begin
+          quad_current[port] = quads[next_quad];
+          quad_valid[port] = 1'b1;
+          next_quad++;
+        end else
+          quad_current[port] = noise();
+        quad_data[port] = quad_current[port];
+      end
+
+      if (cmd_valid && cmd_taken)
+        cmd_valid = 1'b0;
+      cmd_taken = 1'b0;
+      if (!cmd_valid) begin
+        if (next_word < words.size() && word_edges[next_word] + slip <= step) begin
+          cmd_data = words[next_word];
+          cmd_valid = 1'b1;
+          next_word++;
+        end else
+          cmd_data = {$urandom(), $urandom()};
+      end
+
+      @(posedge core_clk);
+      #0.1;
+    end
+    port_played[port] = 1'b0;
+    command_played = 1'b0;
+  endtask
+
+  // Memory contents set for a case, in the L2 and in the model
+  function automatic void fill_memory(bit [39:0] address, int bytes, bit [7:0] value);
+    u_memory.fill(address, bytes, value);
+    for (int i = 0; i < bytes / 8; i++)
+      model.write_memory(longint'(address / 8) + i, {8{value}}, '1);
+  endfunction
+
+  // L2 contents against the model, wherever the model knows them
+  function automatic void check_memory(bit [39:0] address, int bytes);
+    bit [127:0] beat;
+    bit [63:0] seen;
+    bit [63:0] expected;
+    bit [63:0] known;
+    int wrong;
+    wrong = 0;
+    for (int i = 0; i < bytes / 8; i++) begin
+      beat = u_memory.read_beat((longint'(address) >> 4) + i / 2);
+      seen = beat[64 * (i % 2) +: 64];
+      expected = model.memory_word(longint'(address / 8) + i);
+      known = model.memory_word_known(longint'(address / 8) + i);
+      if ((seen & known) != (expected & known)) begin
+        if (wrong == 0)
+          fail($sformatf("memory word at 0x%010h holds %016h, expected %016h", address + 40'(8 * i), seen, expected));
+        wrong++;
+      end
+    end
+    if (wrong > 1)
+      fail($sformatf("%0d memory words wrong from 0x%010h", wrong, address));
+  endfunction
+
+  // Documented outcomes of the cases, checked on the reference model. The
+  // block's own tiles and memory are compared with the model separately.
+  function automatic void expect_outcome(string name, quad_t position, bit [31:0] color, bit [23:0] depth, bit [7:0] stencil);
+    int index;
+    for (int i = 0; i < 4; i++) begin
+      index = sample_index(quad_pixel_x(position, i), quad_pixel_y(position, i), int'(position.sample));
+      if (model.tile[position.slot][index] != sample_word(color, depth, stencil) || model.tile_known[position.slot][index] != '1)
+        fail($sformatf("%s: the model holds %016h in pixel %0d, the case gives %016h", name,
+                       model.tile[position.slot][index], i, sample_word(color, depth, stencil)));
+    end
+  endfunction
+
+  function automatic void expect_tile(string name, bit [1:0] slot, bit [63:0] mask, bit [63:0] value);
+    for (int i = 0; i < SAMPLES; i++)
+      if ((model.tile[slot][i] & mask) != (value & mask) || (model.tile_known[slot][i] & mask) != mask) begin
+        fail($sformatf("%s: the model holds %016h in sample %0d of slot %0d, the case gives %016h under %016h",
+                       name, model.tile[slot][i], i, slot, value, mask));
+        return;
+      end
+  endfunction
+
+  function automatic void expect_memory(string name, bit [39:0] address, int bytes, bit [63:0] mask, bit [63:0] value);
+    for (int i = 0; i < bytes / 8; i++)
+      if ((model.memory_word(longint'(address / 8) + i) & mask) != (value & mask)) begin
+        fail($sformatf("%s: the model holds %016h at 0x%010h, the case gives %016h under %016h", name,
+                       model.memory_word(longint'(address / 8) + i), address + 40'(8 * i), value, mask));
+        return;
+      end
+  endfunction
+
   // Addresses: every store gets a fresh 16 KiB region with random upper bits
   function automatic bit [39:0] fresh_address();
     bit [39:0] address;
     region++;
-    address = {16'($urandom()), 10'(region), 14'd0};
+    address = {16'($urandom_range(65535, 1)), 10'(region), 14'd0};
     address[12:10] = 3'($urandom());
     return address;
   endfunction
@@ -689,17 +836,18 @@ module igloo_tbm_tb;
     wait_sent();
     wait_cycles(140);
 
-    // Four ports into one slot: the distributor serves them round-robin, so
-    // no port waits long while the slot takes quads of the others
+    // four ports into one slot
     for (int s = 3; s >= 0; s--) begin
-      longest_wait = '{0, 0, 0, 0};
+      shared_slot = s;
+      most_others_while_waiting = 0;
       for (int i = 0; i < (s == 0 ? 120 : 40); i++)
         for (int p = 0; p < 4; p++)
           quad_queue[p].push_back(random_quad(2'(s), p));
       wait_sent();
-      for (int p = 0; p < 4; p++)
-        if (longest_wait[p] > 32)
-          fail($sformatf("port %0d waited %0d cycles while sharing slot %0d", p, longest_wait[p], s));
+      shared_slot = -1;
+      $display("slot %0d shared: at most %0d quads of other ports taken while one waited", s, most_others_while_waiting);
+      if (most_others_while_waiting > FAIR_SHARE_LIMIT)
+        fail($sformatf("a port waited while %0d quads of other ports went into slot %0d", most_others_while_waiting, s));
     end
     wait_cycles(20);
 
@@ -728,8 +876,29 @@ module igloo_tbm_tb;
     tbm_stimulus::blend_sweep(2'd2, quad_queue[2]);
     tbm_stimulus::blend_sweep(2'd3, quad_queue[3]);
     wait_sent();
+    wait_axi();
+    store_handover();
     check_tiles(4'b1100);
     check_registers();
+  endtask
+
+  // Stores that follow each other from slot to slot. The next store is sent
+  // when the previous one has n write beats left, plus a cycle in every
+  // second round, so that its first word reaches the staging buffer at every
+  // offset from the previous store's last beat.
+  task automatic store_handover();
+    int beats;
+    store_resolve(2'd0);
+    beats = u_memory.w_beats;
+    for (int round = 0; round < 16; round++) begin
+      beats += 64;
+      while (u_memory.w_beats < beats - (3 + round / 2))
+        @(posedge core_clk);
+      wait_cycles(round % 2);
+      store_resolve(2'(round + 1));
+    end
+    wait_sent();
+    wait_axi();
   endtask
 
   // Quads on one sample at every distance, with other samples between them
@@ -753,6 +922,119 @@ module igloo_tbm_tb;
       state.func = FUNC_ALWAYS;
     return state;
   endfunction
+
+  // Pipeline cases of the model checking document, each at a position of its
+  // own in slot 0, with its quads on sample 0 or 2 and fillers on the next
+  function automatic quad_t case_quad(int position, bit [2:0] func, bit [23:0] depth, bit [31:0] color, bit blend);
+    quad_t q;
+    q = noise();
+    q.slot = 2'd0;
+    q.qx = 3'(position);
+    q.qy = 3'(position / 8);
+    q.sample = 2'(2 * (position / 64));
+    q.coverage = 4'hF;
+    q.color_mask = 4'hF;
+    q.depth_write = 1'b1;
+    q.stencil_ref = 8'd0;
+    q.depth_func = func;
+    q.blend = blend;
+    for (int i = 0; i < 4; i++) begin
+      q.depth[i] = depth;
+      q.color[i] = color;
+    end
+    return q;
+  endfunction
+
+  function automatic quad_t filler_quad(quad_t position);
+    quad_t q;
+    q = random_quad(2'd0, 0);
+    q = same_position(q, position);
+    q.sample = position.sample + 2'd1;
+    q.depth_func = FUNC_ALWAYS;
+    q.blend = 1'b0;
+    return q;
+  endfunction
+
+  task automatic pipeline_cases();
+    quad_t quads [$];
+    int edges [$];
+    bit [63:0] words [$];
+    int word_edges [$];
+    quad_t first;
+    quad_t second;
+    int position;
+
+    wait_idle();
+    cmd_queue.push_back(cmd_set_clear_color(2'd0, 32'd0));
+    cmd_queue.push_back(64'hFFFFFF00);
+    cmd_queue.push_back(cmd_set_stencil(2'd0, STENCIL_DEFAULT));
+    wait_sent();
+    wait_cycles(140);
+    position = 0;
+
+    // P1 and P3: B fails the depth test against A at every distance
+    for (int k = 1; k <= 11; k++) begin
+      first = case_quad(position, FUNC_ALWAYS, 24'h400000, 32'h80402010, 1'b0);
+      second = case_quad(position, FUNC_LESS, 24'h600000, 32'h000000FF, 1'b0);
+      quads = '{first, second};
+      edges = '{0, k <= 9 ? k : k - 4};
+      if (k > 9)
+        for (int d = 1; d <= 3; d++) begin
+          quads.push_back(second);
+          edges.push_back(edges[1] + d);
+        end
+      play(0, quads, edges, words, word_edges);
+      wait_cycles(16);
+      expect_outcome($sformatf("%s k = %0d", k <= 9 ? "P1" : "P3", edges[1]), first, 32'h80402010, 24'h400000, 8'd0);
+      position++;
+    end
+
+    // P2: blended B over A, with fillers on the next sample between them
+    for (int k = 1; k <= 9; k++) begin
+      first = case_quad(position, FUNC_ALWAYS, 24'h400000, 32'h80402010, 1'b0);
+      second = case_quad(position, FUNC_ALWAYS, 24'h200000, 32'h40202020, 1'b1);
+      quads = '{first};
+      edges = '{0};
+      for (int gap = 1; gap < k; gap++) begin
+        quads.push_back(filler_quad(first));
+        edges.push_back(gap);
+      end
+      quads.push_back(second);
+      edges.push_back(k);
+      play(0, quads, edges, words, word_edges);
+      wait_cycles(16);
+      expect_outcome($sformatf("P2 k = %0d", k), first, 32'hA050382C, 24'h200000, 8'd0);
+      position++;
+    end
+
+    // P4: B after a blended A, then B failing the depth test with a third
+    // quad right behind it
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) begin
+        cmd_queue.push_back(64'hF_FFF0_C704);
+        wait_sent();
+        wait_cycles(8);
+      end
+      for (int k = 2; k <= 9; k++) begin
+        first = case_quad(position, FUNC_ALWAYS, 24'h400000, 32'h80402010, 1'b1);
+        second = case_quad(position, round == 0 ? FUNC_ALWAYS : FUNC_NEVER, 24'h200000, 32'h40202020, 1'b1);
+        quads = '{first, second};
+        edges = '{0, k};
+        if (round == 1) begin
+          quads.push_back(case_quad(position, FUNC_ALWAYS, 24'h300000, 32'h20101010, 1'b1));
+          edges.push_back(k + 1);
+        end
+        play(0, quads, edges, words, word_edges);
+        wait_cycles(16);
+        if (round == 0)
+          expect_outcome($sformatf("P4 k = %0d", k), first, 32'hA050382C, 24'h200000, 8'd0);
+        else
+          expect_outcome($sformatf("P4 repeat k = %0d", k), first, 32'h90482C1E, 24'h300000, 8'd1);
+        position++;
+      end
+    end
+    cmd_queue.push_back(cmd_set_stencil(2'd0, STENCIL_DEFAULT));
+  endtask
 
   task automatic run_same_sample();
     quad_t hot [4][3];
@@ -786,6 +1068,7 @@ module igloo_tbm_tb;
       end
     end
     wait_sent();
+    pipeline_cases();
     check_tiles(4'b0101);
     check_tiles(4'b1010);
     check_registers();
@@ -911,7 +1194,17 @@ module igloo_tbm_tb;
     wait_sent();
     check_tiles(4'b0100);
 
-    // a ring request in flight as the core reset asserts
+    // The last command of each slot sets its clear color or stencil state,
+    // which the reset must still bring back to the reset values
+    for (int s = 0; s < 4; s++)
+      if (s < 2)
+        cmd_queue.push_back(cmd_set_clear_color(2'(s), $urandom() | 32'h1));
+      else
+        cmd_queue.push_back(cmd_set_stencil(2'(s), random_stencil()));
+    wait_idle();
+
+    // a ring request in flight as the core reset asserts, with the block
+    // idle, so every tile is kept
     count_before = model.quad_count;
     fork
       u_ring.access(1'b0, REG_QUAD_COUNT, 32'd0, error, value, dropped);
@@ -928,10 +1221,13 @@ module igloo_tbm_tb;
     #(core_period * 0.4);
     core_rst_n = 1'b1;
     wait_ready();
-    clear_all();
+    check_tiles(4'b1010);
+    for (int s = 0; s < 4; s++)
+      cmd_queue.push_back(cmd_clear(2'(s), 24'($urandom()), 8'($urandom())));
     for (int i = 0; i < 40; i++)
-      quad_queue[0].push_back(random_quad(2'd0, 0));
-    check_tiles(4'b0000);
+      for (int p = 0; p < 4; p++)
+        quad_queue[p].push_back(random_quad(2'(p), p));
+    check_tiles(4'b1100);
     check_registers();
   endtask
 
@@ -1043,7 +1339,175 @@ module igloo_tbm_tb;
     u_memory.b_delay_max = 40;
     u_memory.r_delay_max = 30;
     staged_traffic(2'd3, 2'd2, 1'b0);
+    wait_idle();
+    u_memory.aw_ready_percent = 100;
+    u_memory.ar_ready_percent = 100;
+    u_memory.r_valid_percent = 100;
+    u_memory.b_delay_max = 8;
+    u_memory.r_delay_max = 4;
+    address_pileup();
     check_registers();
+  endtask
+
+  // A first store takes the write address register while axi_awready is
+  // held low, and stores of other slots start behind it, so that they all
+  // request the next address at once. Every slot has the last pick in turn,
+  // against every set of others, and W stalls in every second round.
+  task automatic address_pileup();
+    int round;
+    round = 0;
+    for (int first = 0; first < 4; first++)
+      for (int others = 1; others < 8; others++) begin
+        u_memory.w_ready_percent = round % 2 == 0 ? 100 : 45;
+        u_memory.aw_hold = 60;
+        store_resolve(2'(first));
+        for (int k = 1; k < 4; k++)
+          if (others[k - 1])
+            store_resolve(2'(first + k));
+        wait_sent();
+        wait_axi();
+        round++;
+      end
+    u_memory.w_ready_percent = 100;
+  endtask
+
+  // Memory cases of the model checking document. Each starts with 0x5A bytes
+  // at A and B and slots 0 and 1 cleared to different depths, and the memory
+  // applies every write at its response.
+  localparam bit [39:0] CASE_A = 40'h00_0010_0000;
+  localparam bit [39:0] CASE_B = 40'h00_0020_0000;
+  localparam bit [63:0] DEPTH_MASK = 64'h0000_0000_FFFF_FF00;
+
+  task automatic case_start(bit [1:0] slots);
+    wait_idle();
+    u_memory.b_delay_min = 2;
+    u_memory.b_delay_max = 8;
+    u_memory.r_delay_min = 0;
+    u_memory.r_delay_max = 0;
+    u_memory.first_read_id = -1;
+    fill_memory(CASE_A, 8192, 8'h5A);
+    fill_memory(CASE_B, 8192, 8'h5A);
+    if (slots[0])
+      cmd_queue.push_back(64'hFFFFFF00);
+    if (slots[1])
+      cmd_queue.push_back(64'h12345608);
+    wait_sent();
+  endtask
+
+  task automatic read_back(bit [1:0] slots);
+    for (int s = 0; s < 2; s++)
+      if (slots[s])
+        void'(store_raw(2'(s)));
+    wait_sent();
+    wait_axi();
+  endtask
+
+  task automatic memory_cases();
+    quad_t quads [$];
+    int edges [$];
+    bit [63:0] words [$];
+    int word_edges [$];
+    bit [29:0] pattern;
+    bit [39:0] address;
+
+    // O1: a load after a raw store of the same range, into the other slot
+    // and into the same one, while W stalls after the first beat
+    case_start(2'b11);
+    u_memory.w_hold_after_beat = 200;
+    cmd_queue.push_back(64'h10000003);
+    cmd_queue.push_back(64'h10000009);
+    wait_sent();
+    wait_axi();
+    expect_tile("O1 (a)", 2'd1, DEPTH_MASK, 64'hFFFFFF00);
+    case_start(2'b01);
+    u_memory.w_hold_after_beat = 200;
+    cmd_queue.push_back(64'h10000003);
+    cmd_queue.push_back(64'h10000001);
+    wait_sent();
+    wait_axi();
+    expect_tile("O1 (b)", 2'd0, DEPTH_MASK, 64'hFFFFFF00);
+    read_back(2'b11);
+
+    // O2: the load of slot 1 waits behind a slot 1 quad that waits behind a
+    // slot 0 quad on port 0, while the memory favours ID 1 and holds data
+    case_start(2'b11);
+    u_memory.first_read_id = 1;
+    u_memory.r_delay_min = 60;
+    u_memory.r_delay_max = 60;
+    quads = '{random_quad(2'd0, 0), random_quad(2'd1, 0)};
+    edges = '{1, 2};
+    words = '{64'h10000001, 64'h20000009};
+    word_edges = '{0, 3};
+    play(0, quads, edges, words, word_edges);
+    wait_sent();
+    wait_axi();
+    expect_tile("O2", 2'd1, '1, {8{8'h5A}});
+    read_back(2'b11);
+
+    // O3: a store after a load of the same slot
+    case_start(2'b11);
+    cmd_queue.push_back(64'h10000001);
+    cmd_queue.push_back(64'h20000003);
+    wait_sent();
+    wait_axi();
+    expect_memory("O3", CASE_B, 8192, '1, {8{8'h5A}});
+    check_memory(CASE_B, 8192);
+
+    // O4: a store of slot 1 over the range that slot 0 still loads, with
+    // read data held and writes answered at once
+    case_start(2'b11);
+    u_memory.b_delay_min = 0;
+    u_memory.b_delay_max = 0;
+    u_memory.r_delay_min = 200;
+    u_memory.r_delay_max = 200;
+    cmd_queue.push_back(64'h10000001);
+    cmd_queue.push_back(64'h1000000B);
+    wait_sent();
+    wait_axi();
+    expect_tile("O4", 2'd0, '1, {8{8'h5A}});
+    expect_memory("O4", CASE_A, 8192, DEPTH_MASK, 64'h12345600);
+    check_memory(CASE_A, 8192);
+    read_back(2'b01);
+
+    // O5 and O6: raw stores of both slots to one range, the second time with
+    // W stalled after the first beat. One write ID orders their responses,
+    // so the memory holds the responses back instead of reordering them.
+    for (int round = 0; round < 2; round++) begin
+      case_start(2'b11);
+      u_memory.b_delay_min = 20;
+      u_memory.b_delay_max = 90;
+      if (round == 1)
+        u_memory.w_hold_after_beat = 300;
+      for (int i = 0; i < 4; i++)
+        cmd_queue.push_back(64'hFFFFFF00);
+      cmd_queue.push_back(64'h10000003);
+      cmd_queue.push_back(64'h1000000B);
+      wait_sent();
+      wait_axi();
+      expect_memory("O5", CASE_A, 8192, DEPTH_MASK, 64'h12345600);
+      check_memory(CASE_A, 8192);
+    end
+
+    // A resolve store into the last KiB of an earlier raw store's range,
+    // which the raw store reaches only with its last bursts. The raw store
+    // of each slot takes a random range and then its complement, so that
+    // every address bit of the range is 1 in one round and 0 in the other.
+    wait_idle();
+    for (int s = 0; s < 4; s++) begin
+      pattern = 30'($urandom());
+      for (int round = 0; round < 2; round++) begin
+        address = {round == 0 ? pattern : ~pattern, 10'd0};
+        cmd_queue.push_back(cmd_memory(OP_STORE_RAW, 2'(s), address));
+        cmd_queue.push_back(cmd_memory(OP_STORE_RESOLVE, 2'(s + 1), address + 40'h1C00));
+        wait_sent();
+        wait_axi();
+        check_memory(address, 8192);
+      end
+    end
+    u_memory.b_delay_min = 2;
+    u_memory.b_delay_max = 8;
+    u_memory.r_delay_min = 4;
+    u_memory.r_delay_max = 4;
   endtask
 
   // Stores and loads ordered through a memory that applies writes at B
@@ -1105,7 +1569,7 @@ module igloo_tbm_tb;
     while (u_memory.w_beats < 64)
       @(posedge core_clk);
     wait_cycles(4);
-    expect_status(32'hFFFF_FFF0, 32'h0000_0030, "while a store waits for write responses");
+    expect_status(32'hFFFF_FFFF, 32'h0000_0030, "while a store waits for write responses");
     wait_axi();
     u_memory.b_delay_min = 2;
     u_memory.b_delay_max = 8;
@@ -1120,6 +1584,7 @@ module igloo_tbm_tb;
     wait_axi();
     u_memory.r_delay_min = 4;
     u_memory.r_delay_max = 4;
+    memory_cases();
 
     // reserved opcodes and error responses in ERROR_LOG
     wait_idle();

@@ -33,7 +33,9 @@ module tbm_axi_memory
   output logic         rlast
 );
 
-  // Settings, changed by the tests
+  // Settings, changed by the tests. Reads of first_read_id go ahead of every
+  // other outstanding read, and wready stays low for w_hold_after_beat
+  // cycles after the next write beat.
   int aw_ready_percent = 100;
   int w_ready_percent = 100;
   int ar_ready_percent = 100;
@@ -44,6 +46,11 @@ module tbm_axi_memory
   int r_delay_max = 4;
   bit interleave_r = 1'b0;
   bit commit_at_b = 1'b0;
+  bit hold_b = 1'b0;
+  int first_read_id = -1;
+  int aw_hold = 0;
+  int w_hold = 0;
+  int w_hold_after_beat = 0;
   bit flood_in_reset = 1'b0;
   bit armed = 1'b0;
 
@@ -114,6 +121,11 @@ module tbm_axi_memory
     if (memory.exists(beat_address))
       return memory[beat_address];
     return {initial_word(2 * beat_address + 1), initial_word(2 * beat_address)};
+  endfunction
+
+  function automatic void fill(bit [39:0] address, int bytes, bit [7:0] value);
+    for (int n = 0; n < bytes / 16; n++)
+      memory[(longint'(address) >> 4) + n] = {16{value}};
   endfunction
 
   function automatic int random_between(int low, int high);
@@ -213,6 +225,10 @@ module tbm_axi_memory
     axi_burst burst;
     int found;
     cycle++;
+    if (aw_hold > 0)
+      aw_hold--;
+    if (w_hold > 0)
+      w_hold--;
 
     if (!rst_n) begin
       if (armed && (bvalid && bready))
@@ -228,8 +244,8 @@ module tbm_axi_memory
         fail("W dropped or changed while stalled");
       if (ar_stalled && (!arvalid || {arid, araddr} != ar_held))
         fail("AR dropped or changed while stalled");
-      if (bvalid && !bready)
-        fail("axi_bready low while a write response is offered");
+      if (!bready && (bvalid || write_open.size() > 0 || b_queue.size() > 0))
+        fail("axi_bready low while a write burst is open");
 
       // write address: the next burst of one of the open stores
       if (awvalid && awready) begin
@@ -249,6 +265,12 @@ module tbm_axi_memory
         if (burst == null)
           fail($sformatf("write burst at 0x%010h is not the next burst of any store", awaddr));
         else begin
+          // one write ID, so bursts to one address land in issue order
+          foreach (write_expected[key])
+            if (key < burst.order)
+              foreach (write_expected[key][i])
+                if (write_expected[key][i].address == awaddr)
+                  fail($sformatf("write burst at 0x%010h issued ahead of an earlier store's burst there", awaddr));
           foreach (load_beats[key])
             if (key < burst.order)
               fail($sformatf("write burst at 0x%010h issued before the read data of an earlier load", awaddr));
@@ -271,6 +293,10 @@ module tbm_axi_memory
           fail($sformatf("wlast %0d on beat %0d of a burst", wlast, w_beat_index));
         w_beat_index = (w_beat_index + 1) % 16;
         write_early.push_back(wdata);
+        if (w_hold_after_beat > 0) begin
+          w_hold = w_hold_after_beat;
+          w_hold_after_beat = 0;
+        end
       end
       match_write_data();
       w_stalled = wvalid && !wready;
@@ -365,12 +391,12 @@ module tbm_axi_memory
       b_active = 1'b0;
       r_active = 1'b0;
     end else begin
-      awready = chance(aw_ready_percent);
-      wready = chance(w_ready_percent);
+      awready = aw_hold == 0 && chance(aw_ready_percent);
+      wready = w_hold == 0 && chance(w_ready_percent);
       arready = chance(ar_ready_percent);
 
       // write response, in the order of the bursts
-      if (!b_active && b_queue.size() > 0 && b_queue[0].due <= cycle)
+      if (!b_active && !hold_b && b_queue.size() > 0 && b_queue[0].due <= cycle)
         b_active = 1'b1;
       bvalid = b_active;
       bresp = b_active ? b_queue[0].burst.response[0] : 2'(cycle);
@@ -380,7 +406,8 @@ module tbm_axi_memory
         candidates.delete();
         for (int s = 0; s < 4; s++)
           if (r_queue[s].size() > 0 && r_queue[s][0].due <= cycle)
-            candidates.push_back(s);
+            if (first_read_id < 0 || s == first_read_id || r_queue[first_read_id].size() == 0)
+              candidates.push_back(s);
         if (candidates.size() > 0 && chance(r_valid_percent)) begin
           if (interleave_r)
             r_slot = candidates[$urandom_range(candidates.size() - 1)];

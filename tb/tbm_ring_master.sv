@@ -113,11 +113,12 @@ module tbm_ring_master (
   // took the request away.
   task automatic access(input bit write, input bit [5:0] address, input bit [31:0] write_data,
                         output bit error, output bit [31:0] read_data, output bit was_dropped);
-    // the first header goes out in the cycle after the fourth edge that
-    // follows the release of ring_rst_n
-    @(posedge ring_clk);
-    while (waiting || send_queue.size() > 0 || release_edges < 4)
+    // after a ring reset the first header goes out in the cycle after the
+    // fourth edge
+    do begin
       @(posedge ring_clk);
+      #0.1;
+    end while (waiting || send_queue.size() > 0 || release_edges < 4);
     answer_done = 1'b0;
     dropped = 1'b0;
     send_queue.push_back({1'b1, write, address});
@@ -140,9 +141,10 @@ module tbm_ring_master (
   // Two reads, the second header in the cycle of the first answer's last byte
   task automatic read_pair(input bit [5:0] first_address, input bit [5:0] second_address,
                            output bit [39:0] first, output bit [39:0] second);
-    @(posedge ring_clk);
-    while (waiting || send_queue.size() > 0 || release_edges < 4)
+    do begin
       @(posedge ring_clk);
+      #0.1;
+    end while (waiting || send_queue.size() > 0 || release_edges < 4);
     answer_done = 1'b0;
     dropped = 1'b0;
     chain_header = {1'b1, 1'b0, second_address};
