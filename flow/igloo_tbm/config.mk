@@ -1,0 +1,69 @@
+# OpenROAD-flow-scripts settings of the top level, igloo_tbm
+
+export TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+TOP_FLOW := $(TOP_ROOT)/flow/igloo_tbm
+
+export DESIGN_NAME = igloo_tbm
+export DESIGN_NICKNAME = igloo_tbm
+export PLATFORM = asap7
+
+# Design sources and views
+TOP_DESIGN ?= $(TOP_ROOT)/designs/igloo_tbm.json
+TOP_RTL_FILES ?= $(addprefix $(TOP_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN)))
+export VERILOG_FILES = $(TOP_RTL_FILES)
+export SDC_FILE = $(TOP_ROOT)/constraints/igloo_tbm_flow.sdc
+export TOP_FUNC_SDC = $(TOP_ROOT)/constraints/igloo_tbm_func.sdc
+
+SLICE_VIEWS ?= $(TOP_ROOT)/build/flow/tbm_slice/abstract
+SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(SLICE_VIEWS)/tbm_slice.lef
+# The slice's sources are read with the top's, so synthesis also needs its bank macro as a black box
+export ADDITIONAL_LIBS = $(SRAM_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# The SRAM has a typical view only, so both corners read it (derated in the SDC)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(wildcard $(SLICE_VIEWS)/tbm_slice*SS*.lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(wildcard $(SLICE_VIEWS)/tbm_slice*FF*.lib)
+
+# Synthesis
+export CORNER = WC
+# LVT comes first, so flops and clock buffers are LVT
+export ASAP7_USE_VT ?= LVT RVT SLVT
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = tbm_slice
+export SYNTH_HIERARCHICAL = 1
+# Only the units that synth_keep.tcl marks keep their hierarchy, and the size threshold keeps no other
+export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/synth_keep.tcl
+export SYNTH_MINIMUM_KEEP_SIZE = 1000000
+export SYNTH_HIER_SEPARATOR = /
+export SYNTH_REPEATABLE_BUILD = 1
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 909
+
+# Floorplan
+export DIE_AREA = 0 0 420 210
+export CORE_AREA = 1.08 1.08 418.92 208.92
+export FOOTPRINT_TCL = $(TOP_FLOW)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/post_floorplan.tcl
+export MACRO_ROWS_HALO_X = 1.5
+export MACRO_ROWS_HALO_Y = 1.5
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export LAYER_PARASITICS_FILE = $(TOP_ROOT)/flow/common/wire_rc.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Scan flops are swapped in after the floorplan and stitched after global placement. Chain k enters
+# the top from u_slice3 and leaves at scan_out[k]. The reset synchronizers stay out of the chains.
+export SCAN_CHAINS = 12
+export SCAN_CHAIN_START = pin:u_slice3/scan_out
+export SCAN_CHAIN_END = scan_out
+export SCAN_EXCLUDE = u_core_reset* u_ring_reset*
+export SCAN_SYNC_FIRST_STAGES = *stage1*
+
+# Placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/after_global_place.tcl
+# The detailed placement optimizer moves a few cells across the distributor output regions
+export ENABLE_DPO = 0

@@ -1,0 +1,107 @@
+# igloo_tbm power grid: rails, M5 to M7 straps, an M8 and M9 mesh, and the bump feed points
+
+# global_connect skips cells marked do-not-touch (the delay line), so lift the mark while
+# connecting their supplies.
+set untouchable {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend untouchable $inst
+    $inst setDoNotTouch 0
+  }
+}
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+foreach inst $untouchable {
+  $inst setDoNotTouch 1
+}
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set die [$block getDieArea]
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+
+# Bumps
+# VDD bumps lie on a 50 um grid from (25, 25) and VSS bumps on the same grid offset by 25 um in x
+# and y. The M8 and M9 straps of each net repeat every 10 um with the two nets 5 um apart, so every
+# bump sits on a strap crossing of its own net.
+set bump_pitch 50.0
+set mesh_pitch 10.0
+set mesh_width 1.6
+set bumps {}
+foreach {net first} {VDD 25.0 VSS 50.0} {
+  for {set x $first} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
+    for {set y $first} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
+      lappend bumps [list $net $x $y]
+    }
+  }
+}
+
+# Straps are placed by the offset of their lower or left edge from the core origin. This gives the
+# offset that puts a VDD strap centre on a bump column or row.
+proc strap_offset {centre origin width pitch} {
+  set offset [expr {fmod($centre - $width / 2 - $origin, $pitch)}]
+  if {$offset < 0} {
+    set offset [expr {$offset + $pitch}]
+  }
+  return $offset
+}
+
+# Standard cell grid
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing [expr {$mesh_pitch / 2 - 0.544}] -pitch $mesh_pitch \
+  -offset [strap_offset 25.0 $core_x0 0.544 $mesh_pitch]
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -pitch $mesh_pitch \
+  -offset [strap_offset 25.0 $core_y0 $mesh_width $mesh_pitch]
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -pitch $mesh_pitch \
+  -offset [strap_offset 25.0 $core_x0 $mesh_width $mesh_pitch]
+
+# Vias above M6 need a wider cut pitch than pdngen's default to meet the via spacing rules
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Slices
+# A slice's supply pins are its M6 straps, and the top's M7 straps cross them and drop vias onto them.
+define_pdn_grid -name slices -macro -cells tbm_slice -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+
+# Staging SRAMs
+# Their supply pins are M4 rows, which the M5 straps cross.
+define_pdn_grid -name srams -macro -cells fakeram7_256x32 -voltage_domains CORE -halo {1.5 1.5 1.5 1.5}
+add_pdn_connect -grid srams -layers {M4 M5}
+
+# Feed points
+# Each bump feeds its straps through a 16 um pad, so its feed points are the M9 strap of its net
+# under the pad, every 2 um along 16 um.
+set sources [open $::env(RESULTS_DIR)/power_sources.toml w]
+puts $sources "# Bump feed points of the top's supply nets, written by the power grid step"
+puts $sources {[power.sources]}
+foreach net {VDD VSS} {
+  set points {}
+  foreach bump $bumps {
+    lassign $bump bump_net x y
+    if {$bump_net ne $net} {
+      continue
+    }
+    for {set step -4} {$step <= 4} {incr step} {
+      lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + 2 * $step}]]
+    }
+  }
+  puts $sources "$net = \[[join $points {, }]\]"
+}
+close $sources
+utl::info FLW 903 "[llength $bumps] bumps, feed points in $::env(RESULTS_DIR)/power_sources.toml"

@@ -1,0 +1,54 @@
+# Top level (igloo_tbm) flow: synthesis, floorplan and placement in OpenROAD-flow-scripts
+
+.PHONY: top-synth top-floorplan top-place top-early top-picture top-clean
+
+FLOW_HOME ?= /opt/orfs/flow
+TOP_WORK := $(CURDIR)/$(BUILD)/flow/igloo_tbm
+TOP_RESULTS := $(TOP_WORK)/results/asap7/igloo_tbm/base
+TOP_STAMPS := $(TOP_WORK)/stamps
+TOP_STAGE := flow/igloo_tbm/stage.sh
+
+TOP_DESIGN ?= designs/igloo_tbm.json
+TOP_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN))
+TOP_SDC := $(sort $(wildcard constraints/igloo_tbm_*.sdc)) /opt/signoff/sdc.tcl
+TOP_HOOKS := flow/igloo_tbm/config.mk $(addprefix flow/igloo_tbm/,floorplan.tcl post_floorplan.tcl pdn.tcl after_global_place.tcl) \
+  $(sort $(wildcard flow/common/*.tcl))
+TOP_SLICE_VIEWS ?= $(CURDIR)/$(BUILD)/flow/tbm_slice/abstract
+TOP_VIEWS := $(sort $(wildcard $(TOP_SLICE_VIEWS)/tbm_slice*.lef $(TOP_SLICE_VIEWS)/tbm_slice*.lib))
+
+# Yosys would map flops to DFFHQx4, which has no scan twin. The platform sets this list, so it goes
+# on the command line.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/igloo_tbm/config.mk WORK_HOME=$(TOP_WORK) TOP_DESIGN=$(abspath $(TOP_DESIGN)) \
+  SLICE_VIEWS=$(TOP_SLICE_VIEWS) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(TOP_DONT_USE)"
+
+top-synth:
+	$(TOP_STAGE) $(TOP_STAMPS)/synth.hash $(TOP_RESULTS)/1_2_yosys.v \
+	  $(TOP_DESIGN) $(TOP_RTL) flow/igloo_tbm/config.mk flow/igloo_tbm/synth_keep.tcl -- \
+	  $(TOP_ORFS) do-yosys-canonicalize do-yosys
+
+top-floorplan: top-synth
+	$(TOP_STAGE) $(TOP_STAMPS)/floorplan.hash $(TOP_RESULTS)/2_floorplan.odb \
+	  $(TOP_STAMPS)/synth.hash $(TOP_SDC) $(TOP_HOOKS) $(TOP_VIEWS) -- \
+	  bash -c 'cp constraints/igloo_tbm_flow.sdc $(TOP_RESULTS)/1_2_yosys.sdc && $(TOP_ORFS) do-1_synth do-floorplan'
+
+top-place: top-floorplan
+	$(TOP_STAGE) $(TOP_STAMPS)/place.hash $(TOP_RESULTS)/3_place.odb \
+	  $(TOP_STAMPS)/floorplan.hash $(TOP_SDC) $(TOP_HOOKS) $(TOP_VIEWS) -- \
+	  $(TOP_ORFS) do-place
+
+# Constraints and taps before routing, on the synthesized netlist unless TOP_EARLY names a database
+TOP_EARLY ?= $(TOP_RESULTS)/1_2_yosys.v
+
+top-early: top-synth
+	signoff run signoff/igloo_tbm.toml --early $(TOP_EARLY) --out $(BUILD)/signoff/early_igloo_tbm
+
+# Placement picture, macros in grey and standard cells coloured by unit
+top-picture: top-place
+	IMAGE_ODB=$(TOP_RESULTS)/3_place.odb IMAGE_PNG=$(TOP_WORK)/igloo_tbm_place.png \
+	  openroad -exit -no_init flow/igloo_tbm/picture.tcl
+
+top-clean:
+	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/objects $(TOP_WORK)/reports $(TOP_STAMPS)
