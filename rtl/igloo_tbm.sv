@@ -106,7 +106,7 @@ module igloo_tbm (
   logic [3:0][63:0]    res_data;
   logic [3:0]          ld_valid;
   logic [3:0]          ld_ready;
-  logic [3:0][127:0]   ld_data;
+  logic [127:0]        ld_data;
   logic [4:0][11:0]    scan_chain;
 
   logic                aw_valid;
@@ -267,7 +267,7 @@ module igloo_tbm (
     .res_data   (res_data[0]),
     .ld_valid   (ld_valid[0]),
     .ld_ready   (ld_ready[0]),
-    .ld_data    (ld_data[0])
+    .ld_data    (ld_data)
   );
 
   tbm_slice u_slice1 (
@@ -290,7 +290,7 @@ module igloo_tbm (
     .res_data   (res_data[1]),
     .ld_valid   (ld_valid[1]),
     .ld_ready   (ld_ready[1]),
-    .ld_data    (ld_data[1])
+    .ld_data    (ld_data)
   );
 
   tbm_slice u_slice2 (
@@ -313,7 +313,7 @@ module igloo_tbm (
     .res_data   (res_data[2]),
     .ld_valid   (ld_valid[2]),
     .ld_ready   (ld_ready[2]),
-    .ld_data    (ld_data[2])
+    .ld_data    (ld_data)
   );
 
   tbm_slice u_slice3 (
@@ -336,7 +336,7 @@ module igloo_tbm (
     .res_data   (res_data[3]),
     .ld_valid   (ld_valid[3]),
     .ld_ready   (ld_ready[3]),
-    .ld_data    (ld_data[3])
+    .ld_data    (ld_data)
   );
 
   // load and store staging

@@ -1,10 +1,9 @@
 // Crossbar from the four quad ports to the four slices. Each slot grants one
-// port's head a cycle, round-robin, from registered state, and the registered
-// one-hot grant selects that port's data into the slot's output register in
-// the next cycle. The output drives the slice's quad port and has a skid
-// register behind it, and a slot only grants while the quad arriving in the
-// next cycle is sure to find room. Quads of one port stay in order because
-// only heads compete.
+// port's head a cycle, round-robin, and the grant selects that port's data
+// straight into the slot's output register, which drives the slice's quad
+// port. A slot grants whenever its output is empty or being taken, so the
+// output register needs no skid behind it. Quads of one port stay in order
+// because only heads compete.
 module tbm_distributor (
   input  logic              clk,
   input  logic              rst_n,
@@ -24,12 +23,8 @@ module tbm_distributor (
 
   logic [3:0][3:0] request;
   logic [3:0][3:0] grant;
-  logic [3:0][3:0] grant_q;
   logic [3:0][3:0] last_grant;
   logic [3:0]      room;
-  logic [3:0]      moving;
-  logic [3:0]      take;
-  logic [3:0]      skid_valid;
 
   // requests by slot
   always_comb begin
@@ -40,19 +35,7 @@ module tbm_distributor (
     end
   end
 
-  // A slot has room for a grant when its output holds at most one quad after
-  // this cycle. The skid is only full while the output is full.
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      moving[s] = |grant_q[s];
-      take[s] = slice_quad_valid[s] & slice_quad_ready[s];
-      if (take[s]) begin
-        room[s] = ~(skid_valid[s] & moving[s]);
-      end else begin
-        room[s] = ~(slice_quad_valid[s] & (skid_valid[s] | moving[s]));
-      end
-    end
-  end
+  assign room = ~slice_quad_valid | slice_quad_ready;
 
   // Round-robin grant. Priority starts at the port after the last winner, and
   // a port wins if it requests and no port of higher priority does.
@@ -81,10 +64,8 @@ module tbm_distributor (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      grant_q    <= '0;
       last_grant <= {4{4'b0001}};
     end else begin
-      grant_q <= grant;
       for (int s = 0; s < 4; s++) begin
         if (|grant[s]) begin
           last_grant[s] <= grant[s];
@@ -93,44 +74,32 @@ module tbm_distributor (
     end
   end
 
-  assign quad_pending = moving | slice_quad_valid | skid_valid;
+  assign quad_pending = slice_quad_valid;
 
-  // output and skid registers of each slot
+  // output register of each slot
   for (genvar s = 0; s < 4; s++) begin : g_out
     logic [252:0] incoming;
     logic [252:0] output_stored;
-    logic [252:0] skid_stored;
-    logic         output_free;
     logic         output_load;
-    logic         skid_load;
     logic         output_clk;
-    logic         skid_clk;
 
     always_comb begin
       incoming = '0;
       for (int p = 0; p < 4; p++) begin
-        incoming = incoming | ({253{grant_q[s][p]}} & head_data[p]);
+        incoming = incoming | ({253{grant[s][p]}} & head_data[p]);
       end
     end
 
-    assign output_free = ~slice_quad_valid[s] | slice_quad_ready[s];
-    assign output_load = output_free & (skid_valid[s] | moving[s]);
-    assign skid_load = moving[s] & ~(output_free & ~skid_valid[s]);
+    assign output_load = |grant[s];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         slice_quad_valid[s] <= 1'b0;
-        skid_valid[s]       <= 1'b0;
       end else begin
         if (output_load) begin
           slice_quad_valid[s] <= 1'b1;
         end else if (slice_quad_ready[s]) begin
           slice_quad_valid[s] <= 1'b0;
-        end
-        if (skid_load) begin
-          skid_valid[s] <= 1'b1;
-        end else if (output_free) begin
-          skid_valid[s] <= 1'b0;
         end
       end
     end
@@ -142,19 +111,8 @@ module tbm_distributor (
       .gated_clk   (output_clk)
     );
 
-    tbm_clock_gate u_skid_gate (
-      .clk         (clk),
-      .enable      (skid_load),
-      .test_enable (test_mode),
-      .gated_clk   (skid_clk)
-    );
-
     always_ff @(posedge output_clk) begin
-      output_stored <= skid_valid[s] ? skid_stored : incoming;
-    end
-
-    always_ff @(posedge skid_clk) begin
-      skid_stored <= incoming;
+      output_stored <= incoming;
     end
 
     assign slice_quad_data[s] = output_stored;

@@ -1,9 +1,8 @@
 // Two-entry buffer of one quad port, written straight from the pins into
 // clock-gated entries, with ready from a flop. The distributor pops the head
-// in the cycle it grants it and reads the popped entry in the next cycle, so
-// head_data follows the previous cycle's read pointer. A quad accepted while
-// a tile command for its slot waits at the port is held until the command
-// has left.
+// in the cycle it grants it and copies the head's data in the same cycle. A
+// quad accepted while a tile command for its slot waits at the port is held
+// until the command has left.
 module tbm_quad_ingress (
   input  logic         clk,
   input  logic         rst_n,
@@ -35,7 +34,6 @@ module tbm_quad_ingress (
   logic         hold_in;
   logic         write_ptr;
   logic         read_ptr;
-  logic         data_ptr;
 
   assign accept = quad_valid & quad_ready;
   assign hold_in = cmd_waiting & (quad_data[237:236] == cmd_slot);
@@ -68,7 +66,6 @@ module tbm_quad_ingress (
     if (!rst_n) begin
       write_ptr   <= 1'b0;
       read_ptr    <= 1'b0;
-      data_ptr    <= 1'b0;
       entry_valid <= 2'b00;
       entry_hold  <= 2'b00;
       quad_seen   <= 1'b0;
@@ -79,7 +76,6 @@ module tbm_quad_ingress (
       if (head_pop) begin
         read_ptr <= ~read_ptr;
       end
-      data_ptr    <= read_ptr;
       entry_valid <= entry_valid_next;
       quad_seen   <= accept;
       for (int e = 0; e < 2; e++) begin
@@ -110,7 +106,7 @@ module tbm_quad_ingress (
   end
 
   // The slice format drops the slot and the reserved bits.
-  assign head_data = {entry_data[data_ptr][254:238], entry_data[data_ptr][235:0]};
+  assign head_data = {entry_data[read_ptr][254:238], entry_data[read_ptr][235:0]};
 
   // quads of each slot that the waiting command must wait for
   always_comb begin

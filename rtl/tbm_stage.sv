@@ -17,7 +17,7 @@ module tbm_stage (
 
   output logic [3:0]        ld_valid,
   input  logic [3:0]        ld_ready,
-  output logic [3:0][127:0] ld_data,
+  output logic [127:0]      ld_data,
 
   output logic              w_valid,
   input  logic              w_ready,
@@ -399,10 +399,10 @@ module tbm_stage (
   logic [127:0]      r_seen_data;
   logic              r_seen_last;
   logic              r_seen_error;
-  logic [3:0]        ld_free;
+  logic              ld_free;
   logic [3:0]        ld_load;
   logic [3:0]        ld_delivered;
-  logic [3:0]        ld_clk;
+  logic              ld_clk;
   logic [3:0][6:0]   load_count;
   logic [3:0][6:0]   load_count_next;
   logic [3:0]        load_empty;
@@ -446,14 +446,16 @@ module tbm_stage (
   assign r_beat_error = r_seen_error;
 
   // A beat passes to its slice when the slot's region is empty, no read of
-  // the slot is pending and the slice's load register is free. Regions drain
-  // in slot order while the R channel is closed.
-  assign ld_free = ~ld_valid | ld_ready;
+  // the slot is pending and the load register is free. Regions drain in slot
+  // order while the R channel is closed. The four slices share one load
+  // register, because a slice holds ld_ready high for the whole load and at
+  // most one beat a cycle enters the register.
+  assign ld_free = ~|(ld_valid & ~ld_ready);
   assign load_pending = |load_pending_slot;
-  assign load_consume = load_pending_slot & ld_free;
-  assign r_pass = r_seen & |(r_seen_slot & load_empty & ~load_pending_slot & ld_free);
+  assign load_consume = load_pending_slot & {4{ld_free}};
+  assign r_pass = r_seen & ld_free & |(r_seen_slot & load_empty & ~load_pending_slot);
   assign load_write = r_seen & ~r_pass;
-  assign load_backlog = ~load_empty & ld_free;
+  assign load_backlog = ~load_empty & {4{ld_free}};
   assign load_read = |load_backlog & ~r_ready & ~load_write & (~load_pending | |load_consume);
 
   always_comb begin
@@ -540,22 +542,16 @@ module tbm_stage (
     end
   end
 
-  // slice load registers
-  for (genvar s = 0; s < 4; s++) begin : g_ld
-    tbm_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (ld_load[s]),
-      .test_enable (test_mode),
-      .gated_clk   (ld_clk[s])
-    );
+  // shared load register
+  tbm_clock_gate u_ld_gate (
+    .clk         (clk),
+    .enable      (|ld_load),
+    .test_enable (test_mode),
+    .gated_clk   (ld_clk)
+  );
 
-    logic [127:0] stored;
-
-    always_ff @(posedge ld_clk[s]) begin
-      stored <= load_pending_slot[s] ? load_read_data : r_seen_data;
-    end
-
-    assign ld_data[s] = stored;
+  always_ff @(posedge ld_clk) begin
+    ld_data <= load_pending ? load_read_data : r_seen_data;
   end
 
 endmodule
