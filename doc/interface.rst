@@ -572,7 +572,10 @@ right in ``res_data[63:32]``. A raw store sends 1024 beats of one sample each
 in memory order, beat k being sample k mod 4 of pixel k div 4 in raster order,
 as the 64-bit word of `Memory layout`_. A load takes 512 beats, beat b
 carrying samples 2b and 2b + 1 in memory order in ``ld_data[63:0]`` and
-``ld_data[127:64]``.
+``ld_data[127:64]``. Once its pipeline has drained, the slice holds ``ld_ready``
+high from the start of a load until its last beat, so a load runs at one
+beat a cycle. ``quad_ready`` is high whenever the slice is idle and not in the cycle
+after a blended quad.
 
 With ``BLEND_LANES`` = 2 the slice holds ``quad_ready`` low in the cycle after
 it takes a quad whose ``blend`` bit is 1.

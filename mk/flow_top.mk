@@ -42,8 +42,11 @@ top-place: top-floorplan
 # Constraints and taps before routing, on the synthesized netlist unless TOP_EARLY names a database
 TOP_EARLY ?= $(TOP_RESULTS)/1_2_yosys.v
 
+# The slice stands as its RTL's ports unless TOP_EARLY_VIEWS=abstract
+TOP_EARLY_VIEWS ?= rtl
+
 top-early: top-synth
-	signoff run signoff/igloo_tbm.toml --early $(TOP_EARLY) --out $(BUILD)/signoff/early_igloo_tbm
+	signoff run signoff/igloo_tbm.toml -D views=$(TOP_EARLY_VIEWS) --early $(TOP_EARLY) --out $(BUILD)/signoff/early_igloo_tbm
 
 # Placement picture, macros in grey and standard cells coloured by unit
 top-picture: top-place

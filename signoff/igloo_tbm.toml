@@ -1,5 +1,18 @@
-include = "signoff/igloo_tbm.limits.toml"
+# The slice's views: -D views=rtl where no abstract has been built yet (early
+# runs on the synthesized netlist in CI), else the abstract of the built slice.
+include = ["signoff/igloo_tbm.limits.toml", "signoff/igloo_tbm.views_$views.toml"]
 design = "designs/igloo_tbm.json"
+
+[vars]
+views = "abstract"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/igloo_tbm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/igloo_tbm_shift.sdc"]
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -14,3 +27,24 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains and lockup latches are stitched after global placement"
+
+# The tester drives scan_in 2.5 ns after its test_clk edge, within 0.5 ns,
+# against u_slice0's group clock.
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [2.0, 3.0]
+
+# The last lockup latch opens on the falling edge of the top's group clock
+# and its output settles within 1.0 ns of the next rising edge.
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 3.85]
+
+# In shift the tester holds the functional inputs and ignores the outputs.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]

@@ -22,8 +22,8 @@ export ADDITIONAL_LIBS = $(SRAM_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64
 
 # The SRAM has a typical view only, so both corners read it (derated in the SDC)
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(wildcard $(SLICE_VIEWS)/tbm_slice*SS*.lib)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(wildcard $(SLICE_VIEWS)/tbm_slice*FF*.lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(wildcard $(SLICE_VIEWS)/tbm_slice_slow.lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(wildcard $(SLICE_VIEWS)/tbm_slice_fast.lib)
 
 # Synthesis
 export CORNER = WC
@@ -41,8 +41,16 @@ export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 909
 
 # Floorplan
-export DIE_AREA = 0 0 420 210
-export CORE_AREA = 1.08 1.08 418.92 208.92
+# The die follows the slice's outline: four slices and three 12 um channels,
+# a 28 um band on each side (the west one holds the command port, ring head,
+# clock control and test pins), rounded up to 8 um, and half as tall as wide.
+# With a 90.8 um slice that is 456 x 228 um, which leaves a 51.8 um south
+# strip and a 40 um north strip around the 136 um slices.
+SLICE_WIDTH := $(shell awk '$$1 == "SIZE" { print $$2; exit }' $(SLICE_VIEWS)/tbm_slice.lef 2>/dev/null)
+TOP_WIDTH := $(shell awk -v w=$(SLICE_WIDTH) 'BEGIN { x = 4 * w + 3 * 12 + 2 * 28; print 8 * int((x + 7.999) / 8) }')
+TOP_HEIGHT := $(shell awk -v w=$(TOP_WIDTH) 'BEGIN { print w / 2 }')
+export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
+export CORE_AREA = 1.08 1.08 $(shell awk -v w=$(TOP_WIDTH) -v h=$(TOP_HEIGHT) 'BEGIN { print w - 1.08, h - 1.08 }')
 export FOOTPRINT_TCL = $(TOP_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/post_floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.5
