@@ -91,7 +91,8 @@
   "model": "model/tbm_ref_pkg.sv",
   "macros": [
     "fakeregfile_128x64",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "tbm_slice"
   ],
   "platform": "asap7",
   "flow": {

@@ -504,8 +504,8 @@ Ring reset
   with the block. ``ring_out`` is 0x00 while ``ring_rst_n`` is low, from the
   moment the pin falls. A request in progress is dropped without an answer,
   ``SCRATCH`` is cleared, and the core domain keeps running, its counters
-  included. The ring takes requests again from the fourth ``ring_clk`` edge
-  after ``ring_rst_n`` rises.
+  included. A header is taken again if it is sampled at the fifth
+  ``ring_clk`` edge after ``ring_rst_n`` rises, or later.
 
 Slice ports
 -----------

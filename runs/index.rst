@@ -38,3 +38,13 @@ cell area. Each run has its record beside this page.
      - not routed
      - 4,580.7
      - Slice placement with two blend lanes
+   * - top_place_first
+     - top
+     - detailed placement
+     - -92.2
+     - -374.8
+     - +13.0
+     - not routed
+     - not routed
+     - see record
+     - Top level, first placement with the real slice views

@@ -923,15 +923,16 @@ module igloo_tbm_tb;
     return state;
   endfunction
 
-  // Pipeline cases of the model checking document, each at a position of its
-  // own in slot 0, with its quads on sample 0 or 2 and fillers on the next
+  // Pipeline cases P1 to P4 of the model checking page, section Testbench
+  // cases. Each case has a position of its own in slot 0, with its quads on
+  // sample 0 and fillers on sample 1.
   function automatic quad_t case_quad(int position, bit [2:0] func, bit [23:0] depth, bit [31:0] color, bit blend);
     quad_t q;
     q = noise();
     q.slot = 2'd0;
     q.qx = 3'(position);
     q.qy = 3'(position / 8);
-    q.sample = 2'(2 * (position / 64));
+    q.sample = 2'd0;
     q.coverage = 4'hF;
     q.color_mask = 4'hF;
     q.depth_write = 1'b1;
@@ -1007,20 +1008,24 @@ module igloo_tbm_tb;
       position++;
     end
 
-    // P4: B after a blended A, then B failing the depth test with a third
-    // quad right behind it
-    for (int round = 0; round < 2; round++) begin
-      if (round == 1) begin
+    // P4: B after a blended A, then the B of P1, whose depth test needs A's
+    // depth, and last B failing the depth test with a third quad right
+    // behind it
+    for (int round = 0; round < 3; round++) begin
+      if (round == 2) begin
         cmd_queue.push_back(64'hF_FFF0_C704);
         wait_sent();
         wait_cycles(8);
       end
       for (int k = 2; k <= 9; k++) begin
         first = case_quad(position, FUNC_ALWAYS, 24'h400000, 32'h80402010, 1'b1);
-        second = case_quad(position, round == 0 ? FUNC_ALWAYS : FUNC_NEVER, 24'h200000, 32'h40202020, 1'b1);
+        if (round == 1)
+          second = case_quad(position, FUNC_LESS, 24'h600000, 32'h000000FF, 1'b0);
+        else
+          second = case_quad(position, round == 0 ? FUNC_ALWAYS : FUNC_NEVER, 24'h200000, 32'h40202020, 1'b1);
         quads = '{first, second};
         edges = '{0, k};
-        if (round == 1) begin
+        if (round == 2) begin
           quads.push_back(case_quad(position, FUNC_ALWAYS, 24'h300000, 32'h20101010, 1'b1));
           edges.push_back(k + 1);
         end
@@ -1028,6 +1033,8 @@ module igloo_tbm_tb;
         wait_cycles(16);
         if (round == 0)
           expect_outcome($sformatf("P4 k = %0d", k), first, 32'hA050382C, 24'h200000, 8'd0);
+        else if (round == 1)
+          expect_outcome($sformatf("P4 depth k = %0d", k), first, 32'h80402010, 24'h400000, 8'd0);
         else
           expect_outcome($sformatf("P4 repeat k = %0d", k), first, 32'h90482C1E, 24'h300000, 8'd1);
         position++;
@@ -1371,9 +1378,9 @@ module igloo_tbm_tb;
     u_memory.w_ready_percent = 100;
   endtask
 
-  // Memory cases of the model checking document. Each starts with 0x5A bytes
-  // at A and B and slots 0 and 1 cleared to different depths, and the memory
-  // applies every write at its response.
+  // Memory cases O1 to O6 of the model checking page, section Testbench
+  // cases. Each starts with 0x5A bytes at A and B and slots 0 and 1 cleared
+  // to different depths, and the memory applies every write at its response.
   localparam bit [39:0] CASE_A = 40'h00_0010_0000;
   localparam bit [39:0] CASE_B = 40'h00_0020_0000;
   localparam bit [63:0] DEPTH_MASK = 64'h0000_0000_FFFF_FF00;

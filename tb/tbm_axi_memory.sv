@@ -46,7 +46,6 @@ module tbm_axi_memory
   int r_delay_max = 4;
   bit interleave_r = 1'b0;
   bit commit_at_b = 1'b0;
-  bit hold_b = 1'b0;
   int first_read_id = -1;
   int aw_hold = 0;
   int w_hold = 0;
@@ -83,6 +82,9 @@ module tbm_axi_memory
   pending_t b_queue [$];
   pending_t r_queue [4][$];
   int store_remaining [int];
+  longint unsigned store_first [int];
+  longint unsigned store_end [int];
+  bit store_issued [int];
   int load_requests [int];
   int load_beats [int];
   int w_beat_index = 0;
@@ -143,6 +145,8 @@ module tbm_axi_memory
     foreach (bursts[i])
       write_expected[bursts[i].order].push_back(bursts[i]);
     store_remaining[bursts[0].order] = bursts.size();
+    store_first[bursts[0].order] = longint'(bursts[0].address);
+    store_end[bursts[0].order] = longint'(bursts[0].address) + 256 * bursts.size();
   endfunction
 
   function automatic void expect_load(axi_burst bursts[$]);
@@ -175,6 +179,9 @@ module tbm_axi_memory
     write_open.delete();
     write_early.delete();
     store_remaining.delete();
+    store_first.delete();
+    store_end.delete();
+    store_issued.delete();
     load_requests.delete();
     load_beats.delete();
     w_beat_index = 0;
@@ -265,12 +272,14 @@ module tbm_axi_memory
         if (burst == null)
           fail($sformatf("write burst at 0x%010h is not the next burst of any store", awaddr));
         else begin
-          // one write ID, so bursts to one address land in issue order
-          foreach (write_expected[key])
-            if (key < burst.order)
-              foreach (write_expected[key][i])
-                if (write_expected[key][i].address == awaddr)
-                  fail($sformatf("write burst at 0x%010h issued ahead of an earlier store's burst there", awaddr));
+          // a store's first write waits for the last response of every
+          // earlier store whose range overlaps its own
+          if (!store_issued.exists(burst.order)) begin
+            store_issued[burst.order] = 1'b1;
+            foreach (store_remaining[key])
+              if (key < burst.order && store_first[key] < store_end[burst.order] && store_first[burst.order] < store_end[key])
+                fail($sformatf("first write at 0x%010h before the last write response of an earlier store over the same range", awaddr));
+          end
           foreach (load_beats[key])
             if (key < burst.order)
               fail($sformatf("write burst at 0x%010h issued before the read data of an earlier load", awaddr));
@@ -310,8 +319,12 @@ module tbm_axi_memory
           commit(entry.burst, longint'(entry.burst.address) >> 4, entry.burst.data);
         if (store_remaining.exists(entry.burst.order)) begin
           store_remaining[entry.burst.order]--;
-          if (store_remaining[entry.burst.order] == 0)
+          if (store_remaining[entry.burst.order] == 0) begin
             store_remaining.delete(entry.burst.order);
+            store_first.delete(entry.burst.order);
+            store_end.delete(entry.burst.order);
+            store_issued.delete(entry.burst.order);
+          end
         end
         b_active = 1'b0;
       end
@@ -396,7 +409,7 @@ module tbm_axi_memory
       arready = chance(ar_ready_percent);
 
       // write response, in the order of the bursts
-      if (!b_active && !hold_b && b_queue.size() > 0 && b_queue[0].due <= cycle)
+      if (!b_active && b_queue.size() > 0 && b_queue[0].due <= cycle)
         b_active = 1'b1;
       bvalid = b_active;
       bresp = b_active ? b_queue[0].burst.response[0] : 2'(cycle);

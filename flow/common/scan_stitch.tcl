@@ -34,15 +34,20 @@ for { set k 0 } { $k < $chains } { incr k } {
 }
 
 # Within a band, flops go west to east in columns as wide as the band is
-# tall, up one column and down the next.
+# tall, up one column and down the next. SCAN_DIRECTION west runs them east
+# to west instead, for a level whose chains enter on the east side.
 proc snake { segment } {
   set low [lindex $segment 0 2]
   set high [lindex $segment end 2]
   set width [expr { max(2.0, $high - $low) }]
+  set sense 1
+  if { [info exists ::env(SCAN_DIRECTION)] && $::env(SCAN_DIRECTION) eq "west" } {
+    set sense -1
+  }
   set keyed {}
   foreach flop $segment {
     lassign $flop name x y
-    set column [expr { int(floor($x / $width)) }]
+    set column [expr { int(floor($sense * $x / $width)) }]
     set along [expr { $column % 2 ? -$y : $y }]
     lappend keyed [list $column $along $name $flop]
   }

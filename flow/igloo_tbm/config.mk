@@ -65,6 +65,8 @@ export MAX_ROUTING_LAYER = M7
 export SCAN_CHAINS = 12
 export SCAN_CHAIN_START = pin:u_slice3/scan_out
 export SCAN_CHAIN_END = scan_out
+# The chains come in from u_slice3 on the east side and leave by the west pins
+export SCAN_DIRECTION = west
 export SCAN_EXCLUDE = u_core_reset* u_ring_reset*
 export SCAN_SYNC_FIRST_STAGES = *stage1*
 

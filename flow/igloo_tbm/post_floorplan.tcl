@@ -54,10 +54,12 @@ foreach slice {0 1 2 3} {
 }
 
 # The west band, beside u_slice0 and clear of a 6 um strip along the west pins, holds the command
-# port, the ring head with its core registers, the clock control with its delay line and the reset
-# synchronizers.
+# port, the ring head with its core registers, the clock control with its delay line and the ring's
+# reset synchronizer. The core reset synchronizer stays free: its pin-following output gates every
+# AXI valid and ready at once, so the placer pulls it towards the south pins, and its other paths
+# are a full cycle or bounded by the reset pin's maximum delay.
 lappend members west [make_region west [list [expr {$core_x0 + 6.0}] $slice_y0 [expr {$slice_x0 - 1.5}] \
-  [expr {$slice_top + 1.5}]] {^(u_cmd|u_ring_head|u_core_regs|u_clock_ctrl|u_core_reset|u_ring_reset)\\?/}]
+  [expr {$slice_top + 1.5}]] {^(u_cmd|u_ring_head|u_core_regs|u_clock_ctrl|u_ring_reset)\\?/}]
 
 # The other units need no region. The north pins and the slices' quad pins hold the ingress buffers
 # and the distributor in the north strip, and the SRAMs and the AXI pins hold the staging logic and
