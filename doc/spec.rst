@@ -53,7 +53,15 @@ Because lane i always serves pixel i of a quad, three lanes would fill no
 faster than two. With two lanes a blended quad occupies the blend lanes for
 two cycles and the slice holds ``quad_ready`` low in the second, which halves
 the peak rate of blended quads. Unblended quads pass at one a cycle with
-either value.
+either value. The first synthesis gave 36,994 slice cells with four lanes and
+35,009 with two, so ``BLEND_LANES`` is 2 (run slice_place_bl4). Both counts
+are about 30% over the estimate, and the outlines below grow with them.
+
+With two lanes, lanes 0 and 1 of a blended quad blend in the quad's own cycle
+and land 7 cycles after it entered. Lanes 2 and 3 stay a second cycle in C4
+and use the blend lanes of lanes 0 and 1 in the next cycle, so they land
+after 8 cycles. A lane whose source alpha is 255 blends like a replace and
+does not wait.
 
 The slice
 ---------
@@ -646,23 +654,27 @@ sqrt((A / 0.48 + 2,250) / 1.5) and height = 1.5 x width.
      - from runs
    * - slice cells
      - 27,000
-     - not yet run
+     - 35,009 synthesized, 33,352 placed (run slice_place)
    * - slice standard-cell area
      - 3,810 um\ :sup:`2`
-     - not yet run
+     - 4,580.7 um\ :sup:`2` placed (run slice_place)
    * - slice outline
      - 82 x 124 um
-     - not yet run
+     - 90.8 x 136.1 um (run slice_place)
    * - height left to the north and south bands
      - 124 - 2 x 33.6 = 56.8 um
-     - not yet run
+     - 136.1 - 2 x 33.6 = 68.9 um (run slice_place)
 
 Top outline
 ~~~~~~~~~~~
 
 The row of slices is 4 x 82 + 3 x 12 = 364 um wide. A west band of about 44 um
 for the command port, ring head, clock control and test pins and a 12 um strip
-east of ``u_slice3`` make 420 um, and the 2:1 aspect gives 210 um. In height
+east of ``u_slice3`` make 420 um, and the 2:1 aspect gives 210 um. The flow
+derives the die from the built slice instead: four slices, three 12 um
+channels and a 28 um band on each side, rounded up to 8 um and half as tall
+as wide. The slice of 90.8 x 136.1 um gives 456 x 228 um, with a 51.8 um
+south strip and a 40 um north strip. In height
 the slices take 124 um, the south strip 50 um (the 42 um staging SRAMs and
 their routing) and the north strip the remaining 36 um, so the slices' centre
 lies 7 um north of the top's.
@@ -697,16 +709,16 @@ For measured counts n_top and n_slice, the longest chain is 4 x ceil(n_slice /
      - from runs
    * - scan flops, slice
      - 5,800
-     - not yet run
+     - 5,430 (run slice_place)
    * - scan flops, top
      - 5,300
-     - not yet run
+     - 5,719 after synthesis, commit 8c75729
    * - longest chain
      - 2,378
-     - not yet run
+     - 4 x 453 + 477 = 2,289
    * - chain spread
      - 0.2%
-     - not yet run
+     - 5 flops, 0.2%
 
 Shift stagger
 ~~~~~~~~~~~~~

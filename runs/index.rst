@@ -48,3 +48,13 @@ cell area. Each run has its record beside this page.
      - not routed
      - see record
      - Top level, first placement with the real slice views
+   * - top_place
+     - top
+     - detailed placement
+     - +37.5
+     - 0
+     - +13.2
+     - not routed
+     - not routed
+     - 3,741.0
+     - Top level placement
