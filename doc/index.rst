@@ -20,9 +20,12 @@ level that holds four copies of one hardened slice.
    * - Model checking
      - the Murphi models of ordering and of the slice pipeline, what they
        check and what they leave out
+   * - Verification
+     - the testbench's runs, its figures, mutants and coverage, and what has
+       not run
    * - Design review
      - the failing cases found in the reviews of the plan, their fixes and
        the runs that cover them
    * - Integration notes
-     - what chip integration needs from the block, to be added with the
-       hand-off views
+     - what chip integration must provide: clocks, resets, the L2 and ring
+       resets, test strobes, pins and power, and the state of the views

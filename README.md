@@ -12,26 +12,53 @@ the L2 and is the head of the GPU's control ring. It is built in ASAP7 at
 one hardened slice (`tbm_slice`) placed four times, with 12 scan chains on
 staggered shift clocks.
 
-![Placed slice](runs/img/slice_place.png)
+![Placed top level with its four slices](runs/img/top_place.png)
 
-**Status: not signed off.** Both levels are placed at full size; the slice
-is being taken through the clock tree and routing. No level has a SIGNOFF
-PASS yet. Open items stand in `signoff/pending` and in the table below.
+**Status: not signed off.** Both levels are placed at full size within the
+placement-phase timing target; clock trees, routing, GDS and the full
+sign-off runs are the next work. No level has a SIGNOFF PASS. Open items
+stand in the table below and, once a full run exists, in `signoff/pending`.
 
 ## Targets and results
 
 | target | bar | measured | run, commit |
 |---|---|---|---|
-| unblended fill | at least 15,900 samples a kcycle | 16,000 | bench `fill`, TABLE_COMMIT |
-| blended fill per blend lane | at least 3,975 samples a kcycle | 4,000 (8,000 with 2 lanes) | bench `workload`, TABLE_COMMIT |
-| resolve of one slice | at least 1,980 pixels a kcycle | 2,000 | bench `resolve`, TABLE_COMMIT |
-| slice placed timing, func, SS | WNS no worse than -45 ps in this phase, 0 at sign-off | +18.5 ps (ideal clocks) | runs/slice_place, 8934c25 |
-| top placed timing, func, SS | as above | TOP_WNS | runs/top_place, TOP_COMMIT |
-| SLVT share of cells | at most 32% | 28.3% (slice, placed) | runs/slice_place, 8934c25 |
-| hold buffers | under 10% of cell area | not measured yet | |
-| shift arrival windows | at least 300 ps apart, SS and FF | not measured yet | |
-| static IR drop, top and slice | 1.8% and 0.6% at workload power | not measured yet | |
-| scan chains | 12, at most 2,400 flops, within 2% | slice segments of 452 or 453 flops | runs/slice_place, 8934c25 |
+| unblended fill | at least 15,900 samples a kcycle | 16,000 | bench `fill`, 5cce6fb |
+| blended fill per blend lane | at least 3,975 samples a kcycle | 4,000 (8,000 with 2 lanes) | bench `workload`, 5cce6fb |
+| resolve of one slice | at least 1,980 pixels a kcycle | 2,000 | bench `resolve`, 5cce6fb |
+| mutants caught, top (general, control) | 26 of 30, 14 of 20 | 26, 19 | CI, 5cce6fb |
+| mutants caught, slice (general, control) | 26 of 30, 14 of 20 | 28, 19 | CI, 5cce6fb |
+| coverage, lines and branches | 90% | top 100%, 99.7%; slice 100%, 100% | CI, 5cce6fb |
+| slice placed timing, func, SS | WNS no worse than -45 ps now, 0 at sign-off | +18.5 ps (ideal clocks) | runs/slice_place.rst, 8934c25 |
+| top placed timing, func, SS | as above | +37.5 ps (ideal clocks) | runs/top_place.rst, 5cce6fb |
+| SLVT share of cells | at most 32% | slice 28.3%, top 27.8% (placed) | runs/slice_place.rst, runs/top_place.rst |
+| scan chains | 12, at most 2,400 flops, balanced within 2% | longest 2,288, spread 0.2% | runs/top_place.rst, 5cce6fb |
+| slice cells | planned 27,000 | 35,009 synthesized (30% over, not padded) | runs/slice_place_bl4.rst |
+| top cells | planned 15,000 | 22,448 placed (50% over, not padded) | runs/top_place.rst |
+| hold buffers | under 10% of cell area | not measured yet (no clock tree) | |
+| shift arrival windows | at least 300 ps apart, SS and FF | not measured yet (no clock tree) | |
+| static IR drop | 1.8% top, 0.6% slice, at workload and shift power | not measured yet | |
+| sign-off, both levels, both modes | SIGNOFF PASS | not run yet | |
+
+The slice and top cell counts are above the plan's estimates, and the
+outlines follow them: the slice is 90.8 x 136.1 um and the top 456 x 228 um
+instead of 82 x 124 and 420 x 210. The top's flops were cut from 7,139 to
+5,719 so that the chains fit; the plan's budget for the top is 5,300.
+
+## Known limits
+
+- Several slices storing at once share the AXI write channel at 0.62 to 0.73
+  beats a cycle, not one: a beat that waits in the single-port staging SRAMs
+  costs two accesses. One slice alone resolves at the full two pixels a
+  cycle.
+- Four mutants of the top survive the bench: a delay cell of the shift
+  clock line, a reset synchronizer stage whose change the specification
+  allows, a load buffer address bit that only a one-or-two-cycle window could
+  show, and a bank read enable whose extra reads are never used. Each was
+  examined, and the verification page lists it with its reason; none is
+  visible at the ports in function.
+- Gate-level simulation, equivalence, crossings, timing with clock trees, IR
+  drop, DRC and LVS have not run yet on either level.
 
 ## Using the repository
 
