@@ -6,6 +6,12 @@ views (two blend lanes, 90.8 x 136.1 um) and the die derived from them,
 456 x 228 um. 4 threads, func constraints of sign-off at SS, ideal clocks,
 placement parasitics, no timing repair after placement.
 
+The first synthesis of the top's own logic, at commit 0a102d8, gave 28,148
+cells and 7,135 flops, against the plan's 15,000 and 5,300. With four slices
+of 5,430 flops that is about 28,860 flops, over the 28,800 that twelve chains
+of 2,400 hold, so the distributor's skid registers and three of the stage's
+four load registers were taken out at commit 8c75729, leaving 5,719 flops.
+
 The placed top missed the phase target: worst setup slack -92.2 ps, TNS
 -374.8 ps. Every path under -50 ps was a scan hop, not logic. The top's
 segments were snaked west to east, so each one began in the west band,
