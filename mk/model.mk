@@ -1,6 +1,6 @@
 # Murphi models of the ordering protocol and the slice pipeline, run outside CI
 
-.PHONY: model model-ordering model-ordering-3 model-ordering-single model-pipeline-4 model-pipeline-2
+.PHONY: model model-ordering model-ordering-3 model-ordering-single model-pipeline-4 model-pipeline-2-lower model-pipeline-2-upper
 
 MODEL_OUT := $(BUILD)/model
 MODEL_THREADS ?= 4
@@ -9,7 +9,7 @@ RUMUR_FLAGS := --deadlock-detection stuck --threads $(MODEL_THREADS) --colour of
 # Each run already takes MODEL_THREADS threads, so the runs go one at a time
 .NOTPARALLEL: model
 
-model: model-ordering model-ordering-3 model-ordering-single model-pipeline-4 model-pipeline-2
+model: model-ordering model-ordering-3 model-ordering-single model-pipeline-4 model-pipeline-2-lower model-pipeline-2-upper
 
 # Arguments: run name, model file, sed script that sets the run's constants.
 # The verifier exits non-zero on a failed check or a deadlock.
@@ -39,5 +39,8 @@ model-ordering-single:
 model-pipeline-4:
 	$(call model_run,pipeline_4,pipeline,s/^  BLEND_LANES: .*;/  BLEND_LANES: 4;/)
 
-model-pipeline-2:
-	$(call model_run,pipeline_2,pipeline,s/^  BLEND_LANES: .*;/  BLEND_LANES: 2;/)
+model-pipeline-2-lower:
+	$(call model_run,pipeline_2_lower,pipeline,s/^  BLEND_LANES: .*;/  BLEND_LANES: 2;/; s/^  UPPER_LANE: .*;/  UPPER_LANE: 0;/)
+
+model-pipeline-2-upper:
+	$(call model_run,pipeline_2_upper,pipeline,s/^  BLEND_LANES: .*;/  BLEND_LANES: 2;/; s/^  UPPER_LANE: .*;/  UPPER_LANE: 1;/)

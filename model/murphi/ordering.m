@@ -3,30 +3,39 @@
 const
   PORTS: 2;
   SLOTS: 2;
+  RANGES: 2;
   SAMPLES: 2;
   QUADS: 2;
   COMMANDS: 2;
   EVENTS: QUADS + COMMANDS;
   INGRESS_DEPTH: 2;
   PIPE_DEPTH: 2;
-  STORE_BUFFER: 1;
-  LOAD_BUFFER: 1;
+  BUFFER: 1;
+  WRITES_AHEAD: 2;
   MEMORY_QUEUE: SAMPLES * COMMANDS;
 
   -- Memory ordering. The values set here are the design, and every other
-  -- value gives one of the counterexamples in the model checking document.
+  -- value gives one of the counterexamples or checks in the model checking
+  -- document.
   LOAD_WAIT: 1;           -- a load's first read waits for 0 nothing, 1 earlier stores, 2 all open stores
-  LOAD_AFTER_TAKEN: 1;    -- 1 issues a load's reads only once its slice has taken the load
-  STORE_WAIT: 2;          -- a store waits for 0 nothing, 1 earlier loads, 2 also other slots' stores
-  STORE_WAIT_AT_SLICE: 1; -- 1 holds a waiting store before its slice starts, 0 at its first write
+  LOAD_AFTER_TAKEN: 1;    -- 1 sends a load's reads only once its slice has taken the load
+  STORE_WAIT: 1;          -- 1 holds a store until the last read data of every earlier load
+  STORE_WAIT_AT_SLICE: 1; -- 1 applies that wait before the slice starts, 0 at the first write
+  WRITE_WAIT: 1;          -- a store's first write waits for 0 nothing, 1 the last response of every
+                          -- earlier overlapping store, 2 of every earlier store, 3 only the last
+                          -- write address of every earlier overlapping store
+  WRITE_IDS: 1;           -- 1 one write ID, so memory applies writes in issue order, 2 an ID a slot
+  STORE_REGIONS: 1;       -- 1 gives the store buffer a region a slot, 0 makes it one shared queue
+  LOAD_REGIONS: 1;        -- the same for the load buffer, whose region also bounds a slot's reads
 
   -- 1 keeps a command at the port until its slice takes it, and holds a
   -- slot's next command until that slot's store has completed
   SINGLE_COMMAND: 0;
 
 type
-  port_t: 0..PORTS-1;
-  slot_t: 0..SLOTS-1;
+  port_t: scalarset(PORTS);
+  slot_t: scalarset(SLOTS);
+  range_t: scalarset(RANGES);
   sample_t: 0..SAMPLES-1;
   event_t: 0..EVENTS-1;
   event_count_t: 0..EVENTS;
@@ -39,14 +48,18 @@ type
 
   -- One quad or command. Events are numbered in the order the block
   -- accepted them, and a quad accepted in the cycle of a command is
-  -- numbered first. The done flags record which accesses have happened.
+  -- numbered first. A beat place is a memory word of the event's own
+  -- range. The done flags record which accesses have happened. For a
+  -- store, requests counts write addresses and sent the beats on W.
   event_r: record
     kind: kind_t;
     slot: slot_t;
     port: port_t;
     sample: sample_t;
+    range: range_t;
     phase: phase_t;
     requests: beat_count_t;
+    sent: beat_count_t;
     responses: beat_count_t;
     done: array [place_t] of boolean;
   end;
@@ -73,17 +86,23 @@ type
     beat: sample_t;
   end;
 
-  store_buffer_r: record
-    count: 0..STORE_BUFFER;
-    entry: array [0..STORE_BUFFER-1] of beat_r;
+  buffer_r: record
+    count: 0..BUFFER;
+    entry: array [0..BUFFER-1] of beat_r;
   end;
 
-  load_buffer_r: record
-    count: 0..LOAD_BUFFER;
-    entry: array [0..LOAD_BUFFER-1] of beat_r;
+  burst_r: record
+    event: event_t;
+    beat: sample_t;
+    data: boolean;
   end;
 
-  memory_queue_r: record
+  write_queue_r: record
+    count: 0..MEMORY_QUEUE;
+    entry: array [0..MEMORY_QUEUE-1] of burst_r;
+  end;
+
+  read_queue_r: record
     count: 0..MEMORY_QUEUE;
     entry: array [0..MEMORY_QUEUE-1] of beat_r;
   end;
@@ -95,10 +114,12 @@ var
   commands_sent: 0..COMMANDS;
   ingress: array [port_t] of ingress_r;
   slice: array [slot_t] of slice_r;
-  store_buffer: store_buffer_r;
-  load_buffer: load_buffer_r;
-  writes: memory_queue_r;
-  reads: memory_queue_r;
+  store_region: array [slot_t] of buffer_r;
+  load_region: array [slot_t] of buffer_r;
+  store_shared: buffer_r;
+  load_shared: buffer_r;
+  writes: write_queue_r;
+  reads: read_queue_r;
 
 -- Places and accesses
 
@@ -117,6 +138,11 @@ end;
 function is_store(e: event_t): boolean;
 begin
   return ev[e].kind = STORE_RAW | ev[e].kind = STORE_RESOLVE;
+end;
+
+function uses_memory(k: kind_t): boolean;
+begin
+  return k = LOAD | k = STORE_RAW | k = STORE_RESOLVE;
 end;
 
 function beats(e: event_t): beat_count_t;
@@ -152,14 +178,18 @@ begin
 end;
 
 -- The specification's order: a must reach p before b does. Tile and
--- stencil state belong to one slot, memory to all. Quads of different
--- ports on one sample have a free order.
+-- stencil state belong to one slot, a memory word to one range of all
+-- slots. Quads of different ports on one sample have a free order.
 function must_precede(a: event_t; b: event_t; p: place_t): boolean;
 begin
   if a >= b then return false; endif;
   if access(a, p) = NONE | access(b, p) = NONE then return false; endif;
   if access(a, p) = READS & access(b, p) = READS then return false; endif;
-  if p != BEAT_0 & p != BEAT_1 & ev[a].slot != ev[b].slot then return false; endif;
+  if p = BEAT_0 | p = BEAT_1 then
+    if ev[a].range != ev[b].range then return false; endif;
+  elsif ev[a].slot != ev[b].slot then
+    return false;
+  endif;
   if ev[a].kind = QUAD & ev[b].kind = QUAD & ev[a].port != ev[b].port then return false; endif;
   return true;
 end;
@@ -180,6 +210,32 @@ begin
     endif;
   endfor;
   ev[e].done[p] := true;
+end;
+
+-- Load and store buffers
+
+procedure push(var b: buffer_r; e: event_t; x: sample_t);
+begin
+  b.entry[b.count].event := e;
+  b.entry[b.count].beat := x;
+  b.count := b.count + 1;
+end;
+
+procedure pop(var b: buffer_r);
+begin
+  for i: 0..BUFFER-1 do
+    if i + 1 < b.count then
+      b.entry[i] := b.entry[i + 1];
+    endif;
+  endfor;
+  b.count := b.count - 1;
+  undefine b.entry[b.count];
+end;
+
+function store_room(s: slot_t): boolean;
+begin
+  if STORE_REGIONS = 1 then return store_region[s].count < BUFFER; endif;
+  return store_shared.count < BUFFER;
 end;
 
 -- Command unit
@@ -233,28 +289,18 @@ begin
   return false;
 end;
 
-function reads_back(f: event_t): boolean;
-begin
-  return ev[f].kind != LOAD | ev[f].responses = SAMPLES;
-end;
-
--- Earlier memory commands that a store must let finish
-function store_clear(e: event_t): boolean;
+-- Every earlier load has had its last read data
+function loads_back(e: event_t): boolean;
 begin
   for f: event_t do
-    if f < e then
-      if STORE_WAIT >= 1 & !reads_back(f) then return false; endif;
-      if STORE_WAIT = 2 & is_store(f) & ev[f].slot != ev[e].slot & ev[f].phase != DONE then
-        return false;
-      endif;
-    endif;
+    if f < e & ev[f].kind = LOAD & ev[f].responses < SAMPLES then return false; endif;
   endfor;
   return true;
 end;
 
 function store_released(e: event_t): boolean;
 begin
-  return STORE_WAIT_AT_SLICE = 0 | !is_store(e) | store_clear(e);
+  return !is_store(e) | STORE_WAIT = 0 | STORE_WAIT_AT_SLICE = 0 | loads_back(e);
 end;
 
 -- AXI master
@@ -274,57 +320,128 @@ begin
   return true;
 end;
 
-function write_allowed(e: event_t): boolean;
+-- A slot's region has room for every beat that its reads in flight will
+-- return.
+function read_credit(s: slot_t): boolean;
+var n: 0..MEMORY_QUEUE + BUFFER;
 begin
-  return STORE_WAIT_AT_SLICE = 1 | ev[e].requests > 0 | store_clear(e);
+  if LOAD_REGIONS = 0 then return true; endif;
+  n := load_region[s].count;
+  for j: 0..MEMORY_QUEUE-1 do
+    if j < reads.count then
+      if ev[reads.entry[j].event].slot = s then n := n + 1; endif;
+    endif;
+  endfor;
+  return n < BUFFER;
 end;
 
--- Memory queues keep the order of one ID
+-- A slot's stores issue their write addresses in command order, so its
+-- region returns their data in the order W needs them.
+function write_allowed(e: event_t): boolean;
+begin
+  if ev[e].requests - ev[e].sent >= WRITES_AHEAD then return false; endif;
+  if ev[e].requests > 0 then return true; endif;
+  if STORE_WAIT = 1 & STORE_WAIT_AT_SLICE = 0 & !loads_back(e) then return false; endif;
+  for f: event_t do
+    if f < e & is_store(f) then
+      if ev[f].slot = ev[e].slot & ev[f].requests < beats(f) then return false; endif;
+      if ev[f].range = ev[e].range & ev[f].phase != DONE & WRITE_WAIT = 1 then return false; endif;
+      if ev[f].phase != DONE & WRITE_WAIT = 2 then return false; endif;
+      if ev[f].range = ev[e].range & ev[f].requests < beats(f) & WRITE_WAIT = 3 then return false; endif;
+    endif;
+  endfor;
+  return true;
+end;
 
-function first_of_id(q: memory_queue_r; i: 0..MEMORY_QUEUE-1): boolean;
+-- The oldest write burst still without data, whose data W sends next
+function w_burst(): 0..MEMORY_QUEUE;
+begin
+  for j: 0..MEMORY_QUEUE-1 do
+    if j < writes.count then
+      if !writes.entry[j].data then return j; endif;
+    endif;
+  endfor;
+  return MEMORY_QUEUE;
+end;
+
+function w_data_ready(): boolean;
+var s: slot_t;
+begin
+  if w_burst() = MEMORY_QUEUE then return false; endif;
+  s := ev[writes.entry[w_burst()].event].slot;
+  if STORE_REGIONS = 1 then return store_region[s].count > 0; endif;
+  return store_shared.count > 0 & ev[store_shared.entry[0].event].slot = s;
+end;
+
+-- Memory
+
+function first_write(i: 0..MEMORY_QUEUE-1): boolean;
+begin
+  if WRITE_IDS = 1 then return i = 0; endif;
+  for j: 0..MEMORY_QUEUE-1 do
+    if j < i then
+      if ev[writes.entry[j].event].slot = ev[writes.entry[i].event].slot then return false; endif;
+    endif;
+  endfor;
+  return true;
+end;
+
+function first_read(i: 0..MEMORY_QUEUE-1): boolean;
 begin
   for j: 0..MEMORY_QUEUE-1 do
     if j < i then
-      if ev[q.entry[j].event].slot = ev[q.entry[i].event].slot then return false; endif;
+      if ev[reads.entry[j].event].slot = ev[reads.entry[i].event].slot then return false; endif;
     endif;
   endfor;
   return true;
 end;
 
-procedure remove(var q: memory_queue_r; i: 0..MEMORY_QUEUE-1);
+procedure remove_write(i: 0..MEMORY_QUEUE-1);
 begin
   for j: 0..MEMORY_QUEUE-2 do
-    if j >= i & j + 1 < q.count then
-      q.entry[j] := q.entry[j + 1];
+    if j >= i & j + 1 < writes.count then
+      writes.entry[j] := writes.entry[j + 1];
     endif;
   endfor;
-  q.count := q.count - 1;
-  undefine q.entry[q.count];
+  writes.count := writes.count - 1;
+  undefine writes.entry[writes.count];
 end;
 
-function queued(q: memory_queue_r; p: place_t): boolean;
+procedure remove_read(i: 0..MEMORY_QUEUE-1);
+begin
+  for j: 0..MEMORY_QUEUE-2 do
+    if j >= i & j + 1 < reads.count then
+      reads.entry[j] := reads.entry[j + 1];
+    endif;
+  endfor;
+  reads.count := reads.count - 1;
+  undefine reads.entry[reads.count];
+end;
+
+function writing(r: range_t; p: place_t): 0..MEMORY_QUEUE;
+var n: 0..MEMORY_QUEUE;
+begin
+  n := 0;
+  for j: 0..MEMORY_QUEUE-1 do
+    if j < writes.count then
+      if ev[writes.entry[j].event].range = r & beat_place(writes.entry[j].beat) = p then
+        n := n + 1;
+      endif;
+    endif;
+  endfor;
+  return n;
+end;
+
+function reading(r: range_t; p: place_t): boolean;
 begin
   for j: 0..MEMORY_QUEUE-1 do
-    if j < q.count then
-      if beat_place(q.entry[j].beat) = p then return true; endif;
+    if j < reads.count then
+      if ev[reads.entry[j].event].range = r & beat_place(reads.entry[j].beat) = p then
+        return true;
+      endif;
     endif;
   endfor;
   return false;
-end;
-
-function writers_of_one_slot(p: place_t): boolean;
-begin
-  for i: 0..MEMORY_QUEUE-1 do
-    for j: 0..MEMORY_QUEUE-1 do
-      if i < writes.count & j < writes.count then
-        if beat_place(writes.entry[i].beat) = p & beat_place(writes.entry[j].beat) = p
-           & ev[writes.entry[i].event].slot != ev[writes.entry[j].event].slot then
-          return false;
-        endif;
-      endif;
-    endfor;
-  endfor;
-  return true;
 end;
 
 -- Slices
@@ -347,11 +464,23 @@ begin
   undefine slice[s].step;
 end;
 
-procedure push_store_beat(e: event_t; x: sample_t);
+procedure send_store_beat(s: slot_t; x: sample_t);
 begin
-  store_buffer.entry[store_buffer.count].event := e;
-  store_buffer.entry[store_buffer.count].beat := x;
-  store_buffer.count := store_buffer.count + 1;
+  if STORE_REGIONS = 1 then
+    push(store_region[s], slice[s].command, x);
+  else
+    push(store_shared, slice[s].command, x);
+  endif;
+end;
+
+procedure take_load_beat(s: slot_t; b: beat_r);
+begin
+  assert b.event = slice[s].command & b.beat = slice[s].step "slice took data of another load";
+  perform(slice[s].command, sample_place(slice[s].step));
+  slice[s].step := slice[s].step + 1;
+  if slice[s].step = SAMPLES then
+    finish(s, DONE);
+  endif;
 end;
 
 function all_done(): boolean;
@@ -377,11 +506,15 @@ begin
     undefine slice[s].pipe;
     undefine slice[s].command;
     undefine slice[s].step;
+    store_region[s].count := 0;
+    undefine store_region[s].entry;
+    load_region[s].count := 0;
+    undefine load_region[s].entry;
   endfor;
-  store_buffer.count := 0;
-  undefine store_buffer.entry;
-  load_buffer.count := 0;
-  undefine load_buffer.entry;
+  store_shared.count := 0;
+  undefine store_shared.entry;
+  load_shared.count := 0;
+  undefine load_shared.entry;
   writes.count := 0;
   undefine writes.entry;
   reads.count := 0;
@@ -415,25 +548,43 @@ end;
 
 -- Command port
 
-ruleset s: slot_t; k: kind_t do
-  rule "host sends a command"
-    k != QUAD & commands_sent < COMMANDS & command_ready()
-  ==>
-  var e: event_t;
-  begin
-    e := next_event;
-    ev[e].kind := k;
-    ev[e].slot := s;
-    ev[e].phase := PENDING;
-    if k = LOAD | k = STORE_RAW | k = STORE_RESOLVE then
-      ev[e].requests := 0;
-      ev[e].responses := 0;
+procedure accept_command(s: slot_t; k: kind_t);
+var e: event_t;
+begin
+  e := next_event;
+  ev[e].kind := k;
+  ev[e].slot := s;
+  ev[e].phase := PENDING;
+  if uses_memory(k) then
+    ev[e].requests := 0;
+    ev[e].responses := 0;
+    if k != LOAD then
+      ev[e].sent := 0;
     endif;
-    for q: place_t do
-      ev[e].done[q] := false;
-    endfor;
-    next_event := next_event + 1;
-    commands_sent := commands_sent + 1;
+  endif;
+  for q: place_t do
+    ev[e].done[q] := false;
+  endfor;
+  next_event := next_event + 1;
+  commands_sent := commands_sent + 1;
+end;
+
+ruleset s: slot_t; k: kind_t do
+  rule "host sends a tile command"
+    k != QUAD & !uses_memory(k) & commands_sent < COMMANDS & command_ready()
+  ==>
+  begin
+    accept_command(s, k);
+  end;
+end;
+
+ruleset s: slot_t; k: kind_t; r: range_t do
+  rule "host sends a load or store"
+    uses_memory(k) & commands_sent < COMMANDS & command_ready()
+  ==>
+  begin
+    ev[next_event].range := r;
+    accept_command(s, k);
   end;
 end;
 
@@ -533,11 +684,11 @@ ruleset s: slot_t do
   end;
 
   rule "slice sends a raw store beat"
-    running(s, STORE_RAW) & store_buffer.count < STORE_BUFFER
+    running(s, STORE_RAW) & store_room(s)
   ==>
   begin
     perform(slice[s].command, sample_place(slice[s].step));
-    push_store_beat(slice[s].command, slice[s].step);
+    send_store_beat(s, slice[s].step);
     slice[s].step := slice[s].step + 1;
     if slice[s].step = SAMPLES then
       finish(s, WRITING);
@@ -545,38 +696,34 @@ ruleset s: slot_t do
   end;
 
   rule "slice sends a resolved beat"
-    running(s, STORE_RESOLVE) & store_buffer.count < STORE_BUFFER
+    running(s, STORE_RESOLVE) & store_room(s)
   ==>
   begin
     perform(slice[s].command, SAMPLE_0);
     perform(slice[s].command, SAMPLE_1);
-    push_store_beat(slice[s].command, 0);
+    send_store_beat(s, 0);
     finish(s, WRITING);
   end;
 
-  -- The load buffer offers its oldest beat to the slice of that beat's
-  -- slot. A slice that is loading takes it without a tag check, so data
-  -- of another load would be written into the tile.
-  rule "slice takes a load beat"
-    running(s, LOAD)
-    & load_buffer.count > 0
-    & ev[load_buffer.entry[0].event].slot = s
+  -- A loading slice takes the beat at the head of its region, or of the
+  -- shared buffer when that beat is of its slot, without a tag check.
+  rule "slice takes a load beat from its region"
+    LOAD_REGIONS = 1 & running(s, LOAD) & load_region[s].count > 0
   ==>
   begin
-    assert load_buffer.entry[0].event = slice[s].command
-           & load_buffer.entry[0].beat = slice[s].step "slice took data of another load";
-    perform(slice[s].command, sample_place(slice[s].step));
-    for i: 0..LOAD_BUFFER-1 do
-      if i + 1 < load_buffer.count then
-        load_buffer.entry[i] := load_buffer.entry[i + 1];
-      endif;
-    endfor;
-    load_buffer.count := load_buffer.count - 1;
-    undefine load_buffer.entry[load_buffer.count];
-    slice[s].step := slice[s].step + 1;
-    if slice[s].step = SAMPLES then
-      finish(s, DONE);
-    endif;
+    take_load_beat(s, load_region[s].entry[0]);
+    pop(load_region[s]);
+  end;
+
+  rule "slice takes a load beat from the shared buffer"
+    LOAD_REGIONS = 0
+    & running(s, LOAD)
+    & load_shared.count > 0
+    & ev[load_shared.entry[0].event].slot = s
+  ==>
+  begin
+    take_load_beat(s, load_shared.entry[0]);
+    pop(load_shared);
   end;
 end;
 
@@ -589,6 +736,7 @@ ruleset e: event_t do
     & (ev[e].phase = PENDING | ev[e].phase = IN_SLICE)
     & ev[e].requests < SAMPLES
     & read_allowed(e)
+    & read_credit(ev[e].slot)
     & reads.count < MEMORY_QUEUE
   ==>
   begin
@@ -597,40 +745,59 @@ ruleset e: event_t do
     reads.count := reads.count + 1;
     ev[e].requests := ev[e].requests + 1;
   end;
+
+  rule "master sends a write address"
+    e < next_event
+    & is_store(e)
+    & (ev[e].phase = IN_SLICE | ev[e].phase = WRITING)
+    & ev[e].requests < beats(e)
+    & write_allowed(e)
+    & writes.count < MEMORY_QUEUE
+  ==>
+  begin
+    writes.entry[writes.count].event := e;
+    writes.entry[writes.count].beat := ev[e].requests;
+    writes.entry[writes.count].data := false;
+    writes.count := writes.count + 1;
+    ev[e].requests := ev[e].requests + 1;
+  end;
 end;
 
+-- W sends the data of the write addresses in their order, taking each
+-- beat from its slot's region or from the head of the shared buffer.
 rule "master sends a write beat"
-  store_buffer.count > 0
-  & write_allowed(store_buffer.entry[0].event)
-  & writes.count < MEMORY_QUEUE
+  w_data_ready()
 ==>
-var e: event_t;
+var i: 0..MEMORY_QUEUE-1; e: event_t; b: beat_r;
 begin
-  e := store_buffer.entry[0].event;
-  writes.entry[writes.count] := store_buffer.entry[0];
-  writes.count := writes.count + 1;
-  ev[e].requests := ev[e].requests + 1;
-  for i: 0..STORE_BUFFER-1 do
-    if i + 1 < store_buffer.count then
-      store_buffer.entry[i] := store_buffer.entry[i + 1];
-    endif;
-  endfor;
-  store_buffer.count := store_buffer.count - 1;
-  undefine store_buffer.entry[store_buffer.count];
+  i := w_burst();
+  e := writes.entry[i].event;
+  if STORE_REGIONS = 1 then
+    b := store_region[ev[e].slot].entry[0];
+    pop(store_region[ev[e].slot]);
+  else
+    b := store_shared.entry[0];
+    pop(store_shared);
+  endif;
+  assert b.event = e & b.beat = writes.entry[i].beat "write data of another burst";
+  writes.entry[i].data := true;
+  ev[e].sent := ev[e].sent + 1;
 end;
 
--- Memory. A write takes effect when its response is sent, and reads of
--- another ID may be answered first.
+-- Memory. A write takes effect when its response is sent. Writes of one
+-- ID take effect in issue order, and reads of one ID return in issue
+-- order, but reads and writes, and requests of different IDs, are served
+-- in any order.
 
 ruleset i: 0..MEMORY_QUEUE-1 do
   rule "memory writes a beat and responds"
-    i < writes.count & first_of_id(writes, i)
+    i < writes.count & writes.entry[i].data & first_write(i)
   ==>
   var e: event_t;
   begin
     e := writes.entry[i].event;
     perform(e, beat_place(writes.entry[i].beat));
-    remove(writes, i);
+    remove_write(i);
     ev[e].responses := ev[e].responses + 1;
     if ev[e].responses = beats(e) then
       assert ev[e].phase = WRITING "last write response before the slice finished the store";
@@ -639,15 +806,22 @@ ruleset i: 0..MEMORY_QUEUE-1 do
   end;
 
   rule "memory returns a read beat"
-    i < reads.count & first_of_id(reads, i) & load_buffer.count < LOAD_BUFFER
+    i < reads.count
+    & first_read(i)
+    & (LOAD_REGIONS = 1 | load_shared.count < BUFFER)
   ==>
-  var e: event_t;
+  var e: event_t; s: slot_t;
   begin
     e := reads.entry[i].event;
+    s := ev[e].slot;
     perform(e, beat_place(reads.entry[i].beat));
-    load_buffer.entry[load_buffer.count] := reads.entry[i];
-    load_buffer.count := load_buffer.count + 1;
-    remove(reads, i);
+    if LOAD_REGIONS = 1 then
+      assert load_region[s].count < BUFFER "read data overflow their region";
+      push(load_region[s], e, reads.entry[i].beat);
+    else
+      push(load_shared, e, reads.entry[i].beat);
+    endif;
+    remove_read(i);
     ev[e].responses := ev[e].responses + 1;
   end;
 end;
@@ -666,13 +840,17 @@ invariant "a slice runs a command only with its pipeline empty"
   end;
 
 invariant "a memory word is read or written, never both at once"
-  forall p: place_t do
-    (p = BEAT_0 | p = BEAT_1) -> !(queued(writes, p) & queued(reads, p))
+  forall r: range_t do
+    forall p: place_t do
+      (p = BEAT_0 | p = BEAT_1) -> !(writing(r, p) > 0 & reading(r, p))
+    end
   end;
 
-invariant "a memory word has writes of one slot in flight"
-  forall p: place_t do
-    (p = BEAT_0 | p = BEAT_1) -> writers_of_one_slot(p)
+invariant "a memory word has writes of one store in flight"
+  forall r: range_t do
+    forall p: place_t do
+      (p = BEAT_0 | p = BEAT_1) -> writing(r, p) <= 1
+    end
   end;
 
 liveness "every request finishes"
