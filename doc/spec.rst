@@ -130,9 +130,10 @@ A quad enters the input register at edge 0 and takes one stage a cycle.
    * - C0
      - slice input register
    * - C1
-     - bank map and hazard lookup, read address to the banks
+     - bank map, read address to the banks, which read at the end of C1
    * - C2
-     - bank read (edge 2) and the 4:1 return select into the lane registers
+     - the 4:1 return select into the lane registers, and the hazard lookup,
+       whose one-hot selects are registered
    * - C3
      - forwarding merge, stencil and depth test, stencil update
    * - C4
@@ -145,7 +146,13 @@ A quad enters the input register at edge 0 and takes one stage a cycle.
      - bank write, the write lands at edge 7
 
 A blended write therefore lands seven cycles after its quad entered the slice,
-or eight with two blend lanes, against a limit of nine.
+or eight for lanes 2 and 3 of a blended quad with two blend lanes, against a
+limit of nine.
+
+The built slice differs from the plan in two places. The hazard lookup runs
+in C2 instead of C1, so that C3 only selects, and the k = 1 color path loads
+A's blend result straight into B's C4 destination register, so that C5
+starts from a register.
 
 Depth and stencil close a one-cycle loop at C3, and blended color a one-cycle
 loop at C5, so quads never stall on a hazard. Quad B that follows quad A on
@@ -159,24 +166,26 @@ the same sample k cycles later takes A's result as follows:
      - color for B
    * - 1
      - C3 loop register
-     - C5 loop register, into C5
+     - A's C5 result, into B's C4 destination register
    * - 2
      - ``tbm_hazard`` at C3
      - C5 loop register, into the C4 destination register
-   * - 3 and more
+   * - 3 to 6
      - ``tbm_hazard`` at C3
      - ``tbm_hazard`` at C3
+   * - 7 and more
+     - the bank
+     - the bank
 
-``tbm_hazard`` keeps, for each lane, the writes in flight and forwards the
-newest value of a sample. An entry stays in the table until every quad that
-read the bank before the entry's write landed has merged. B reads the bank at
-edge k + 2 and A's write lands at edge 7. Because a bank returns the old word
-when a read and a write of one row share an edge, B reads a stale word for
-every k up to 5. The entry of A must therefore live until the quad five cycles
-behind it has passed C3. With two blend lanes the last pair of pixels lands
-one edge later and the entry lives one cycle longer. From k = 6 on (7 with two
-blend lanes) the bank already holds A's write. The Murphi model of the
-pipeline checks k = 1 to 8 with exactly these tables and no other stall.
+``tbm_hazard`` keeps, for each lane, the results in flight and forwards the
+newest value of a sample. B reads the bank at edge k + 1 and A's write lands
+at edge 7. Because a bank returns the old word when a read and a write of one
+row share an edge, B reads a stale word for every k up to 6, so A's result
+must stay in the table until the quad six cycles behind it has merged. With
+two blend lanes, lanes 2 and 3 of a blended quad land one edge later, and
+their results stay one cycle longer. The Murphi model of the pipeline follows
+one lane of the slice as built, register by register, and checks k = 1 to 8
+at both blend lane counts (see the model checking page).
 
 Blend arithmetic
 ~~~~~~~~~~~~~~~~
@@ -342,6 +351,20 @@ A load's first read request waits for the write responses of every store
 accepted before it, whatever the slots. AXI gives no order between a read and
 an earlier write on another channel. Without this wait a load could overtake
 an earlier store to the same address and fill the tile with the old data.
+The other memory order rules of the interface specification (section
+Ordering) follow from the Murphi ordering model's counterexamples: reads go
+out only once the slice has taken its load, stores wait for earlier loads'
+last read data, all writes share one AXI ID, and a store whose range overlaps
+an earlier store's waits for its last write response.
+
+Each buffer is split into a 64-word region per slot, and a load issues only
+the reads that its region has room for. A store's write addresses go out up
+to two bursts ahead of their data, so without the regions a beat of one slot
+could fill the shared buffer while it waits behind another slot's write
+response, and the two would deadlock (case O6 of the ordering model). Because
+one beat that waits in a buffer costs a write and a read of its single-port
+SRAM, several slices storing at once share the AXI write channel at 0.62 to
+0.73 beats a cycle, not one. One slice alone resolves at the full rate.
 
 Clocks, resets and modes
 ------------------------
