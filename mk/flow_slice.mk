@@ -1,4 +1,4 @@
-# Slice flow in OpenROAD-flow-scripts, through placement and the abstract
+# Slice flow in OpenROAD-flow-scripts, from synthesis to GDS, the abstract and sign-off
 
 FLOW_HOME ?= /opt/orfs/flow
 SLICE_WORK := $(CURDIR)/$(BUILD)/flow/tbm_slice
@@ -22,7 +22,8 @@ SLICE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(SLICE_
 # stage before, its scripts, and its part of the configuration. The build
 # folder outlives the checkout, so file dates would rerun everything.
 slice_digest = $(shell { $(1); } 2>&1 | sha256sum | cut -c1-16)
-slice_config = awk -v part=$(1) '/^\# (synthesis|floorplan|placement)$$/ { section = $$2 } section == part' flow/tbm_slice/config.mk
+slice_config = awk -v part='$(1)' '/^\# (synthesis|floorplan|placement|clock tree|routing|finishing)$$/ \
+  { section = substr($$0, 3) } section == part' flow/tbm_slice/config.mk
 slice_rtl := $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" designs/tbm_slice.json)
 
 slice_synth_hash := $(call slice_digest, openroad -version; yosys -V; echo '$(SLICE_DONT_USE) $(slice_rtl)'; \
@@ -38,24 +39,44 @@ slice_global_hash := $(call slice_digest, echo $(slice_pdn_hash); $(call slice_c
 slice_place_hash := $(call slice_digest, echo $(slice_global_hash))
 slice_report_hash := $(call slice_digest, echo $(slice_place_hash); \
   cat flow/tbm_slice/report_placed.tcl constraints/tbm_slice_func.sdc constraints/tbm_slice_shift.sdc)
-slice_abstract_hash := $(call slice_digest, echo $(slice_place_hash); \
+slice_cts_hash := $(call slice_digest, echo $(slice_place_hash); $(call slice_config,clock tree); \
+  cat flow/tbm_slice/before_cts.tcl flow/tbm_slice/after_cts.tcl flow/tbm_slice/bank_clock.tcl)
+slice_grt_hash := $(call slice_digest, echo $(slice_cts_hash); $(call slice_config,routing); \
+  cat flow/tbm_slice/after_global_route.tcl)
+slice_route_hash := $(call slice_digest, echo $(slice_grt_hash))
+slice_final_hash := $(call slice_digest, echo $(slice_route_hash); $(call slice_config,finishing))
+slice_abstract_hash := $(call slice_digest, echo $(slice_final_hash); \
   cat flow/tbm_slice/abstract.tcl constraints/tbm_slice_flow.sdc)
 
-slice_stages := synth floorplan macros pdn global place report abstract
-$(foreach stage,$(slice_stages),$(eval slice_$(stage)_stamp := $(SLICE_STAMPS)/$(stage).$(slice_$(stage)_hash)))
+# The stages form a chain, and the placed report hangs off it.
+slice_stages := synth floorplan macros pdn global place cts grt route final abstract
+slice_side_stages := report
+$(foreach stage,$(slice_stages) $(slice_side_stages),$(eval slice_$(stage)_stamp := $(SLICE_STAMPS)/$(stage).$(slice_$(stage)_hash)))
 
-# A stage that runs clears its own stamp and those of the stages after it.
+# A stage that runs clears its own stamp and those of the stages after it
+# in the chain.
 slice_clear = mkdir -p $(SLICE_STAMPS) && cd $(SLICE_STAMPS) && \
   rm -f $(foreach stage,$(wordlist $(1),99,$(slice_stages)),$(stage).*)
 slice_done = touch $@
 
+# Slack per corner, cell shares and the bank clock lead of a stage's
+# database, in stages/NAME.txt
+slice_stage_report = mkdir -p $(SLICE_WORK)/stages && \
+  $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tbm_slice/report_stage.tcl RUN_LOG_NAME_STEM=report_$(1) \
+  TBM_STAGE=$(2) TBM_PARASITICS=$(3) TBM_REPORT=$(SLICE_WORK)/stages/$(1).txt
+
 .PHONY: slice-synth slice-floorplan slice-global-place slice-place slice-ci slice-abstract \
-  slice-image check-floorplan
+  slice-image check-floorplan slice-cts slice-grt slice-route slice-final slice-stage-reports \
+  slice-routed-image slice-signoff
 
 slice-synth: $(slice_synth_stamp)
 slice-floorplan: $(slice_pdn_stamp)
 slice-global-place: $(slice_global_stamp)
 slice-place: $(slice_report_stamp)
+slice-cts: $(slice_cts_stamp)
+slice-grt: $(slice_grt_stamp)
+slice-route: $(slice_route_stamp)
+slice-final: $(slice_final_stamp)
 slice-abstract: $(slice_abstract_stamp)
 
 # synthesis; the SDC is first read into the design here, and a name in it
@@ -98,7 +119,7 @@ $(slice_place_stamp): $(slice_global_stamp)
 
 # placed timing in both sign-off modes, and the cell counts
 $(slice_report_stamp): $(slice_place_stamp)
-	$(call slice_clear,7)
+	mkdir -p $(SLICE_STAMPS) && rm -f $(SLICE_STAMPS)/report.*
 	rm -f $(SLICE_WORK)/placed_func.txt $(SLICE_WORK)/placed_shift.txt
 	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tbm_slice/report_placed.tcl RUN_LOG_NAME_STEM=placed_func \
 	  TBM_MODE=func TBM_REPORT=$(SLICE_WORK)/placed_func.txt
@@ -108,10 +129,39 @@ $(slice_report_stamp): $(slice_place_stamp)
 	test -s $(SLICE_WORK)/placed_shift.txt
 	$(slice_done)
 
-# abstract for the top: LEF, and a Liberty view for each corner, each in a
-# session with that corner alone
-$(slice_abstract_stamp): $(slice_place_stamp)
+# Clock tree, with the banks on their own leaves and repair against the
+# built tree (after_cts.tcl)
+$(slice_cts_stamp): $(slice_place_stamp)
+	$(call slice_clear,7)
+	$(SLICE_ORFS) do-4_1_cts do-4_cts
+	$(call slice_stage_report,cts,4_cts,placement)
+	$(slice_done)
+
+# global routing and repair on its parasitics
+$(slice_grt_stamp): $(slice_cts_stamp)
 	$(call slice_clear,8)
+	$(SLICE_ORFS) do-5_1_grt
+	$(call slice_stage_report,grt,5_1_grt,global_routing)
+	$(slice_done)
+
+# detailed routing, antenna repair and fill cells
+$(slice_route_stamp): $(slice_grt_stamp)
+	$(call slice_clear,9)
+	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(slice_done)
+
+# final database, netlist and extraction, then the GDS
+$(slice_final_stamp): $(slice_route_stamp)
+	$(call slice_clear,10)
+	$(SLICE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(SLICE_ORFS) do-gds
+	$(call slice_stage_report,final,6_final,$(SLICE_RESULTS)/6_final.spef)
+	$(slice_done)
+
+# Abstract of the routed slice for the top: LEF, and a Liberty view for each
+# corner, each in a session with that corner alone
+$(slice_abstract_stamp): $(slice_final_stamp)
+	$(call slice_clear,11)
 	rm -rf $(SLICE_WORK)/abstract && mkdir -p $(SLICE_WORK)/abstract
 	$(SLICE_ORFS) run CORNERS= CORNER=WC TBM_CORNER=slow TBM_ABSTRACT=$(SLICE_WORK)/abstract \
 	  RUN_SCRIPT=$(CURDIR)/flow/tbm_slice/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow
@@ -124,6 +174,12 @@ $(slice_abstract_stamp): $(slice_place_stamp)
 	test -s $(SLICE_WORK)/abstract/tbm_slice_typical.lib
 	test -s $(SLICE_WORK)/abstract/tbm_slice_fast.lib
 	$(slice_done)
+
+# the stage summaries again, for databases already built
+slice-stage-reports:
+	$(call slice_stage_report,cts,4_cts,placement)
+	$(call slice_stage_report,grt,5_1_grt,global_routing)
+	$(call slice_stage_report,final,6_final,$(SLICE_RESULTS)/6_final.spef)
 
 # CI takes the slice through global placement
 slice-ci: $(slice_global_stamp)
@@ -139,7 +195,19 @@ check-floorplan: slice-ci
 	TBM_ROOT=$(CURDIR) TBM_DB=$(SLICE_CHECKED) TBM_CONFIG=$(SLICE_CONFIG) TBM_EDIT=$(SLICE_CHECK_EDIT) \
 	  openroad -no_splash -exit scripts/check_floorplan.tcl
 
-# picture of the placed slice
+# pictures of the placed and the routed slice
 slice-image: $(slice_place_stamp)
 	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tbm_slice/image.tcl RUN_LOG_NAME_STEM=image \
-	  TBM_IMAGE=$(SLICE_WORK)/tbm_slice_placed.png
+	  TBM_IMAGE_STAGE=3_place TBM_IMAGE=$(SLICE_WORK)/tbm_slice_placed.png
+
+slice-routed-image: $(slice_final_stamp)
+	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tbm_slice/image.tcl RUN_LOG_NAME_STEM=image_routed \
+	  TBM_IMAGE_STAGE=6_final TBM_IMAGE=$(SLICE_WORK)/tbm_slice_routed.png \
+	  TBM_IMAGE_WIRES=M4:40a040,M5:3060e0,M6:e04020
+
+# Full sign-off of the routed slice, then power and IR again with the shift
+# run's activity and bank power, the only checks that the variant changes
+slice-signoff: $(slice_final_stamp)
+	signoff run signoff/tbm_slice.toml --out $(BUILD)/signoff/tbm_slice -j $(SLICE_THREADS)
+	signoff run signoff/tbm_slice.toml -D power=shift --only power,ir \
+	  --out $(BUILD)/signoff/tbm_slice-shift -j $(SLICE_THREADS)

@@ -1,6 +1,6 @@
 # Top level (igloo_tbm) flow: synthesis, floorplan and placement in OpenROAD-flow-scripts
 
-.PHONY: top-synth top-floorplan top-place top-early top-picture top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-shift-windows top-stage-picture top-early top-picture top-clean
 
 FLOW_HOME ?= /opt/orfs/flow
 TOP_WORK := $(CURDIR)/$(BUILD)/flow/igloo_tbm
@@ -38,6 +38,51 @@ top-place: top-floorplan
 	$(TOP_STAGE) $(TOP_STAMPS)/place.hash $(TOP_RESULTS)/3_place.odb \
 	  $(TOP_STAMPS)/floorplan.hash $(TOP_SDC) $(TOP_HOOKS) $(TOP_VIEWS) -- \
 	  $(TOP_ORFS) do-place
+
+# Clock tree, routing and layout
+# These stages read backend.mk, which adds their settings to config.mk.
+TOP_BACKEND_HOOKS := flow/igloo_tbm/backend.mk $(addprefix flow/igloo_tbm/,before_cts.tcl after_cts.tcl clock_offsets.tcl)
+TOP_ORFS_BACKEND = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/igloo_tbm/backend.mk WORK_HOME=$(TOP_WORK) TOP_DESIGN=$(abspath $(TOP_DESIGN)) \
+  SLICE_VIEWS=$(TOP_SLICE_VIEWS) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(TOP_DONT_USE)"
+
+top-cts: top-place
+	$(TOP_STAGE) $(TOP_STAMPS)/cts.hash $(TOP_RESULTS)/4_cts.odb \
+	  $(TOP_STAMPS)/place.hash $(TOP_SDC) $(TOP_HOOKS) $(TOP_BACKEND_HOOKS) $(TOP_VIEWS) -- \
+	  $(TOP_ORFS_BACKEND) do-cts
+
+top-grt: top-cts
+	$(TOP_STAGE) $(TOP_STAMPS)/grt.hash $(TOP_RESULTS)/5_1_grt.odb \
+	  $(TOP_STAMPS)/cts.hash flow/igloo_tbm/backend.mk -- \
+	  $(TOP_ORFS_BACKEND) do-grt
+
+top-route: top-grt
+	$(TOP_STAGE) $(TOP_STAMPS)/route.hash $(TOP_RESULTS)/5_route.odb \
+	  $(TOP_STAMPS)/grt.hash flow/igloo_tbm/backend.mk -- \
+	  $(TOP_ORFS_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-final: top-route
+	$(TOP_STAGE) $(TOP_STAMPS)/final.hash $(TOP_RESULTS)/6_final.gds \
+	  $(TOP_STAMPS)/route.hash flow/igloo_tbm/backend.mk -- \
+	  $(TOP_ORFS_BACKEND) do-finish do-gds
+
+# Shift clock windows of the five scan groups at SS and FF, on TOP_WINDOWS_STAGE with placement
+# parasitics
+TOP_WINDOWS_STAGE ?= 4_cts
+top-shift-windows:
+	for corner in SS FF; do \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TOP_ROOT=$(CURDIR) SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
+	    SHIFT_ODB=$(TOP_RESULTS)/$(TOP_WINDOWS_STAGE).odb SHIFT_CORNER=$$corner \
+	    openroad -exit -no_init -threads $(NUM_CORES) flow/igloo_tbm/shift_windows.tcl \
+	    > $(TOP_WORK)/shift_windows_$(TOP_WINDOWS_STAGE)_$$corner.log || exit 1; \
+	  grep -A 20 '^shift windows' $(TOP_WORK)/shift_windows_$(TOP_WINDOWS_STAGE)_$$corner.log; \
+	done
+
+# Picture of a later stage (TOP_PICTURE_STAGE=5_1_grt, for example)
+TOP_PICTURE_STAGE ?= 6_final
+top-stage-picture:
+	IMAGE_ODB=$(TOP_RESULTS)/$(TOP_PICTURE_STAGE).odb IMAGE_PNG=$(TOP_WORK)/igloo_tbm_$(TOP_PICTURE_STAGE).png \
+	  openroad -exit -no_init flow/igloo_tbm/picture.tcl
 
 # Constraints and taps before routing, on the synthesized netlist unless TOP_EARLY names a database
 TOP_EARLY ?= $(TOP_RESULTS)/1_2_yosys.v

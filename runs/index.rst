@@ -58,3 +58,23 @@ cell area. Each run has its record beside this page.
      - not routed
      - 3,741.0
      - Top level placement
+   * - slice_signoff_first
+     - slice
+     - routed, GDS, full sign-off
+     - -2.6
+     - -2.6
+     - +1.3
+     - routed
+     - 0 beyond stock
+     - 5,101.9
+     - Slice, first routed layout and sign-off run
+   * - top_cts_first
+     - top
+     - clock tree, global route with 3 overflows
+     - -96.3
+     - -1,520
+     - -98.6 (FF)
+     - 3
+     - not routed
+     - see record
+     - Top level, first clock tree and global route

@@ -1,5 +1,15 @@
-include = "signoff/tbm_slice.limits.toml"
+# The power and IR settings differ between the functional and the shift run,
+# and come from a file for each: -D power=shift for the shift run.
+include = ["signoff/tbm_slice.limits.toml", "signoff/tbm_slice.power_$power.toml"]
 design = "designs/tbm_slice.json"
+
+[vars]
+power = "func"
+
+[files]
+synth = "build/flow/tbm_slice/results/asap7/tbm_slice/base/1_2_yosys.v"
+odb = "build/flow/tbm_slice/results/asap7/tbm_slice/base/6_final.odb"
+gds = "build/flow/tbm_slice/results/asap7/tbm_slice/base/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -10,6 +20,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains and lockup latches are stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan segment ends in a DLLx1 lockup latch, open while the slice's clock is low, so the next group captures on its own later edge"
 
 [[mode]]
 name = "func"

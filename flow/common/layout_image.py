@@ -1,4 +1,4 @@
-# PNG of a placed DEF: cell outlines, macros and the power grid
+# PNG of a placed or routed DEF: cell outlines, macros, the power grid or wires
 import pya
 
 options = pya.LoadLayoutOptions()
@@ -20,6 +20,24 @@ outline.fill_color = 0xc8c8c8
 outline.frame_color = 0x808080
 outline.dither_pattern = 0
 view.insert_layer(view.begin_layers(), outline)
+
+# For a routed layout, the kit's colour table gives way to a few routing
+# layers of our own, thinly stippled, so that the wiring does not hide the
+# floorplan.
+if wires:
+    colours = dict(pair.split(":") for pair in wires.split(","))
+    layout = view.cellview(0).layout()
+    view.clear_layers()
+    view.insert_layer(view.end_layers(), outline)
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.name in colours:
+            wire = pya.LayerPropertiesNode()
+            wire.source = "%d/%d" % (info.layer, info.datatype)
+            wire.fill_color = int(colours[info.name], 16)
+            wire.frame_color = int(colours[info.name], 16)
+            wire.dither_pattern = 5
+            view.insert_layer(view.end_layers(), wire)
 
 view.max_hier()
 view.zoom_fit()

@@ -1,10 +1,9 @@
-# Abstract of the placed slice at one corner: Liberty, and the LEF once
+# Abstract of the routed slice at one corner: Liberty, and the LEF once
 
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/3_place.odb
-source $::env(LAYER_PARASITICS_FILE)
+read_db $::env(RESULTS_DIR)/6_final.odb
 
 # The flow's constraints leave test_mode and scan_en free, so the view has
 # arcs for them and for the scan paths, which the top times in shift. The
@@ -13,8 +12,10 @@ source $::env(LAYER_PARASITICS_FILE)
 # turned off.
 rename set_driving_cell set_driving_cell_in_sdc
 proc set_driving_cell { args } {}
+set ::clock_tree_built 1
 read_sdc $::env(TBM_ROOT)/constraints/tbm_slice_flow.sdc
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(RESULTS_DIR)/6_final.spef
 
 # the model carries the slice's own latency, not the source's
 set_clock_latency -source 0 [all_clocks]

@@ -60,3 +60,25 @@ export SCAN_SYNC_FIRST_STAGES = *stage1*
 # placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(TBM_FLOW)/tbm_slice/after_global_place.tcl
+
+# clock tree
+# Our hooks take the banks off the tree and give them their own leaves, read
+# the constraints again against the built tree and repair timing, so the
+# flow's own repair after the tree is skipped.
+export PRE_CTS_TCL = $(TBM_FLOW)/tbm_slice/before_cts.tcl
+export POST_CTS_TCL = $(TBM_FLOW)/tbm_slice/after_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TBM_FLOW_SDC = $(TBM_ROOT)/constraints/tbm_slice_flow.sdc
+# Hold inside the slice reads a few ps worse in flat timing at the top than
+# alone, so repair leaves that much to spare. Setup lost 4 ps on the blend
+# loop from global to detailed routing, so repair before routing keeps 20.
+export HOLD_SLACK_MARGIN = 10
+export TBM_SETUP_MARGIN = 20
+
+# routing
+# Repair on global-route parasitics runs in our hook, so that hold repair
+# can use the delay cells there too.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TBM_FLOW)/tbm_slice/after_global_route.tcl
+# slew and capacitance margin of that repair, in percent
+export TBM_SLEW_MARGIN = 20

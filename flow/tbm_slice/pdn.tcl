@@ -29,7 +29,10 @@ for { set i 0 } { $i < $band_count } { incr i } {
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# Rows under the M6 bands reach the nearest M6 strap only through M5, up to
+# 6 um away. At 0.12 um every 5.4 um the static drop there was 2% of the
+# supply, against 0.6% allowed, so the M5 straps are wide and twice as dense.
+add_pdn_stripe -grid core -layer M5 -width 0.312 -spacing 0.072 -pitch 2.7 -offset 0.3
 
 # M6 straps between the bands, a VSS and VDD pair every 5.4 um. A strap
 # closer to a band than its spacing rule allows is dropped by pdngen, so the
@@ -59,7 +62,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 # macro tie them to the core grid's M6.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeregfile_128x64 \
   -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid banks -layer M5 -width 0.312 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
 

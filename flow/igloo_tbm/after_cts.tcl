@@ -1,0 +1,258 @@
+# igloo_tbm after the clock tree: SRAM leaves, slice clock chains, constraints against the tree, timing repair
+
+source [file join $::env(TOP_ROOT) flow igloo_tbm clock_offsets.tcl]
+
+# Port budgets count from the mean arrival at the registers, which only the built tree gives, so
+# the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# A tap must lie on the free-running core tree, below the core clock mux and ahead of any clock gate
+proc ungated {inst} {
+  while {[string match BUF* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      return 0
+    }
+    set inst [[$net getFirstOutput] getInst]
+  }
+  return [regexp {u_mux_core\\?/u_mux$} [$inst getName]]
+}
+
+proc fast_arrival_ps {pins} {
+  return [dict get [mean_arrival_ps $pins] fast]
+}
+
+# Taps of the register tree
+set taps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {![string match BUF* [[$inst getMaster] getName]] || ![ungated $inst]} {
+    continue
+  }
+  set pin [get_pins [$inst getName]/[[$driver getMTerm] getName]]
+  set arrival [mean_arrival_ps [list $pin]]
+  if {![dict exists $arrival fast]} {
+    continue
+  }
+  lappend taps [list $net $inst [dict get $arrival fast]]
+}
+
+# Staging SRAM leaves
+# Each facing pair of SRAMs gets a leaf buffer in its channel, fed from the tap that brings its pins
+# 40 ps ahead of the mean arrival at the registers that launch into the SRAMs, at FF where hold binds.
+# The search weighs the tap's distance too, since a long feed loads the tap's own registers.
+set lead_ps 40.0
+set leaf_master [$db findMaster BUFx12_ASAP7_75t_L]
+set target [expr {[fast_arrival_ps [sram_launch_pins]] - $lead_ps}]
+utl::info FLW 913 [format "SRAM clock target at FF %.1f ps, %d taps" $target [llength $taps]]
+
+set pairs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_256x32"} {
+    lassign [centre $inst] x y
+    lappend pairs [list $inst $x]
+  }
+}
+set pairs [lmap item [lsort -real -index 1 $pairs] {lindex $item 0}]
+
+set leaf_index 0
+foreach {west east} $pairs {
+  set leaf_net [odb::dbNet_create $block sram_clk_$leaf_index]
+  $leaf_net setSigType CLOCK
+  set leaf [odb::dbInst_create $block $leaf_master sram_clock_leaf_$leaf_index]
+  [$leaf findITerm Y] connect $leaf_net
+  set pins {}
+  set xs {}
+  set ys {}
+  foreach sram [list $west $east] {
+    set iterm [$sram findITerm clk]
+    $iterm disconnect
+    $iterm connect $leaf_net
+    lappend pins [get_pins [$sram getName]/clk]
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {round(([lindex $xs 0] + [lindex $xs 1]) / 2.0)}]
+  set y [expr {round(([lindex $ys 0] + [lindex $ys 1]) / 2.0)}]
+  $leaf setLocation $x $y
+  $leaf setPlacementStatus PLACED
+  set leaf_x [expr {$x / double($dbu)}]
+  set leaf_y [expr {$y / double($dbu)}]
+
+  # first guess of the leaf's own delay, refined by each trial
+  set leaf_delay 15.0
+  set tried {}
+  set best {}
+  for {set trial 0} {$trial < 6} {incr trial} {
+    set ranked {}
+    foreach tap $taps {
+      lassign $tap net inst arrival
+      if {[$net getName] in $tried} {
+        continue
+      }
+      lassign [centre $inst] tap_x tap_y
+      set distance [expr {abs($tap_x - $leaf_x) + abs($tap_y - $leaf_y)}]
+      lappend ranked [list [expr {abs($arrival + $leaf_delay - $target) + 0.2 * $distance}] $net $arrival]
+    }
+    if {![llength $ranked]} {
+      break
+    }
+    lassign [lindex [lsort -real -index 0 $ranked] 0] miss net arrival
+    lappend tried [$net getName]
+    set input [$leaf findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect $net
+    estimate_parasitics -placement
+    set reached [fast_arrival_ps $pins]
+    set error [expr {$reached - $target}]
+    if {![llength $best] || abs($error) < abs([lindex $best 1])} {
+      set best [list $net $error]
+    }
+    if {abs($error) < 4.0} {
+      break
+    }
+    set leaf_delay [expr {$reached - $arrival}]
+  }
+  lassign $best net error
+  set input [$leaf findITerm A]
+  $input disconnect
+  $input connect $net
+  utl::info FLW 914 [format "%s drives %s and %s from %s, %+.1f ps from target" [$leaf getName] \
+    [$west getName] [$east getName] [$net getName] $error]
+  incr leaf_index
+}
+# Slice clocks
+# The tree builder leaves each slice's clock net, one pin behind its clock mux, as a bare wire. We
+# lay a chain of buffers along the north strip, above the distributor's output bands, and choose its
+# length so that the slice's pin leads the top's registers by the slice's own insertion delay,
+# splitting the miss between SS and FF.
+# ORFS sources this file inside a procedure, so what lay_chain needs is global.
+set ::chain_master [$db findMaster BUFx24_ASAP7_75t_L]
+set ::corridor_y [expr {[[[$block findInst u_slice0] getBBox] yMax] / double($dbu) + 13.0}]
+
+proc lay_chain {sink count} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set corridor_y $::corridor_y
+  set net [$sink getNet]
+  lassign [[$net getFirstOutput] getAvgXY] found x0 y0
+  lassign [$sink getAvgXY] found x1 y1
+  set x0 [expr {$x0 / double($dbu)}]
+  set y0 [expr {$y0 / double($dbu)}]
+  set x1 [expr {$x1 / double($dbu)}]
+  set rise [expr {abs($corridor_y - $y0)}]
+  set length [expr {$rise + abs($x1 - $x0)}]
+  set name [[$sink getInst] getName]
+  set upstream $net
+  set chain {}
+  for {set index 1} {$index <= $count} {incr index} {
+    set along [expr {$length * $index / double($count)}]
+    if {$along <= $rise} {
+      set x $x0
+      set y [expr {$y0 + ($corridor_y > $y0 ? $along : -$along)}]
+    } else {
+      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - $rise)}]
+      set y $corridor_y
+    }
+    set buffer [odb::dbInst_create $block $::chain_master ${name}_clock_chain_$index]
+    set downstream [odb::dbNet_create $block ${name}_clock_chain_$index]
+    $downstream setSigType CLOCK
+    [$buffer findITerm A] connect $upstream
+    [$buffer findITerm Y] connect $downstream
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    lappend chain $buffer $downstream
+    set upstream $downstream
+  }
+  $sink disconnect
+  $sink connect $upstream
+  return $chain
+}
+
+proc remove_chain {sink original chain} {
+  $sink disconnect
+  $sink connect $original
+  foreach {buffer net} $chain {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+}
+
+set registers [mean_arrival_ps [register_clock_pins core_clk]]
+foreach slice {0 1 2 3} {
+  set inst [$block findInst u_slice$slice]
+  set sink [$inst findITerm clk]
+  set original [$sink getNet]
+  set pin [get_pins u_slice$slice/clk]
+  set best {}
+  set worse 0
+  for {set count 0} {$count <= 24 && $worse < 3} {incr count} {
+    set chain [lay_chain $sink $count]
+    estimate_parasitics -placement
+    set arrival [mean_arrival_ps [list $pin]]
+    set misses {}
+    foreach corner {slow fast} {
+      lappend misses [expr {[dict get $registers $corner] - [dict get $arrival $corner] - [slice_insertion_ps $corner]}]
+    }
+    set miss [tcl::mathfunc::max {*}[lmap value $misses {expr {abs($value)}}]]
+    if {![llength $best] || $miss < [lindex $best 1]} {
+      set best [list $count $miss $misses]
+      set worse 0
+    } else {
+      incr worse
+    }
+    remove_chain $sink $original $chain
+  }
+  lassign $best count miss misses
+  lay_chain $sink $count
+  utl::info FLW 915 [format "u_slice%d clock chain of %d buffers, offset less insertion %+.1f ps at SS, %+.1f ps at FF" \
+    $slice $count {*}$misses]
+}
+estimate_parasitics -placement
+
+set parked [$block findNet sram_clk_parked]
+if {$parked ne "NULL" && [llength [$parked getITerms]] == 0} {
+  odb::dbNet_destroy $parked
+}
+global_connect
+estimate_parasitics -placement
+report_clock_offsets
+
+# Setup first, with a margin for routing, then hold, which may also use the kit's delay cells. The
+# platform bars those with every other xp cell, so they are freed for this step alone.
+repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100
+set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set_dont_use $delay_cells
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_offsets
+report_tns
+report_wns
+report_worst_slack -min

@@ -15,9 +15,10 @@ staggered shift clocks.
 ![Placed top level with its four slices](runs/img/top_place.png)
 
 **Status: not signed off.** Both levels are placed at full size within the
-placement-phase timing target; clock trees, routing, GDS and the full
-sign-off runs are the next work. No level has a SIGNOFF PASS. Open items
-stand in the table below and, once a full run exists, in `signoff/pending`.
+placement-phase timing target. The slice has been routed to GDS once and
+run through a full sign-off, which failed six checks. The top has a first
+clock tree, which misses timing, and its global route ends on 3 overflows. No level has a SIGNOFF PASS. Open items stand in
+the table below.
 
 ## Targets and results
 
@@ -31,14 +32,15 @@ stand in the table below and, once a full run exists, in `signoff/pending`.
 | coverage, lines and branches | 90% | top 100%, 99.7%; slice 100%, 100% | CI, 5cce6fb |
 | slice placed timing, func, SS | WNS no worse than -45 ps now, 0 at sign-off | +18.5 ps (ideal clocks) | runs/slice_place.rst, 8934c25 |
 | top placed timing, func, SS | as above | +37.5 ps (ideal clocks) | runs/top_place.rst, 5cce6fb |
+| top after its first clock tree, SS setup and FF hold | 0 at sign-off | -96.3 ps and -98.6 ps; global route 3 overflows | runs/top_cts_first.rst |
 | SLVT share of cells | at most 32% | slice 28.3%, top 27.8% (placed) | runs/slice_place.rst, runs/top_place.rst |
 | scan chains | 12, at most 2,400 flops, balanced within 2% | longest 2,288, spread 0.2% | runs/top_place.rst, 5cce6fb |
 | slice cells | planned 27,000 | 35,009 synthesized (30% over, not padded) | runs/slice_place_bl4.rst |
 | top cells | planned 15,000 | 22,448 placed (50% over, not padded) | runs/top_place.rst |
 | hold buffers | under 10% of cell area | not measured yet (no clock tree) | |
-| shift arrival windows | at least 300 ps apart, SS and FF | not measured yet (no clock tree) | |
-| static IR drop | 1.8% top, 0.6% slice, at workload and shift power | not measured yet | |
-| sign-off, both levels, both modes | SIGNOFF PASS | not run yet | |
+| shift arrival windows | at least 300 ps apart, SS and FF | top's first tree: u_slice3 to top 76 ps at SS, -57 ps at FF (miss) | runs/top_cts_first.rst |
+| static IR drop | 1.8% top, 0.6% slice, at workload and shift power | slice 2.04% at workload power (miss); top not run | runs/slice_signoff_first.rst |
+| sign-off, both levels, both modes | SIGNOFF PASS | slice: first full run, 22 checks passed, 6 failed (setup -2.6 ps, slew, clock slew, port buffers, IR, record); top: not run | runs/slice_signoff_first.rst |
 
 The slice and top cell counts are above the plan's estimates, and the
 outlines follow them: the slice is 90.8 x 136.1 um and the top 456 x 228 um
@@ -57,8 +59,9 @@ instead of 82 x 124 and 420 x 210. The top's flops were cut from 7,139 to
   show, and a bank read enable whose extra reads are never used. Each was
   examined, and the verification page lists it with its reason; none is
   visible at the ports in function.
-- Gate-level simulation, equivalence, crossings, timing with clock trees, IR
-  drop, DRC and LVS have not run yet on either level.
+- The top has not yet run gate-level simulation, equivalence, crossings,
+  timing with a clock tree, IR drop, DRC or LVS. The slice ran them once
+  (runs/slice_signoff_first.rst).
 
 ## Using the repository
 
