@@ -106,6 +106,16 @@ dict for {column banks} $columns {
   }
   set x [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }]
   set y [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]
+
+  # The middle of a column's pins falls in an M6 band, where the grid is
+  # thinnest, and the leaf was the worst point of the static drop there. It
+  # moves to the nearer edge of the band.
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if { [[$box getTechLayer] getName] eq "M6" && $y > [$box yMin] && $y < [$box yMax] } {
+      set y [expr { $y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - 2 * $dbu : [$box yMax] + $dbu }]
+    }
+  }
   $leaf setLocation [expr { round($x) }] [expr { round($y) }]
   $leaf setPlacementStatus PLACED
   set leaf_x [expr { $x / $dbu }]

@@ -1,8 +1,11 @@
 # Repair on global-route parasitics
 
-# Extraction after detailed routing reads slews up to 7% above the global
-# route's estimate on the crossbars' select nets, so repair leaves a margin.
+# Extraction after detailed routing reads slews well above the global
+# route's estimate on the crossbars' select nets, which fan out to over 100
+# pins, so repair leaves a margin and splits every net of more than 32 loads.
+# The fanout limit is the flow's own and is not part of the constraints.
 estimate_parasitics -global_routing
+set_max_fanout 32 [current_design]
 repair_design -slew_margin $::env(TBM_SLEW_MARGIN) -cap_margin $::env(TBM_SLEW_MARGIN) -verbose
 
 global_route -start_incremental
@@ -24,12 +27,13 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 # Repair times new and moved nets by their placement, and their global routes
 # can come out longer: one such pass left the blend and depth loops 28 ps
-# short. Setup is repaired again on the new routes until it holds.
+# short. Setup is repaired again on the new routes until half the margin
+# holds.
 for { set round 1 } { $round <= 3 } { incr round } {
   estimate_parasitics -global_routing
   set worst [sta::worst_slack -max]
   utl::report "global route: worst setup slack [format %.1f $worst] ps before round $round"
-  if { $worst >= 0 } {
+  if { $worst >= $::env(TBM_SETUP_MARGIN) / 2.0 } {
     break
   }
   repair_timing -setup -setup_margin $::env(TBM_SETUP_MARGIN) -repair_tns 100 -verbose

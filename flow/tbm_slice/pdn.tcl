@@ -31,8 +31,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 # Rows under the M6 bands reach the nearest M6 strap only through M5, up to
 # 6 um away. At 0.12 um every 5.4 um the static drop there was 2% of the
-# supply, against 0.6% allowed, so the M5 straps are wide and twice as dense.
-add_pdn_stripe -grid core -layer M5 -width 0.312 -spacing 0.072 -pitch 2.7 -offset 0.3
+# supply, against 0.6% allowed, so the M5 straps are wide and 2.5 times as
+# dense.
+add_pdn_stripe -grid core -layer M5 -width 0.312 -spacing 0.072 -pitch 2.16 -offset 0.3
 
 # M6 straps between the bands, a VSS and VDD pair every 5.4 um. A strap
 # closer to a band than its spacing rule allows is dropped by pdngen, so the
@@ -55,7 +56,10 @@ foreach band [concat $bands [list [list $core_top $core_top]]] {
   set free_low [lindex $band 1]
 }
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# A full via array under a wide strap walls off about seven M3 tracks on
+# every rail, which left the detailed router with shorts to the grid, so the
+# stacks keep to three cuts.
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 3
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Bank macros have VDD and VSS rails across them on M4. M5 straps over each
