@@ -9,7 +9,7 @@ SLICE_STAMPS := $(SLICE_WORK)/stamps
 
 # The thread count is pinned, so that placement and repair repeat exactly
 # whatever NUM_CORES the caller passes.
-SLICE_THREADS := 4
+SLICE_THREADS := 8
 
 # The platform sets DONT_USE_CELLS after the design's configuration, so this
 # list goes on the command line. DFFHQx4 has no scan twin.

@@ -78,3 +78,13 @@ cell area. Each run has its record beside this page.
      - not routed
      - see record
      - Top level, first clock tree and global route
+   * - slice_route
+     - slice
+     - GDS, full sign-off
+     - -6.6
+     - -6.6
+     - +5.9 (FF)
+     - 0
+     - 0
+     - 5,132.0
+     - Slice, second route and full sign-off

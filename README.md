@@ -15,8 +15,9 @@ staggered shift clocks.
 ![Placed top level with its four slices](runs/img/top_place.png)
 
 **Status: not signed off.** Both levels are placed at full size within the
-placement-phase timing target. The slice has been routed to GDS once and
-run through a full sign-off, which failed six checks. The top has a first
+placement-phase timing target. The slice has been routed to GDS twice; its
+second full sign-off passed 24 checks and failed three (setup -6.6 ps, data
+and clock slew in the write crossbar), with IR at 0.504%. The top has a first
 clock tree, which misses timing, and its global route ends on 3 overflows. No level has a SIGNOFF PASS. Open items stand in
 the table below.
 
@@ -37,10 +38,10 @@ the table below.
 | scan chains | 12, at most 2,400 flops, balanced within 2% | longest 2,288, spread 0.2% | runs/top_place.rst, 5cce6fb |
 | slice cells | planned 27,000 | 35,009 synthesized (30% over, not padded) | runs/slice_place_bl4.rst |
 | top cells | planned 15,000 | 22,448 placed (50% over, not padded) | runs/top_place.rst |
-| hold buffers | under 10% of cell area | not measured yet (no clock tree) | |
+| hold buffers | under 10% of cell area | slice 5.71% (routed); top not measured | runs/slice_route.rst |
 | shift arrival windows | at least 300 ps apart, SS and FF | top's first tree: u_slice3 to top 76 ps at SS, -57 ps at FF (miss) | runs/top_cts_first.rst |
-| static IR drop | 1.8% top, 0.6% slice, at workload and shift power | slice 2.04% at workload power (miss); top not run | runs/slice_signoff_first.rst |
-| sign-off, both levels, both modes | SIGNOFF PASS | slice: first full run, 22 checks passed, 6 failed (setup -2.6 ps, slew, clock slew, port buffers, IR, record); top: not run | runs/slice_signoff_first.rst |
+| static IR drop | 1.8% top, 0.6% slice, at workload and shift power | slice 0.504% at workload power; shift not run; top not run | runs/slice_route.rst |
+| sign-off, both levels, both modes | SIGNOFF PASS | slice: second full run, 24 passed, 3 failed (setup -6.6 ps, data slew, clock slew); top: not run. Open items in signoff/pending | runs/slice_route.rst |
 
 The slice and top cell counts are above the plan's estimates, and the
 outlines follow them: the slice is 90.8 x 136.1 um and the top 456 x 228 um
