@@ -52,3 +52,11 @@ the top has not used it yet.
 
 .. image:: img/slice_route.png
    :width: 400
+
+Shift power, second attempt
+---------------------------
+
+With the shift test run at the test period (``+period_ns=5``), the shift
+variant passed power and IR: 18.7 mW over 200 to 1,500 ns and a static drop
+of 0.103% (limit 0.6%). The window was kept from the first attempt and was
+not checked against the run's shift cycles at the slower clock.

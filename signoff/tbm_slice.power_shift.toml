@@ -3,7 +3,7 @@
 # its first reset, so the window lies inside that stretch.
 [power]
 mode = "shift"
-workload = "test=shift"
+workload = "test=shift +period_ns=5"
 from_ns = 200
 to_ns = 1500
 macro_mw.fakeregfile_128x64 = 0.1

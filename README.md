@@ -40,7 +40,7 @@ the table below.
 | top cells | planned 15,000 | 22,448 placed (50% over, not padded) | runs/top_place.rst |
 | hold buffers | under 10% of cell area | slice 5.71% (routed); top not measured | runs/slice_route.rst |
 | shift arrival windows | at least 300 ps apart, SS and FF | top's first tree: u_slice3 to top 76 ps at SS, -57 ps at FF (miss) | runs/top_cts_first.rst |
-| static IR drop | 1.8% top, 0.6% slice, at workload and shift power | slice 0.504% at workload power; shift not run; top not run | runs/slice_route.rst |
+| static IR drop | 1.8% top, 0.6% slice, at workload and shift power | slice 0.504% at workload power; shift 0.103%; top not run | runs/slice_route.rst |
 | sign-off, both levels, both modes | SIGNOFF PASS | slice: second full run, 24 passed, 3 failed (setup -6.6 ps, data slew, clock slew); top: not run. Open items in signoff/pending | runs/slice_route.rst |
 
 The slice and top cell counts are above the plan's estimates, and the
