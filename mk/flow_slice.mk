@@ -22,7 +22,7 @@ SLICE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(SLICE_
 # stage before, its scripts, and its part of the configuration. The build
 # folder outlives the checkout, so file dates would rerun everything.
 slice_digest = $(shell { $(1); } 2>&1 | sha256sum | cut -c1-16)
-slice_config = awk -v part='$(1)' '/^\# (synthesis|floorplan|placement|clock tree|routing|finishing)$$/ \
+slice_config = awk -v part='$(1)' '/^\# (synthesis|floorplan|placement|clock tree|routing|eco|finishing)$$/ \
   { section = substr($$0, 3) } section == part' flow/tbm_slice/config.mk
 slice_rtl := $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" designs/tbm_slice.json)
 
@@ -44,12 +44,14 @@ slice_cts_hash := $(call slice_digest, echo $(slice_place_hash); $(call slice_co
 slice_grt_hash := $(call slice_digest, echo $(slice_cts_hash); $(call slice_config,routing); \
   cat flow/tbm_slice/after_global_route.tcl)
 slice_route_hash := $(call slice_digest, echo $(slice_grt_hash))
-slice_final_hash := $(call slice_digest, echo $(slice_route_hash); $(call slice_config,finishing))
+slice_eco_hash := $(call slice_digest, echo $(slice_route_hash); $(call slice_config,eco); \
+  cat flow/tbm_slice/eco.tcl)
+slice_final_hash := $(call slice_digest, echo $(slice_eco_hash); $(call slice_config,finishing))
 slice_abstract_hash := $(call slice_digest, echo $(slice_final_hash); \
   cat flow/tbm_slice/abstract.tcl constraints/tbm_slice_flow.sdc)
 
 # The stages form a chain, and the placed report hangs off it.
-slice_stages := synth floorplan macros pdn global place cts grt route final abstract
+slice_stages := synth floorplan macros pdn global place cts grt route eco final abstract
 slice_side_stages := report
 $(foreach stage,$(slice_stages) $(slice_side_stages),$(eval slice_$(stage)_stamp := $(SLICE_STAMPS)/$(stage).$(slice_$(stage)_hash)))
 
@@ -67,7 +69,7 @@ slice_stage_report = mkdir -p $(SLICE_WORK)/stages && \
 
 .PHONY: slice-synth slice-floorplan slice-global-place slice-place slice-ci slice-abstract \
   slice-image check-floorplan slice-cts slice-grt slice-route slice-final slice-stage-reports \
-  slice-routed-image slice-signoff
+  slice-routed-image slice-signoff slice-abstract-placed slice-eco
 
 slice-synth: $(slice_synth_stamp)
 slice-floorplan: $(slice_pdn_stamp)
@@ -76,6 +78,7 @@ slice-place: $(slice_report_stamp)
 slice-cts: $(slice_cts_stamp)
 slice-grt: $(slice_grt_stamp)
 slice-route: $(slice_route_stamp)
+slice-eco: $(slice_eco_stamp)
 slice-final: $(slice_final_stamp)
 slice-abstract: $(slice_abstract_stamp)
 
@@ -144,15 +147,24 @@ $(slice_grt_stamp): $(slice_cts_stamp)
 	$(call slice_stage_report,grt,5_1_grt,global_routing)
 	$(slice_done)
 
-# detailed routing, antenna repair and fill cells
+# Detailed routing and antenna repair. Its database is kept aside, so that
+# the ECO can start again from it.
 $(slice_route_stamp): $(slice_grt_stamp)
 	$(call slice_clear,9)
-	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(SLICE_ORFS) do-5_2_route
+	cp $(SLICE_RESULTS)/5_2_route.odb $(SLICE_RESULTS)/5_2_route_drt.odb
+	$(slice_done)
+
+# ECO against the extracted wires (eco.tcl), then fill cells
+$(slice_eco_stamp): $(slice_route_stamp)
+	$(call slice_clear,10)
+	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tbm_slice/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	$(SLICE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(slice_done)
 
 # final database, netlist and extraction, then the GDS
-$(slice_final_stamp): $(slice_route_stamp)
-	$(call slice_clear,10)
+$(slice_final_stamp): $(slice_eco_stamp)
+	$(call slice_clear,11)
 	$(SLICE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(SLICE_ORFS) do-gds
 	$(call slice_stage_report,final,6_final,$(SLICE_RESULTS)/6_final.spef)
@@ -161,7 +173,7 @@ $(slice_final_stamp): $(slice_route_stamp)
 # Abstract of the routed slice for the top: LEF, and a Liberty view for each
 # corner, each in a session with that corner alone
 $(slice_abstract_stamp): $(slice_final_stamp)
-	$(call slice_clear,11)
+	$(call slice_clear,12)
 	rm -rf $(SLICE_WORK)/abstract && mkdir -p $(SLICE_WORK)/abstract
 	$(SLICE_ORFS) run CORNERS= CORNER=WC TBM_CORNER=slow TBM_ABSTRACT=$(SLICE_WORK)/abstract \
 	  RUN_SCRIPT=$(CURDIR)/flow/tbm_slice/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow
@@ -174,6 +186,17 @@ $(slice_abstract_stamp): $(slice_final_stamp)
 	test -s $(SLICE_WORK)/abstract/tbm_slice_typical.lib
 	test -s $(SLICE_WORK)/abstract/tbm_slice_fast.lib
 	$(slice_done)
+
+# Early views of the placed slice, for the top before the slice is routed
+slice-abstract-placed: $(slice_place_stamp)
+	rm -rf $(SLICE_WORK)/abstract_placed && mkdir -p $(SLICE_WORK)/abstract_placed
+	$(SLICE_ORFS) run CORNERS= CORNER=WC TBM_CORNER=slow TBM_ABSTRACT=$(SLICE_WORK)/abstract_placed \
+	  TBM_ABSTRACT_STAGE=3_place RUN_SCRIPT=$(CURDIR)/flow/tbm_slice/abstract.tcl RUN_LOG_NAME_STEM=abstract_placed_slow
+	$(SLICE_ORFS) run CORNERS= CORNER=TC TBM_CORNER=typical TBM_ABSTRACT=$(SLICE_WORK)/abstract_placed \
+	  TBM_ABSTRACT_STAGE=3_place RUN_SCRIPT=$(CURDIR)/flow/tbm_slice/abstract.tcl RUN_LOG_NAME_STEM=abstract_placed_typical
+	$(SLICE_ORFS) run CORNERS= CORNER=BC TBM_CORNER=fast TBM_ABSTRACT=$(SLICE_WORK)/abstract_placed \
+	  TBM_ABSTRACT_STAGE=3_place RUN_SCRIPT=$(CURDIR)/flow/tbm_slice/abstract.tcl RUN_LOG_NAME_STEM=abstract_placed_fast
+	test -s $(SLICE_WORK)/abstract_placed/tbm_slice_fast.lib
 
 # the stage summaries again, for databases already built
 slice-stage-reports:

@@ -1653,12 +1653,14 @@ module igloo_tbm_tb;
     shifting = 1'b1;
     test_mode = 1'b1;
     scan_en = 1'b1;
+    $display("FIGURE shift_start_ns %0.1f", $realtime);
     repeat (300) begin
       @(negedge test_clk);
       scan_in = 12'($urandom());
     end
     scan_en = 1'b0;
     @(negedge test_clk);
+    $display("FIGURE shift_end_ns %0.1f", $realtime);
 
     // back to function
     shifting = 1'b1;

@@ -3,7 +3,8 @@
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/6_final.odb
+set stage [expr {[info exists ::env(TBM_ABSTRACT_STAGE)] ? $::env(TBM_ABSTRACT_STAGE) : "6_final"}]
+read_db $::env(RESULTS_DIR)/$stage.odb
 
 # The flow's constraints leave test_mode and scan_en free, so the view has
 # arcs for them and for the scan paths, which the top times in shift. The
@@ -15,7 +16,15 @@ proc set_driving_cell { args } {}
 set ::clock_tree_built 1
 read_sdc $::env(TBM_ROOT)/constraints/tbm_slice_flow.sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# An early view of the placed slice, for work on the top before the slice is
+# routed, estimates its wires and has no clock tree.
+if { $stage eq "6_final" } {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  source $::env(TBM_ROOT)/flow/common/wire_rc.tcl
+  estimate_parasitics -placement
+}
 
 # the model carries the slice's own latency, not the source's
 set_clock_latency -source 0 [all_clocks]

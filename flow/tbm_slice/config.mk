@@ -80,5 +80,13 @@ export TBM_SETUP_MARGIN = 20
 # can use the delay cells there too.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TBM_FLOW)/tbm_slice/after_global_route.tcl
-# slew and capacitance margin of that repair, in percent
-export TBM_SLEW_MARGIN = 20
+# Slew and capacitance margin of that repair, in percent. At 20 the write
+# crossbar's selects came out of extraction at 0.343 ns, 7% over the limit.
+export TBM_SLEW_MARGIN = 30
+
+# eco
+# Sizing on the extracted routed slice (eco.tcl). The clock slew bound is at
+# SS, where slews are larger than at sign-off's TT corner.
+export TBM_ECO_CLOCK_SLEW = 60
+export TBM_ECO_SLEW_MARGIN = 10
+export TBM_ECO_SETUP_MARGIN = 5
