@@ -11,7 +11,10 @@ set block [ord::get_db_block]
 set eco_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
 
 # Global routing must be open before anything moves, so that the touched
-# nets get new guides.
+# nets get new guides. The database keeps no guides and the session starts
+# without the platform's layer settings, so both come first.
+source $::env(FASTROUTE_TCL)
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_start.rpt
 global_route -start_incremental
 
 proc extract_both_corners { spef } {
