@@ -44,7 +44,11 @@ slice_cts_hash := $(call slice_digest, echo $(slice_place_hash); $(call slice_co
 slice_grt_hash := $(call slice_digest, echo $(slice_cts_hash); $(call slice_config,routing); \
   cat flow/tbm_slice/after_global_route.tcl)
 slice_route_hash := $(call slice_digest, echo $(slice_grt_hash))
-slice_eco_hash := $(call slice_digest, echo $(slice_route_hash); $(call slice_config,eco); \
+# The ECO's detailed routing rerouted every net after the full global route
+# that it starts from (825,000 violations halfway through its first pass),
+# so it is off by default until that is solved.
+SLICE_ECO ?= 0
+slice_eco_hash := $(call slice_digest, echo $(slice_route_hash) $(SLICE_ECO); $(call slice_config,eco); \
   cat flow/tbm_slice/eco.tcl)
 slice_final_hash := $(call slice_digest, echo $(slice_eco_hash); $(call slice_config,finishing))
 slice_abstract_hash := $(call slice_digest, echo $(slice_final_hash); \
@@ -155,10 +159,14 @@ $(slice_route_stamp): $(slice_grt_stamp)
 	cp $(SLICE_RESULTS)/5_2_route.odb $(SLICE_RESULTS)/5_2_route_drt.odb
 	$(slice_done)
 
-# ECO against the extracted wires (eco.tcl), then fill cells
+# ECO against the extracted wires (eco.tcl) when SLICE_ECO is 1, then fill cells
 $(slice_eco_stamp): $(slice_route_stamp)
 	$(call slice_clear,10)
-	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tbm_slice/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	if [ "$(SLICE_ECO)" = 1 ]; then \
+	  $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tbm_slice/eco.tcl RUN_LOG_NAME_STEM=5_2_eco; \
+	else \
+	  cp $(SLICE_RESULTS)/5_2_route_drt.odb $(SLICE_RESULTS)/5_2_route.odb; \
+	fi
 	$(SLICE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(slice_done)
 

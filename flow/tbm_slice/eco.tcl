@@ -54,46 +54,81 @@ foreach inst [$block getInsts] {
 }
 
 # Clock pins
-# A register whose clock slew at SS is above TBM_ECO_CLOCK_SLEW gets a
-# stronger driver on its leaf net; sign-off's limit is at TT, where slews are
-# lower, so SS holds it with room.
+# Every leaf of the tree is already a BUFx24, and the worst clock pins sit at
+# the far end of a long leaf wire (one write crossbar flop read 117 ps at SS).
+# Far pins within 20 um of each other get a repeater halfway between the
+# leaf buffer and their middle. Sign-off's limit is at TT; SS holds it with
+# room.
 set clock_limit $::env(TBM_ECO_CLOCK_SLEW)
-set sizes {
-  BUF {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
-  ICG {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
-}
-set upsized {}
+set far_limit [expr { 0.8 * $clock_limit }]
+set group_reach [expr { 20 * [$block getDbUnitsPerMicron] }]
+set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set clock_sinks [dict create]
+set late_nets [dict create]
 foreach pin [get_pins -hierarchical */CLK] {
-  if { [get_property $pin slew_max] <= $clock_limit } {
-    continue
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  set slew [get_property $pin slew_max]
+  dict lappend clock_sinks [$net getName] [list $iterm $slew]
+  if { $slew > $clock_limit } {
+    dict set late_nets [$net getName] $net
   }
-  set net [get_nets -of_objects $pin]
-  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
-  if { $driver eq "" } {
-    continue
-  }
-  set inst [[sta::sta_to_db_pin $driver] getInst]
-  if { [lsearch $upsized [$inst getName]] >= 0 } {
-    continue
-  }
-  set master [[$inst getMaster] getName]
-  if { ![regexp {^((BUF|ICG)x[0-9]+f?)(_ASAP7_75t_.*)$} $master -> size kind suffix] } {
-    utl::warn FLW 1 "eco: clock pin [get_full_name $pin] is driven by $master, left as it is"
-    continue
-  }
-  set ladder [dict get $sizes $kind]
-  set index [lsearch $ladder $size]
-  foreach next [lrange $ladder [expr { $index + 1 }] end] {
-    set bigger [[ord::get_db] findMaster $next$suffix]
-    if { $bigger ne "NULL" } {
-      $inst swapMaster $bigger
-      lappend upsized [$inst getName]
-      utl::report "eco: [$inst getName] $master to $next$suffix for clock slew\
-        [format %.1f [get_property $pin slew_max]] ps at [get_full_name $pin]"
-      break
+}
+
+set repeater_index 0
+foreach net [dict values $late_nets] {
+  lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+
+  # far pins, grouped by distance
+  set groups {}
+  foreach sink [dict get $clock_sinks [$net getName]] {
+    lassign $sink iterm slew
+    if { $slew <= $far_limit } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set placed 0
+    for { set index 0 } { $index < [llength $groups] } { incr index } {
+      lassign [lindex $groups $index] first_x first_y members
+      if { abs($x - $first_x) + abs($y - $first_y) <= $group_reach } {
+        lset groups $index [list $first_x $first_y [concat $members [list [list $iterm $x $y]]]]
+        set placed 1
+        break
+      }
+    }
+    if { !$placed } {
+      lappend groups [list $x $y [list [list $iterm $x $y]]]
     }
   }
+
+  foreach group $groups {
+    set members [lindex $group 2]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member $members {
+      set sum_x [expr { $sum_x + [lindex $member 1] }]
+      set sum_y [expr { $sum_y + [lindex $member 2] }]
+    }
+    set x [expr { round(($driver_x + $sum_x / [llength $members]) / 2.0) }]
+    set y [expr { round(($driver_y + $sum_y / [llength $members]) / 2.0) }]
+
+    set far_net [odb::dbNet_create $block "clock_far_$repeater_index"]
+    $far_net setSigType CLOCK
+    set repeater [odb::dbInst_create $block $repeater_master "clock_far_repeater_$repeater_index"]
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $far_net
+    foreach member $members {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus PLACED
+    utl::report "eco: [llength $members] clock pins of [$net getName] behind [$repeater getName]"
+    incr repeater_index
+  }
 }
+global_connect
 
 # Data slew, then setup, by sizing and buffering on the extracted wires.
 # New nets have no wires yet, so the final extraction is what counts.
