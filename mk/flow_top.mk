@@ -41,7 +41,7 @@ top-place: top-floorplan
 
 # Clock tree, routing and layout
 # These stages read backend.mk, which adds their settings to config.mk.
-TOP_BACKEND_HOOKS := flow/igloo_tbm/backend.mk $(addprefix flow/igloo_tbm/,before_cts.tcl after_cts.tcl clock_offsets.tcl)
+TOP_BACKEND_HOOKS := flow/igloo_tbm/backend.mk $(addprefix flow/igloo_tbm/,before_cts.tcl after_cts.tcl clock_offsets.tcl balance_clock.tcl)
 TOP_ORFS_BACKEND = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/igloo_tbm/backend.mk WORK_HOME=$(TOP_WORK) TOP_DESIGN=$(abspath $(TOP_DESIGN)) \
   SLICE_VIEWS=$(TOP_SLICE_VIEWS) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(TOP_DONT_USE)"
@@ -53,7 +53,7 @@ top-cts: top-place
 
 top-grt: top-cts
 	$(TOP_STAGE) $(TOP_STAMPS)/grt.hash $(TOP_RESULTS)/5_1_grt.odb \
-	  $(TOP_STAMPS)/cts.hash flow/igloo_tbm/backend.mk -- \
+	  $(TOP_STAMPS)/cts.hash flow/igloo_tbm/backend.mk flow/igloo_tbm/before_grt.tcl -- \
 	  $(TOP_ORFS_BACKEND) do-grt
 
 top-route: top-grt

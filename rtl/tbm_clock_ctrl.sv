@@ -2,7 +2,14 @@
 // taps are STEP_CELLS delay cells apart, in chain order u_slice0 first and the
 // top last; the top's core and ring flops share the last tap.
 module tbm_clock_ctrl #(
-  parameter int STEP_CELLS = 16
+  // At 16 cells the first clock tree left only 242 ps at FF between u_slice3 and the top's core
+  // flops. OCV widens each later tap, so a cell more adds about 24 ps to that last gap and 28 ps to
+  // the one before it. At 20 cells (37 ps a cell at FF, 75 at SS) the top's tree gave windows at FF
+  // of 313 to 337, 1,078 to 1,237, 1,861 to 2,158 and 2,635 to 3,069 ps for u_slice0 to u_slice3
+  // and from 3,440 ps for the top, with the slice's insertion taken as 144 ps. The routed slice's
+  // view gives 92 to 211 ps instead, which leaves about 304 ps before the top and 358 ps before
+  // u_slice3, so we take 22 cells for about 350 ps on every gap at FF.
+  parameter int STEP_CELLS = 22
 ) (
   input  logic       core_clk,
   input  logic       ring_clk,

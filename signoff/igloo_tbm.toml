@@ -1,10 +1,13 @@
 # The slice's views: -D views=rtl where no abstract has been built yet (early
 # runs on the synthesized netlist in CI), else the abstract of the built slice.
-include = ["signoff/igloo_tbm.limits.toml", "signoff/igloo_tbm.views_$views.toml"]
+# Power and IR settings come from a file for each mode: -D power=shift for the
+# shift run.
+include = ["signoff/igloo_tbm.limits.toml", "signoff/igloo_tbm.views_$views.toml", "signoff/igloo_tbm.power_$power.toml"]
 design = "designs/igloo_tbm.json"
 
 [vars]
 views = "abstract"
+power = "func"
 
 [[mode]]
 name = "func"

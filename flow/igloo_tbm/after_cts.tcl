@@ -1,17 +1,27 @@
 # igloo_tbm after the clock tree: SRAM leaves, slice clock chains, constraints against the tree, timing repair
 
 source [file join $::env(TOP_ROOT) flow igloo_tbm clock_offsets.tcl]
+source /opt/signoff/sdc.tcl
 
-# Port budgets count from the mean arrival at the registers, which only the built tree gives, so
-# the constraints are read again.
-set ::clock_tree_built 1
-read_sdc $::env(TOP_FLOW_SDC)
+# The clock edits below measure arrivals only, on the constraints that placement left.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Core tree balance
+# Two passes, because each buffer's delay is only estimated and the second pass pads what the
+# first left short.
+source [file join $::env(TOP_ROOT) flow igloo_tbm balance_clock.tcl]
+set ::balance_master BUFx2_ASAP7_75t_L
+set ::balance_step [dict create slow 22.0 fast 11.0]
+set core_root [get_nets -of_objects [get_pins u_clock_ctrl/u_mux_core/u_mux/Y]]
+foreach pass {1 2} {
+  balance_core_tree $core_root 0.995
+  estimate_parasitics -placement
+}
 
 proc centre {inst} {
   set box [$inst getBBox]
@@ -233,11 +243,102 @@ foreach slice {0 1 2 3} {
 }
 estimate_parasitics -placement
 
+# Ring flops in shift
+# In shift the ring flops and the top's core flops take the same tap of the delay line, but the ring
+# tree is far smaller than the core tree, and the first tree brought the ring flops about 300 ps
+# early, inside u_slice3's window. A chain of buffers behind the ring clock mux brings the ring
+# flops' mean insertion from the mux up to that of the core flops. The two trees are the same in
+# both modes, so it is measured on the functional clocks.
+proc insertion_ps {pins mux} {
+  set registers [mean_arrival_ps $pins]
+  set source [mean_arrival_ps [get_pins u_clock_ctrl/$mux/u_mux/Y]]
+  return [dict map {corner time} $registers {expr {$time - [dict get $source $corner]}}]
+}
+
+proc ring_chain {output count} {
+  set block [ord::get_db_block]
+  set original [$output getNet]
+  if {$count == 0} {
+    return [list $original {}]
+  }
+  lassign [$output getAvgXY] found x y
+  set upstream [odb::dbNet_create $block ring_clock_chain_0]
+  $upstream setSigType CLOCK
+  $output disconnect
+  $output connect $upstream
+  set chain [list {} $upstream]
+  for {set index 1} {$index <= $count} {incr index} {
+    set buffer [odb::dbInst_create $block $::ring_chain_master ring_clock_chain_$index]
+    [$buffer findITerm A] connect $upstream
+    set downstream $original
+    if {$index < $count} {
+      set downstream [odb::dbNet_create $block ring_clock_chain_$index]
+      $downstream setSigType CLOCK
+    }
+    [$buffer findITerm Y] connect $downstream
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend chain $buffer [expr {$index < $count ? $downstream : {}}]
+    set upstream $downstream
+  }
+  return [list $original $chain]
+}
+
+proc remove_ring_chain {output original chain} {
+  $output disconnect
+  $output connect $original
+  foreach {buffer net} $chain {
+    if {$buffer ne {}} {
+      odb::dbInst_destroy $buffer
+    }
+    if {$net ne {}} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+set ::ring_chain_master [$db findMaster BUFx4_ASAP7_75t_L]
+set core_insertion [insertion_ps [register_clock_pins core_clk] u_mux_core]
+set ring_registers [register_clock_pins ring_clk]
+foreach inst [$block getInsts] {
+  if {[regexp {u_mux_ring\\?/u_mux$} [$inst getName]]} {
+    set ring_output [$inst findITerm Y]
+  }
+}
+set best {}
+set worse 0
+for {set count 0} {$count <= 40 && $worse < 3} {incr count} {
+  lassign [ring_chain $ring_output $count] original chain
+  estimate_parasitics -placement
+  set ring_insertion [insertion_ps $ring_registers u_mux_ring]
+  set misses [lmap corner {slow fast} {expr {[dict get $core_insertion $corner] - [dict get $ring_insertion $corner]}}]
+  set miss [tcl::mathfunc::max {*}[lmap value $misses {expr {abs($value)}}]]
+  if {![llength $best] || $miss < [lindex $best 1]} {
+    set best [list $count $miss $misses]
+    set worse 0
+  } else {
+    incr worse
+  }
+  remove_ring_chain $ring_output $original $chain
+}
+lassign $best count miss misses
+ring_chain $ring_output $count
+utl::info FLW 917 [format "ring clock chain of %d buffers, core less ring insertion %+.1f ps at SS, %+.1f ps at FF" \
+  $count {*}$misses]
+estimate_parasitics -placement
+
 set parked [$block findNet sram_clk_parked]
 if {$parked ne "NULL" && [llength [$parked getITerms]] == 0} {
   odb::dbNet_destroy $parked
 }
 global_connect
+
+# Port budgets count from the mean arrival at the registers, which only the finished tree gives, so
+# the constraints are read again now. Read before the balance pass, they pinned every port to a
+# register 40 ps ahead of the final mean at FF, and hold repair then padded 5,520 input paths.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_FLOW_SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_offsets
 

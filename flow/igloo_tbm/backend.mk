@@ -20,6 +20,9 @@ export TOP_FLOW_SDC = $(TOP_ROOT)/constraints/igloo_tbm_flow.sdc
 export TOP_SETUP_MARGIN = 20
 export HOLD_SLACK_MARGIN = 10
 
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/before_grt.tcl
+
 # Routing and layout
 # The staging SRAMs have no layout. The slice's GDS comes from its own build when there is one.
 export GDS_ALLOW_EMPTY = fake.*

@@ -1,4 +1,4 @@
-# igloo_tbm before the clock tree: staging SRAM clocks parked, scan outputs buffered
+# igloo_tbm before the clock tree: staging SRAM clocks parked, test controls and scan outputs buffered
 
 # The tree builder would put the SRAMs on the slices' macro tree. Their clock pins wait on a
 # driverless net and get their own leaves of the register tree once it is built.
@@ -45,5 +45,179 @@ foreach port [$block getBTerms] {
   $buffer setPlacementStatus PLACED
   incr buffered
 }
-global_connect
 utl::info FLW 912 "$buffered scan outputs buffered at their pins"
+
+# Test controls
+# Repair leaves test_mode alone, because it is a constant under case analysis, and the first tree
+# left 4.6 ns of slew on the clock gates' SE pins. Sign-off holds scan_en constant too, so it gets
+# the same tree. We gather every pin that each reaches through buffers, drop those buffers and
+# build a tree by location. Sinks are split at the median of their longer side until a group has
+# at most 12 and, at the leaves, spans at most 60 um. Each group gets a buffer at its centre, and
+# the buffers are grouped again until a root buffer at the pin can drive the rest. Levels above the
+# leaves use BUFx12f for their long nets.
+set ::control_masters [list [$db findMaster BUFx4f_ASAP7_75t_R] [$db findMaster BUFx12f_ASAP7_75t_R]]
+
+proc control_leaves {net} {
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend leaves {*}[control_leaves $output]
+      }
+      $iterm disconnect
+      [$inst findITerm Y] disconnect
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL" && [llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+        odb::dbNet_destroy $output
+      }
+      continue
+    }
+    $iterm disconnect
+    lappend leaves $iterm
+  }
+  return $leaves
+}
+
+proc split_by_median {points limit span} {
+  if {[llength $points] < 2} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] <= $limit && $width + $height <= $span} {
+    return [list $points]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_median [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_by_median [lrange $sorted $half end] $limit $span]]
+}
+
+# A buffer centre that falls on a slice or an SRAM moves just outside its nearest edge
+set ::macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc clear_of_macros {x y} {
+  set margin [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
+      continue
+    }
+    set moves [list \
+      [list [expr {$x - $x0}] [expr {$x0 - $margin}] $y] \
+      [list [expr {$x1 - $x}] [expr {$x1 + $margin}] $y] \
+      [list [expr {$y - $y0}] $x [expr {$y0 - $margin}]] \
+      [list [expr {$y1 - $y}] $x [expr {$y1 + $margin}]]]
+    lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+  }
+  return [list $x $y]
+}
+
+proc buffer_control {port_name} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $port_name]
+  set root [$port getNet]
+  set points {}
+  foreach iterm [control_leaves $root] {
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $iterm $x $y]
+  }
+  set sinks [llength $points]
+  set level 0
+  set buffers 0
+  while {[llength $points] > 12} {
+    incr level
+    set next {}
+    set index 0
+    set span [expr {$level == 1 ? 60 * [$block getDbUnitsPerMicron] : 1e12}]
+    foreach group [split_by_median $points 12 $span] {
+      set xs [lmap point $group {lindex $point 1}]
+      set ys [lmap point $group {lindex $point 2}]
+      set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+      set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+      lassign [clear_of_macros $x $y] x y
+      set name ${port_name}_tree_${level}_$index
+      set master [lindex $::control_masters [expr {$level > 1}]]
+      set buffer [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block $name]
+      [$buffer findITerm Y] connect $net
+      foreach point $group {
+        [lindex $point 0] connect $net
+      }
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend next [list [$buffer findITerm A] $x $y]
+      incr index
+      incr buffers
+    }
+    set points $next
+  }
+  # The port's own driver is weak, so a strong buffer at the pin drives the top of the tree
+  set name ${port_name}_tree_root
+  set buffer [odb::dbInst_create $block [lindex $::control_masters 1] $name]
+  set net [odb::dbNet_create $block $name]
+  [$buffer findITerm Y] connect $net
+  foreach point $points {
+    [lindex $point 0] connect $net
+  }
+  [$buffer findITerm A] connect $root
+  set pin [$port getBBox]
+  set core [$block getCoreArea]
+  $buffer setLocation [expr {max([$core xMin], ([$pin xMin] + [$pin xMax]) / 2)}] \
+    [expr {max([$core yMin], ([$pin yMin] + [$pin yMax]) / 2)}]
+  $buffer setPlacementStatus PLACED
+  incr buffers
+  utl::info FLW 916 "$port_name: $sinks pins, $buffers buffers in $level levels below a root buffer"
+}
+
+buffer_control test_mode
+buffer_control scan_en
+
+# Clock gates
+# The placer left the clock gates far from some of their registers, and a gated branch then
+# started its own long tree below the gate. Each gate moves to the centre of the registers that it
+# clocks, so the tree reaches it as it reaches any other sink there and its own tree stays local.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} {
+    continue
+  }
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  lassign [clear_of_macros $x $y] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+utl::info FLW 918 "$moved clock gates moved to the centre of their registers"
+
+global_connect

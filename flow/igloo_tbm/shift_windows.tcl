@@ -19,6 +19,13 @@ read_db $::env(SHIFT_ODB)
 set ::clock_tree_built 1
 read_sdc [file join $::env(TOP_ROOT) constraints igloo_tbm_shift.sdc]
 set_propagated_clock [all_clocks]
+
+# OpenSTA passes no clock edge through a clock gate whose SE pin is held at 1, which left the 4,402
+# gated flops of the top out of its window. For this measurement test_mode is let go and the clock
+# muxes are held on their shift inputs instead, so the open gates pass the shift clock.
+unset_case_analysis [get_ports test_mode]
+set_case_analysis 1 [get_pins u_clock_ctrl/u_mux_*/u_mux/B2]
+set_case_analysis 0 [get_pins u_clock_ctrl/u_mux_*/u_mux/A2]
 if {[info exists ::env(SHIFT_SPEF)]} {
   read_spef $::env(SHIFT_SPEF)
 } else {

@@ -1,0 +1,199 @@
+Own checks
+==========
+
+The sign-off command judges each level on its own. It times the top with the
+slice's Liberty view, counts only the top's own registers at the top, and
+measures neither the cell shares of the specification nor the scan stagger.
+These checks cover that ground on the built databases of both levels together.
+They do not repeat anything the command checks.
+
+Each check is one script under ``scripts/`` and one make target. It writes a
+short table and a last line ``PASS name`` or ``FAIL name`` into
+``build/checks/name.txt`` and exits non-zero on a failure. A missing
+database, netlist, parasitics file or chain order file, a crash, a line that
+cannot be parsed and a table with no rows all make the check fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - target
+     - limit
+     - from
+   * - flat timing
+     - ``check-flat-timing``
+     - no negative setup or hold slack, ``func`` and ``shift``, SS and FF
+     - the specification, section Clocks, resets and modes
+   * - cell shares
+     - ``check-cell-shares``
+     - SLVT at most 32% of cells, hold buffers under 10% of cell area, at each
+       level and for the chip
+     - the specification, sections SLVT cells and Hold buffers
+   * - shift windows
+     - ``check-shift-windows``
+     - windows of consecutive groups at least 300 ps apart, SS and FF
+     - the specification, section Shift stagger
+   * - scan chains
+     - ``check-scan-chains``
+     - 12 chains in the stated order, segments equal within one flop and each
+       closed by a lockup latch, no segment ending on a synchronizer's first
+       stage, at most 2,400 flops a chain, spread at most 2%
+     - the specification, sections Scan and Flops and chains
+   * - port registers
+     - ``check-port-registers``
+     - within 30 ps of the mean arrival, SS and FF
+     - the sign-off command's clock rule for port registers on ASAP7, and the
+       specification, section Slice boundary
+
+Running them
+------------
+
+``make checks`` runs all five on the final databases
+(``build/flow/*/results/asap7/*/base/6_final.*``). ``CHECK_STAGE`` picks
+another stage for both levels, and ``CHECK_SLICE_STAGE`` and
+``CHECK_TOP_STAGE`` pick one for each. At ``6_final`` the timing checks read
+the flow's netlist and extracted SPEF. At an earlier stage they first write
+the database's netlist and a SPEF of placement estimates into
+``build/checks/views/``, so their figures are estimates. Every session uses
+three threads. Use ``make -k checks`` to get every table even when one check
+fails.
+
+``make checks-bad`` runs each check once on a bad input, a short edit script
+in ``tests/cases/`` that is applied to the design in memory after loading. It
+passes only when every check runs to its verdict and that verdict is FAIL.
+
+Flat timing
+-----------
+
+``scripts/check_flat_timing.tcl`` loads the top's netlist and the slice's
+netlist in ``sta``, so that the one ``tbm_slice`` module stands under its four
+instances, and reads the kit's Liberty for one corner with the SRAMs' typical
+views. The mode's constraints (``constraints/igloo_tbm_func.sdc`` or
+``igloo_tbm_shift.sdc``) follow with clocks propagated. Each of the four
+sessions (two modes, SS and FF) reports the worst and total negative slack of
+setup and hold, and fails on any negative slack or on a loaded net without
+parasitics. Drivers with no load (unused inputs, the tree's dummy loads) are
+counted and reported.
+
+The parasitics come from one SPEF of the whole chip, which
+``scripts/flat_spef.py`` writes from the top's SPEF and the slice's. Reading
+the slice's SPEF once per instance with ``read_spef -path u_sliceN`` leaves
+every net that crosses a slice's edge in two parts, and OpenSTA then times
+each part's driver without the other part's wire. On the placed databases
+1,644 drivers were only partly annotated that way, and the slice output
+``ctl_ready`` of ``u_slice0`` was timed with 4.0 fF where the top's wire
+alone has 12.8 fF. The script therefore joins the slice's net behind each
+slice pin into the top's net at that pin, renumbers its nodes and puts the
+slice's own names under the instance path. A second small SPEF holds only
+the nets on the top's ports, and is read again after the constraints, since
+their port loads would otherwise be timed without the wires.
+
+Two additions are needed to time the chip flat:
+
+* The banks inside the slices take the 10% derate of a typical-only view. The
+  slice's own constraints set it, and the top's constraints name only the
+  top's SRAMs, so the loader adds it.
+* In ``shift``, OpenSTA passes no rising edge through an ``ICG`` whose test
+  enable is held at 1, so every gated register would be left untimed. The
+  loader holds the gates' ``SE`` at 0 in that mode and disables their
+  ``ENA`` checks, which a real test enable of 1 makes irrelevant. The gate's
+  clock arcs are the same in both cases.
+
+Note that hold inside a slice reads a few picoseconds worse flat than in the
+slice's own run, and that the flow's extraction gives one RC set for both
+corners.
+
+Bad input: ``tests/cases/flat_timing_bad.tcl`` annotates 300 ps on the clock
+net into ``u_slice1`` at SS in ``func``, so paths across that slice's
+boundary fail setup and hold.
+
+Cell shares
+-----------
+
+``scripts/check_cell_shares.tcl`` reads both databases in ``openroad``.
+Cells are every standard cell except taps, fill and decap. The SLVT share is
+the count of ``*_ASAP7_75t_SL`` cells over all cells. Hold buffers are the
+cells that ``repair_timing -hold`` inserts, which it names ``holdN``, and
+their share is by area. Each such cell must be a buffer or a delay cell
+(``BUF*``, ``HB*``), or the share counts as undecided and the check fails.
+Utilization is cell area over the core less the macros (the slices and SRAMs
+at the top, the banks in a slice). It is reported only, since the CI
+floorplan check holds the placed slice to 48%. The chip counts the top once
+and the slice four times.
+
+Before the clock tree no hold repair has run, so the hold share is then
+reported as not measured, and the verdict line says so.
+
+Bad input: ``tests/cases/cell_shares_bad.tcl`` swaps every LVT and RVT cell
+of the slice for its SLVT twin and adds 2,000 ``BUFx24`` cells named like
+hold repair.
+
+Shift windows
+-------------
+
+``scripts/check_shift_windows.tcl`` runs in ``shift`` on the flat design, at
+SS and at FF. It takes the earliest and latest rising clock arrival at every
+register of each group (``u_slice0`` to ``u_slice3`` and the top, whose core
+and ring flops form one group), with the SRAMs left out as in the flow's own
+measurement. The gap after a group is the next group's earliest arrival less
+this group's latest one. The check fails on a gap under 300 ps, on a register
+with no shift clock and on a register clocked by another group's clock.
+
+Bad input: ``tests/cases/shift_windows_bad.tcl`` delays the shift clock of
+``u_slice2`` by 500 ps at FF, so its window runs into that of ``u_slice3``.
+
+Scan chains
+-----------
+
+``scripts/check_scan_chains.tcl`` traces every chain through the
+connectivity of both databases, past any buffer, inverter or delay cell that
+repair added. In the slice it follows ``scan_in[k]`` from flop to flop (SI
+from the QN before) to the lockup latch and on to ``scan_out[k]``. At the
+top it follows ``scan_in[k]`` into ``u_slice0``, each slice's ``scan_out[k]``
+into the next slice's ``scan_in[k]``, and ``u_slice3``'s ``scan_out[k]``
+through the top's segment to the port. A chain's length is four slice
+segments and one top segment. The traced order of each level must equal
+its ``scan_chains.txt``, which ``flow/common/scan_stitch.tcl`` writes, and
+the patterns of synchronizer first stages come from each level's
+``SCAN_SYNC_FIRST_STAGES``. The table also gives the inversions along each
+chain, for the shift simulation.
+
+The stitch closes each segment with a ``DLLx1``. Placement repair at the top
+upsized most of the top's latches to ``DLLx2`` or ``DLLx3``, because each
+drives ``scan_out`` and its 10 fF load. These are the same latch, open while
+the clock is low, so the check accepts any ``DLLx`` size and lists the sizes
+it found.
+
+The slice is traced once in its own database, which stands for all four
+copies. The check confirms that all four instances at the top are of
+``tbm_slice``.
+
+Bad input: ``tests/cases/scan_chains_bad.tcl`` cuts slice segment 5 after
+its tenth flop and moves ``scan_out[3]`` of the top onto its lockup latch's
+input.
+
+Port registers
+--------------
+
+At the top the sign-off command already holds every register on a top
+port path within 30 ps of its clock's mean arrival at each corner. It counts
+only the top's own registers, which is every port register in ``func`` and
+the lockup latches that drive ``scan_out`` in ``shift``. Those are not checked
+again here. What it cannot see is inside the slices:
+
+* In ``shift``, ``scan_in[k]`` is captured by the first flop of segment k in
+  ``u_slice0``. The check finds that flop by the fan-out of the port and
+  compares its arrival with the mean over all of ``u_slice0``'s registers.
+* In ``func``, every slice pin is registered by the top beside the pin, and
+  the slice's budgets count no skew between that flop and the slice's own
+  port register. For each slice the check takes the top's registers in the
+  fan-in and fan-out of the slice's functional pins and the slice's own
+  registers behind those pins, and compares the two mean arrivals. The
+  widest distance of any of them from their joint mean is reported too.
+
+Both are held to 30 ps, the tighter reading of the command's ASAP7 rule (5%
+of the period or 30 ps). The mean arrivals are the insertion delays of those
+registers, and they are reported as well.
+
+Bad input: ``tests/cases/port_registers_bad.tcl`` annotates 60 ps on the
+clock pin of the flop that captures ``scan_in[4]``, in ``shift`` at FF.

@@ -1,0 +1,78 @@
+Top level clock tree and routing
+================================
+
+The top's core clock enters on the west edge and the tree builder first
+fans it out to the five clock muxes of ``tbm_clock_ctrl``: one for each
+slice and one for the top's own flops. Behind ``u_mux_core`` it builds two
+trees, one for the 32 clock gates, which it treats like macros, and one for
+the 1,185 free-running flops. Each gate then gets a small tree of its own.
+The gates are moved to the centre of their registers before the tree is
+built, so that each gated tree stays local.
+
+The tree builder does not balance these trees against each other. On the
+first placement the free-running flops came out late and wide (787 to
+946 ps at SS) against the gated ones (about 790 to 860 ps). We therefore
+run a balance pass after the tree (``flow/igloo_tbm/balance_clock.tcl``).
+It measures every register's arrival at SS and FF, walks the tree down from
+``u_mux_core`` and puts ``BUFx2`` buffers ahead of every branch whose latest
+register is early against the 99.5th percentile of all arrivals. The number
+of buffers is set by the corner that needs fewer, so that no branch ends up
+late at either corner. Two passes are run, because the buffer delay (22 ps
+at SS, 11 ps at FF) is only estimated.
+
+Sign-off wants every port register within 30 ps of the mean arrival of the
+top's registers at each corner. The constraints place each port budget
+against a register near that mean, so the flow reads its constraints again
+only after every clock edit. Read before the balance pass, they referenced
+a register 40 ps ahead of the final mean at FF, and hold repair padded
+every input path.
+
+Other leaves
+------------
+
+The staging SRAMs are taken off the tree before it is built, and each
+facing pair gets a ``BUFx12`` leaf in its pin channel. The leaf is hung
+from the tap of the register tree that brings the SRAM clock 40 ps ahead of
+the registers that launch into the SRAMs, at FF where hold binds. This
+keeps the SRAMs' 50 ps input hold requirement from being met by buffers.
+
+Each slice's ``clk`` is a bare net behind its clock mux. A chain of
+``BUFx24`` buffers along the north strip is sized so that the pin leads
+the top's register mean by the slice's own insertion delay, read from the
+slice's Liberty view as the middle of its two clock tree path arcs. The
+chain length is the one with the smallest miss over SS and FF.
+
+Shift clocks
+------------
+
+In ``shift`` the five groups take taps of one delay line of
+``HB4xp67`` cells, ``STEP_CELLS`` cells apart. A step must cover the
+300 ps gap, the width of the earlier group's window and the difference of
+the two groups' insertion delays, all at FF, where delays are shortest.
+OCV widens each later tap by 5% early and late, so a later pair gains less
+from a longer step than an earlier one. The ring flops take the same tap as
+the top's core flops, but their tree is small, so a chain of ``BUFx4``
+buffers behind ``u_mux_ring`` brings their mean insertion up to that of the
+core flops. ``make top-shift-windows`` measures the windows. It lets
+``test_mode`` go and holds the mux selects instead, because OpenSTA passes
+no clock through a clock gate whose SE pin is held at 1.
+
+Test controls
+-------------
+
+``test_mode`` and ``scan_en`` are constants under case analysis in
+sign-off, so repair never buffers them. Before the tree, each gets a tree of
+its own by location: its pins are split at the median of the longer side
+until a group has at most 12 pins and spans at most 60 um, each group gets
+a ``BUFx4f`` at its centre, the upper levels use ``BUFx12f``, and a root
+buffer sits at the pin.
+
+Routing
+-------
+
+The top routes on M2 to M7. Over each slice, M1 to M5 are blocked
+0.5 um inside its outline, so that the top's nets do not thread through
+the slice's own wiring and the pins on all four edges stay reachable. The
+strip between the staging SRAMs and the slices is 7.7 um tall and carries
+the staging logic's wiring from slice to slice, so the horizontal layers
+are derated by 15% instead of the platform's 25%.

@@ -1,0 +1,72 @@
+# Top and four slices as one flat design in sta, at one corner and in one mode
+
+set corner $::env(CHECK_CORNER)
+set mode $::env(CHECK_MODE)
+set root $::env(CHECK_ROOT)
+
+# Kit cells of every flavor at the corner, from the files that the platform
+# lists for its corners (a later SIMPLE RVT FF file stands beside them and is
+# not read), and the SRAMs' typical views
+set libraries $::env(PLATFORM_DIR)/lib/NLDM
+foreach flavor {LVT RVT SLVT} {
+  foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+    read_liberty $libraries/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_$release.lib.gz
+  }
+  read_liberty $libraries/asap7sc7p5t_SEQ_${flavor}_${corner}_nldm_220123.lib
+}
+read_liberty $libraries/fakeram7_256x32.lib
+read_liberty $libraries/fakeregfile_128x64.lib
+
+# The slice netlist defines the module that the top instantiates four times
+foreach file [list $::env(CHECK_SLICE_NETLIST) $::env(CHECK_TOP_NETLIST)] {
+  if {![file readable $file]} {
+    error "missing netlist $file"
+  }
+  read_verilog $file
+}
+link_design -no_black_boxes igloo_tbm
+set slices [lsort [lmap cell [get_cells -filter {ref_name == tbm_slice} u_slice*] {get_full_name $cell}]]
+if {$slices ne {u_slice0 u_slice1 u_slice2 u_slice3}} {
+  error "slice instances are {$slices}, u_slice0 to u_slice3 expected"
+}
+
+# One SPEF of the whole chip, in which each net across a slice's edge is one
+# RC network (scripts/flat_spef.py)
+foreach file [list $::env(CHECK_FLAT_SPEF) $::env(CHECK_PORT_SPEF)] {
+  if {![file readable $file]} {
+    error "missing parasitics $file"
+  }
+}
+read_spef $::env(CHECK_FLAT_SPEF)
+
+set ::clock_tree_built 1
+read_sdc $root/constraints/igloo_tbm_$mode.sdc
+set_propagated_clock [all_clocks]
+
+# The top's constraints name only the top's SRAMs. The banks inside the
+# slices carry the 10% derate of a typical-only view, as in the slice's own
+# constraints.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, which
+# would leave every gated register untimed in shift. We hold SE at 0 there
+# instead and take out the enable's own checks, which SE = 1 makes moot; the
+# gate's clock arcs are the same either way.
+if {$mode eq "shift"} {
+  set clock_gates [get_cells -hierarchical -filter {ref_name =~ ICG*}]
+  if {[llength $clock_gates]} {
+    suppress_msg 1521
+    set_case_analysis 0 [get_pins -of_objects $clock_gates -filter {lib_pin_name == SE}]
+    set_disable_timing -from CLK -to ENA $clock_gates
+  }
+}
+
+# The constraints set port loads after the parasitics are read, so the nets
+# on the top's ports are read again to time the ports with those loads.
+read_spef $::env(CHECK_PORT_SPEF)
+
+if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
+  puts "applying [file tail $::env(CHECK_EDIT)]"
+  source $::env(CHECK_EDIT)
+}
