@@ -88,3 +88,13 @@ cell area. Each run has its record beside this page.
      - 0
      - 5,132.0
      - Slice, second route and full sign-off
+   * - slice_route3
+     - slice
+     - GDS, full sign-off
+     - +6.8
+     - 0
+     - +5.7 (FF)
+     - 0
+     - 0
+     - 5,138.0
+     - Slice, third route and full sign-off
