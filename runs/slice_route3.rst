@@ -71,7 +71,11 @@ Shift power
 -----------
 
 The shift variant now averages over exactly the 300 shift cycles that the
-bench marks (``FIGURE shift_start_ns`` and ``shift_end_ns``).
+bench marks (``FIGURE shift_start_ns`` and ``shift_end_ns``), 77.5 to
+1,582.5 ns of the run at the 5 ns test period. It passed: 18.73 mW and a
+static drop of 0.103% on VSS (0.097% on VDD), limit 0.6%. Its ``--record``
+overwrote the func power figure in runs/signoff.csv, so that line was put
+back; the shift variant is run without ``--record`` from now on.
 
 .. image:: img/slice_route3.png
    :width: 400
