@@ -64,24 +64,42 @@ instead of 82 x 124 and 420 x 210. The top's flops were cut from 7,139 to
   timing with a clock tree, IR drop, DRC or LVS. The slice ran them once
   (runs/slice_signoff_first.rst).
 
+## RTL freeze
+
+The RTL is frozen from the commit that states it in runs/rtl_freeze.rst. The
+last change before the freeze set the shift delay line's step
+(`STEP_CELLS` in `tbm_clock_ctrl`) to 22 cells, from the shift windows that
+the top's clock tree gave with the routed slice's views. From then on an RTL
+change needs a reason from a report, a review or a failing test, and its
+commit message names it.
+
 ## Using the repository
 
 The project needs these installed tools: the machine's `signoff` command
 (the project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform
-(`$FLOW_HOME`), Yosys with `read_slang`, Verilator, and the Debian package
-`rumur` for the Murphi models. CI installs what is missing.
+(`$FLOW_HOME`) and its `sta`, Yosys with `read_slang`, Verilator, Icarus
+Verilog, and the Debian package `rumur` for the Murphi models. CI installs
+what is missing. Only a `SIGNOFF PASS` from `signoff` counts as signed off;
+the project's own checks below cover what the command does not measure.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: lock, design, bench and mutants at both levels, the slice flow through global placement, early sign-off of both levels and the floorplan check |
+| `bash .ci/run` | the test command: lock, design, bench, coverage and mutants at both levels, the slice flow through global placement, early sign-off of both levels and the floorplan check |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff` at both levels in func (full run) and the shift power variant, then every own check and simulation and their bad inputs; the summary is in build/signoff/summary.txt |
 | `make bench` | the testbench on the RTL through `signoff run --only lock,design,bench` |
 | `make model` | the Murphi models of ordering and of the slice pipeline (outside CI) |
-| `make slice-place`, `make slice-abstract` | the slice flow through placement, and its views for the top |
-| `make top-place` | the top-level flow through placement with the slice's views |
+| `make slice-place`, `make slice-abstract` | the slice flow through placement, and through GDS to its views for the top |
+| `make slice-eco SLICE_ECO=1` | the ECO on the routed slice (off by default, see Known limits) |
+| `make top-place`, `make top-final` | the top-level flow through placement, and through GDS |
+| `make checks`, `make checks-bad` | flat timing of the chip, shift windows, port registers, cell shares and scan chains, and each of them on its bad input (doc/own_checks.rst) |
+| `make shift-sim`, `make reset-sim` | the 12-chain shift simulation on the netlists and the four-state reset simulation, with `-bad` targets (doc/gate_simulation.rst) |
 | `make check-floorplan` | holds the placed slice to the floorplan and scan targets |
 
 A stage reruns when the content of its inputs changes. `build/` may be a
-link to a cache folder; it is never committed.
+link to a cache folder; it is never committed. Hand-off views are written
+under build/flow: the slice's abstract (LEF and Liberty per corner) and GDS,
+the top's GDS, and each level's scan-inserted netlist (`6_final.v`) with its
+chain order (`scan_chains.txt`).
 
 ## Layout of the repository
 
