@@ -141,8 +141,30 @@ chain 11 came out inverted, and each run took 2,596 edges.
      - 10.0 ns
      - 8.92 ns
      - pass, 12 of 12 chains
+   * - ``4_cts``
+     - ``6_final``
+     - FF
+     - 8.0 ns
+     - 5.64 ns
+     - pass, 12 of 12 chains
+   * - ``4_cts``
+     - ``6_final``
+     - SS
+     - 8.0 ns
+     - 8.92 ns
+     - fail, every chain one bit late
+   * - ``4_cts``
+     - ``6_final``
+     - SS
+     - 10.0 ns
+     - 8.92 ns
+     - pass, 12 of 12 chains
 
-The SS run at 8.0 ns fails because the strobe comes before ``scan_out``
+The top has not been routed yet, so the shift simulation on the final
+netlists of both levels, which the hand-off needs, has not run. The latest
+runs use the top's clock tree stage (``4_cts``) with the routed slice.
+
+The SS runs at 8.0 ns fail because the strobe comes before ``scan_out``
 changes. Each group's clock then rises a whole step (1.6 ns) after the one
 before it, so the top's clock rises 6.4 ns after ``test_clk`` and its lockup
 latches open 2.5 ns later, even before any tree delay. The integration
@@ -180,10 +202,11 @@ only when the simulation fails on the edited chain and on no other.
      - chain 5 forty flops short, flops 10 to 19 of each slice being cut out
        into a loop
 
-On the ``3_place`` and ``4_cts`` netlists with the delay line at FF, chain 3
-of the first came out with a latency of 2,284 for 2,288 flops and chain 5 of
-the second with 2,248, every other chain passed, and both targets passed. With
-a zero-delay delay line the first bad input would pass, because every group's
+On the ``3_place`` and ``4_cts`` netlists of both levels, and on the top's
+``4_cts`` with the slice's ``6_final``, with the delay line at FF, chain 3 of
+the first came out with a latency of 2,284 for 2,288 flops and chain 5 of the
+second with 2,248, every other chain passed, and both targets passed. With a
+zero-delay delay line the first bad input would pass, because every group's
 edge would then come at one time, 20 ps before the earlier group's last flop
 changes.
 

@@ -26,6 +26,14 @@ level that holds four copies of one hardened slice.
    * - Design review
      - the failing cases found in the reviews of the plan, their fixes and
        the runs that cover them
+   * - Gate-level simulation
+     - the 12-chain shift simulation and the four-state reset simulation,
+       what they show and what they leave out
+   * - Own checks
+     - the project's checks beside sign-off: flat timing of the chip, shift
+       windows, port registers, cell shares and scan chains
+   * - Top-level back end
+     - the top's clock tree, control-signal trees and routing set-up
    * - Integration notes
      - what chip integration must provide: clocks, resets, the L2 and ring
        resets, test strobes, pins and power, and the state of the views

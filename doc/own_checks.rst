@@ -84,9 +84,16 @@ each part's driver without the other part's wire. On the placed databases
 ``ctl_ready`` of ``u_slice0`` was timed with 4.0 fF where the top's wire
 alone has 12.8 fF. The script therefore joins the slice's net behind each
 slice pin into the top's net at that pin, renumbers its nodes and puts the
-slice's own names under the instance path. A second small SPEF holds only
-the nets on the top's ports, and is read again after the constraints, since
-their port loads would otherwise be timed without the wires.
+slice's own names under the instance path. It also scales the slice's values to the
+top's units, because the flow's extraction writes ns, pF and ohm and the
+placement estimates ps, fF and kohm, and it grounds each coupling capacitor
+on the net's own node, as ``sta`` does by default. A second small SPEF holds
+only the nets on the top's ports, and is read again after the constraints,
+since their port loads would otherwise be timed without the wires.
+
+Note that a net named exactly like an instance cannot be annotated. ``sta``
+reads its internal node ``name:6`` as pin ``6`` of that instance, and the
+check fails on the net's loads.
 
 Two additions are needed to time the chip flat:
 

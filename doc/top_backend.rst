@@ -40,7 +40,9 @@ Each slice's ``clk`` is a bare net behind its clock mux. A chain of
 ``BUFx24`` buffers along the north strip is sized so that the pin leads
 the top's register mean by the slice's own insertion delay, read from the
 slice's Liberty view as the middle of its two clock tree path arcs. The
-chain length is the one with the smallest miss over SS and FF.
+chain length is the one with the smallest miss over SS and FF. Its buffers
+are spread along the wire, so its delay is not linear in its length, and
+the lengths are tried one by one from none upwards.
 
 Shift clocks
 ------------
@@ -53,7 +55,8 @@ OCV widens each later tap by 5% early and late, so a later pair gains less
 from a longer step than an earlier one. The ring flops take the same tap as
 the top's core flops, but their tree is small, so a chain of ``BUFx4``
 buffers behind ``u_mux_ring`` brings their mean insertion up to that of the
-core flops. ``make top-shift-windows`` measures the windows. It lets
+core flops. Those buffers sit together, so the chain's delay grows evenly
+with its length, and the length is predicted from trials of none and four. ``make top-shift-windows`` measures the windows. It lets
 ``test_mode`` go and holds the mux selects instead, because OpenSTA passes
 no clock through a clock gate whose SE pin is held at 1.
 
@@ -76,3 +79,16 @@ the slice's own wiring and the pins on all four edges stay reachable. The
 strip between the staging SRAMs and the slices is 7.7 um tall and carries
 the staging logic's wiring from slice to slice, so the horizontal layers
 are derated by 15% instead of the platform's 25%.
+
+Open issues
+-----------
+
+Every input port register misses hold at FF after the tree, by up to about
+125 ps before repair. A port's minimum input delay of 0 counts from the
+early arrival at its reference register, while the capture register's late
+arrival carries 5% OCV on its whole clock path of about 600 ps, and the
+timer gives no reconvergence credit between the two. On the first
+placement, repair closed most of it with 5,520 hold buffers, which added 1%
+to the design area, roughly 15% of the top's own cell area against a budget
+of 10%. That share was read from the repair log, not measured by a script.
+A shorter core tree would cut the OCV share.

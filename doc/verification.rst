@@ -101,10 +101,14 @@ function:
 * a raw-store read enable of bank 3, which reads the same row again with no
   write in between.
 
-Not run yet
------------
+Gate-level and reset simulations
+--------------------------------
 
-Gate-level simulation of the synthesized and final netlists, the shift
-simulation through all twelve chains on the final netlist, and the four-state
-reset simulation need netlists with chains and clock trees, and have not
-run.
+The sign-off runs simulate the slice's synthesized and final netlists
+(gatesim, 24 of 24 items in run slice_route3). The four-state reset
+simulation passes on the RTL, and the shift simulation passes through all
+twelve chains on the top's netlist after its clock tree with the routed
+slice's netlist, at FF with the 8.0 ns strobe and at SS only with a 10.0 ns
+strobe. The gate-level simulation page gives the method, its limits and
+the runs. Not run yet: the shift simulation on the top's final netlist,
+which does not exist yet.

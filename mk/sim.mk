@@ -43,7 +43,7 @@ SHIFT_SIM_ENV = SHIFT_SIM_STAGE=$(SHIFT_SIM_STAGE) SHIFT_SIM_SLICE_STAGE=$(SHIFT
   SHIFT_SIM_CORNER=$(SHIFT_SIM_CORNER) SHIFT_SIM_PLUSARGS=+strobe_ns=$(SHIFT_SIM_STROBE)
 
 shift-sim:
-	$(SHIFT_SIM_ENV) bash tb/gate/run_shift_sim.sh $(SIM_BUILD)/shift_$(SHIFT_SIM_STAGE)_$(SHIFT_SIM_CORNER) \
+	$(SHIFT_SIM_ENV) bash tb/gate/run_shift_sim.sh $(SIM_BUILD)/shift_$(SHIFT_SIM_STAGE)_$(SHIFT_SIM_SLICE_STAGE)_$(SHIFT_SIM_CORNER) \
 	  $(SIM_BUILD)/shift_sim_$(SHIFT_SIM_CORNER).txt
 
 # Two bad inputs in the slice's database: a lockup latch of the wrong phase,

@@ -268,8 +268,7 @@ module igloo_tbm_reset_tb;
     join
 
     // Checking starts once the logic behind the ports has had its reset
-    // edges: the readies and the AXI outputs that the pin does not gate
-    // (axi_wlast, axi_arid) come from flops with a synchronous reset.
+    // edges, because the readies come from flops with a synchronous reset.
     repeat (8) @(posedge core_clk);
     repeat (2) @(posedge ring_clk);
     checking = 1'b1;
