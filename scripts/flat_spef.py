@@ -15,8 +15,8 @@ def read_spef(path):
 
     A net is (name, total, conns, caps, resistors), where conns holds
     (kind, node, rest), caps (node, value) and resistors (node, node, value).
-    A coupling capacitor is kept on the net's own node, grounded, which is
-    how sta reduces it by default.
+    A coupling capacitor is kept on whichever of its nodes is the net's own,
+    grounded, which is how sta reduces it by default.
     """
     names = {}
     header = []
@@ -67,7 +67,10 @@ def read_spef(path):
             elif section == "cap" and len(words) == 3:
                 net[3].append((expand(words[1]), float(words[2])))
             elif section == "cap" and len(words) == 4:
-                net[3].append((expand(words[1]), float(words[3])))
+                first, second = expand(words[1]), expand(words[2])
+                own = {node for _, node, _ in net[2]}
+                mine = first.startswith(net[0] + ":") or first in own
+                net[3].append((first if mine else second, float(words[3])))
             elif section == "res" and len(words) == 4:
                 net[4].append((expand(words[1]), expand(words[2]), float(words[3])))
             else:
@@ -100,7 +103,26 @@ parser.add_argument("--instances", nargs="+", default=[f"u_slice{index}" for ind
 args = parser.parse_args()
 
 top_header, top_ports, top_nets = read_spef(args.top)
-_, _, slice_nets = read_spef(args.slice)
+slice_header, _, slice_nets = read_spef(args.slice)
+
+# The flow's extraction and the placement estimates write different units,
+# so the slice's values are scaled to the top's.
+SCALES = {"PF": 1e-12, "FF": 1e-15, "OHM": 1.0, "KOHM": 1e3}
+
+
+def unit(header, keyword, path):
+    for line in header:
+        words = line.split()
+        if words and words[0] == keyword and len(words) == 3 and words[2].upper() in SCALES:
+            return float(words[1]) * SCALES[words[2].upper()]
+    fail(f"{path}: no {keyword} in the header")
+
+
+cap_scale = unit(slice_header, "*C_UNIT", args.slice) / unit(top_header, "*C_UNIT", args.top)
+res_scale = unit(slice_header, "*R_UNIT", args.slice) / unit(top_header, "*R_UNIT", args.top)
+for net in slice_nets:
+    net[3] = [(node, value * cap_scale) for node, value in net[3]]
+    net[4] = [(first, second, value * res_scale) for first, second, value in net[4]]
 
 # The slice's nets on its ports, by port name. A port net holds exactly one
 # *P connection, whose node is the port's name.
