@@ -154,6 +154,43 @@ foreach {west east} $pairs {
     [$west getName] [$east getName] [$net getName] $error]
   incr leaf_index
 }
+# Chain length search
+# A chain whose buffers sit together (the ring's) adds about the same delay with each buffer, so
+# we try no chain and four buffers, predict the length from the slope and try that length and its
+# neighbours. Each trial updates the whole design's timing, which rules out walking every length.
+# A slice chain spreads its buffers along the wire, so its delay is not linear in the length and
+# the slices walk the lengths instead.
+proc chain_search {evaluate limit} {
+  set tried {}
+  foreach count {0 4} {
+    dict set tried $count [{*}$evaluate $count]
+  }
+  set predictions {}
+  foreach first [dict get $tried 0] fourth [dict get $tried 4] {
+    set slope [expr {($first - $fourth) / 4.0}]
+    if {$slope > 0} {
+      lappend predictions [expr {$first / $slope}]
+    }
+  }
+  set centre 0
+  if {[llength $predictions]} {
+    set centre [expr {round([tcl::mathop::+ {*}$predictions] / [llength $predictions])}]
+  }
+  foreach count [list [expr {$centre - 1}] $centre [expr {$centre + 1}]] {
+    if {$count >= 0 && $count <= $limit && ![dict exists $tried $count]} {
+      dict set tried $count [{*}$evaluate $count]
+    }
+  }
+  set best {}
+  dict for {count misses} $tried {
+    set miss [tcl::mathfunc::max {*}[lmap value $misses {expr {abs($value)}}]]
+    if {![llength $best] || $miss < [lindex $best 1]} {
+      set best [list $count $miss $misses]
+    }
+  }
+  return $best
+}
+
 # Slice clocks
 # The tree builder leaves each slice's clock net, one pin behind its clock mux, as a bare wire. We
 # lay a chain of buffers along the north strip, above the distributor's output bands, and choose its
@@ -211,6 +248,18 @@ proc remove_chain {sink original chain} {
   }
 }
 
+proc slice_misses {sink original pin registers count} {
+  set chain [lay_chain $sink $count]
+  estimate_parasitics -placement
+  set arrival [mean_arrival_ps [list $pin]]
+  set misses {}
+  foreach corner {slow fast} {
+    lappend misses [expr {[dict get $registers $corner] - [dict get $arrival $corner] - [slice_insertion_ps $corner]}]
+  }
+  remove_chain $sink $original $chain
+  return $misses
+}
+
 set registers [mean_arrival_ps [register_clock_pins core_clk]]
 foreach slice {0 1 2 3} {
   set inst [$block findInst u_slice$slice]
@@ -220,13 +269,7 @@ foreach slice {0 1 2 3} {
   set best {}
   set worse 0
   for {set count 0} {$count <= 24 && $worse < 3} {incr count} {
-    set chain [lay_chain $sink $count]
-    estimate_parasitics -placement
-    set arrival [mean_arrival_ps [list $pin]]
-    set misses {}
-    foreach corner {slow fast} {
-      lappend misses [expr {[dict get $registers $corner] - [dict get $arrival $corner] - [slice_insertion_ps $corner]}]
-    }
+    set misses [slice_misses $sink $original $pin $registers $count]
     set miss [tcl::mathfunc::max {*}[lmap value $misses {expr {abs($value)}}]]
     if {![llength $best] || $miss < [lindex $best 1]} {
       set best [list $count $miss $misses]
@@ -234,7 +277,6 @@ foreach slice {0 1 2 3} {
     } else {
       incr worse
     }
-    remove_chain $sink $original $chain
   }
   lassign $best count miss misses
   lay_chain $sink $count
@@ -305,22 +347,15 @@ foreach inst [$block getInsts] {
     set ring_output [$inst findITerm Y]
   }
 }
-set best {}
-set worse 0
-for {set count 0} {$count <= 40 && $worse < 3} {incr count} {
-  lassign [ring_chain $ring_output $count] original chain
+proc ring_misses {output core_insertion ring_registers count} {
+  lassign [ring_chain $output $count] original chain
   estimate_parasitics -placement
   set ring_insertion [insertion_ps $ring_registers u_mux_ring]
-  set misses [lmap corner {slow fast} {expr {[dict get $core_insertion $corner] - [dict get $ring_insertion $corner]}}]
-  set miss [tcl::mathfunc::max {*}[lmap value $misses {expr {abs($value)}}]]
-  if {![llength $best] || $miss < [lindex $best 1]} {
-    set best [list $count $miss $misses]
-    set worse 0
-  } else {
-    incr worse
-  }
-  remove_ring_chain $ring_output $original $chain
+  remove_ring_chain $output $original $chain
+  return [lmap corner {slow fast} {expr {[dict get $core_insertion $corner] - [dict get $ring_insertion $corner]}}]
 }
+
+set best [chain_search [list ring_misses $ring_output $core_insertion $ring_registers] 40]
 lassign $best count miss misses
 ring_chain $ring_output $count
 utl::info FLW 917 [format "ring clock chain of %d buffers, core less ring insertion %+.1f ps at SS, %+.1f ps at FF" \

@@ -64,7 +64,7 @@ proc pad_branches {net target step added} {
       set location [lmap value [$inst getLocation] {expr {$value / double($dbu)}}]
       for {set index 0} {$index < $count} {incr index} {
         insert_buffer -load_pins $load -buffer_cell $::balance_master -location $location \
-          -buffer_name clock_balance -net_name clock_balance
+          -buffer_name clock_balance -net_name clock_balance_net
       }
       incr inserted $count
       dict for {corner time} $step {

@@ -90,3 +90,4 @@ export TBM_SLEW_MARGIN = 30
 export TBM_ECO_CLOCK_SLEW = 60
 export TBM_ECO_SLEW_MARGIN = 10
 export TBM_ECO_SETUP_MARGIN = 5
+export TBM_ECO_REROUTE = all

@@ -166,6 +166,18 @@ foreach net [dict values $touched] {
 utl::report "eco: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
+# Routing only the touched nets again took up every net and did not
+# converge, so by default every signal net loses its wires and the whole
+# slice is routed again on the new guides.
+if { $::env(TBM_ECO_REROUTE) eq "all" } {
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if { ![$net isSpecial] && $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
