@@ -9,6 +9,11 @@ design = "designs/igloo_tbm.json"
 views = "abstract"
 power = "func"
 
+[files]
+synth = "build/flow/igloo_tbm/results/asap7/igloo_tbm/base/1_2_yosys.v"
+odb = "build/flow/igloo_tbm/results/asap7/igloo_tbm/base/6_final.odb"
+gds = "build/flow/igloo_tbm/results/asap7/igloo_tbm/base/6_final.gds"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/igloo_tbm_func.sdc"]
