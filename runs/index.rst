@@ -98,3 +98,13 @@ cell area. Each run has its record beside this page.
      - 0
      - 5,138.0
      - Slice, third route and full sign-off
+   * - top_final
+     - top
+     - placement, clock tree building
+     - -2.07 (placed)
+     - -2.07
+     - not measured
+     - not routed
+     - not routed
+     - see record
+     - Top level, rebuilt on the routed slice's views (in progress)
