@@ -12,14 +12,16 @@ the L2 and is the head of the GPU's control ring. It is built in ASAP7 at
 one hardened slice (`tbm_slice`) placed four times, with 12 scan chains on
 staggered shift clocks.
 
-![Placed top level with its four slices](runs/img/top_place.png)
+![Placed top level with its four slices](runs/img/top_place_final.png)
 
-**Status: not signed off.** Both levels are placed at full size within the
-placement-phase timing target. The slice has been routed to GDS twice; its
-second full sign-off passed 24 checks and failed three (setup -6.6 ps, data
-and clock slew in the write crossbar), with IR at 0.504%. The top has a first
-clock tree, which misses timing, and its global route ends on 3 overflows. No level has a SIGNOFF PASS. Open items stand in
-the table below.
+**Status: not signed off.** The slice has been routed to GDS three times.
+Its third full sign-off (run slice_route3) passed 24 checks, with setup
++6.8 ps at SS, hold +5.7 ps at FF and static IR at 0.505%, and left two
+slew items open: one clock pin at 113.6 ps and seven `scan_en` pins at
+0.3203 ns. The top has been placed on the routed slice's views and its clock
+tree is being built; it has not been routed and has had no full sign-off run.
+The RTL is frozen. No level has a SIGNOFF PASS. Open items stand in the table
+below and in signoff/pending.
 
 ## Targets and results
 
@@ -32,16 +34,21 @@ the table below.
 | mutants caught, slice (general, control) | 26 of 30, 14 of 20 | 28, 19 | CI, 5cce6fb |
 | coverage, lines and branches | 90% | top 100%, 99.7%; slice 100%, 100% | CI, 5cce6fb |
 | slice placed timing, func, SS | WNS no worse than -45 ps now, 0 at sign-off | +18.5 ps (ideal clocks) | runs/slice_place.rst, 8934c25 |
-| top placed timing, func, SS | as above | +37.5 ps (ideal clocks) | runs/top_place.rst, 5cce6fb |
-| top after its first clock tree, SS setup and FF hold | 0 at sign-off | -96.3 ps and -98.6 ps; global route 3 overflows | runs/top_cts_first.rst |
-| SLVT share of cells | at most 32% | slice 28.3%, top 27.8% (placed) | runs/slice_place.rst, runs/top_place.rst |
-| scan chains | 12, at most 2,400 flops, balanced within 2% | longest 2,288, spread 0.2% | runs/top_place.rst, 5cce6fb |
-| slice cells | planned 27,000 | 35,009 synthesized (30% over, not padded) | runs/slice_place_bl4.rst |
-| top cells | planned 15,000 | 22,448 placed (50% over, not padded) | runs/top_place.rst |
-| hold buffers | under 10% of cell area | slice 5.71% (routed); top not measured | runs/slice_route.rst |
-| shift arrival windows | at least 300 ps apart, SS and FF | top's first tree: u_slice3 to top 76 ps at SS, -57 ps at FF (miss) | runs/top_cts_first.rst |
-| static IR drop | 1.8% top, 0.6% slice, at workload and shift power | slice 0.504% at workload power; shift 0.103%; top not run | runs/slice_route.rst |
-| sign-off, both levels, both modes | SIGNOFF PASS | slice: second full run, 24 passed, 3 failed (setup -6.6 ps, data slew, clock slew); top: not run. Open items in signoff/pending | runs/slice_route.rst |
+| slice routed timing, func | 0 at sign-off | setup +6.8 ps at SS, hold +5.7 ps at FF | runs/slice_route3.rst |
+| top placed timing, func, SS | as above | -2.07 ps (ideal clocks, routed slice views) | runs/top_final.rst |
+| top after a clock tree, SS setup and FF hold | 0 at sign-off | interim tree: input port registers miss hold by up to about 125 ps before repair; not routed | runs/top_final.rst |
+| SLVT share of cells | at most 32% | slice 25.6% (routed), top 19.1% (interim tree), chip 24.5% | own check cell shares, runs/slice_route3.rst |
+| scan chains | 12, at most 2,400 flops, balanced within 2% | longest 2,288, spread 0.22%, chains traced through both levels | own check scan chains (slice 6_final, interim top tree) |
+| slice cells | planned 27,000 | 35,001 synthesized, 37,546 routed (not padded) | runs/slice_route3.rst |
+| top cells | planned 15,000 | 23,075 placed (not padded) | runs/top_final.rst |
+| hold buffers | under 10% of cell area | slice 5.71% (routed); top 9.43% (interim tree); chip 6.41% | own check cell shares |
+| shift arrival windows | at least 300 ps apart, SS and FF | interim tree at 20 cells a step: 327.8 ps at FF, 727.6 ps at SS (u_slice3 to top); not measured at 22 | own check shift windows, runs/top_final.rst |
+| port registers | within 30 ps of their mean | interim tree: slice boundary -41.7 ps at SS, scan_in[10] flop +37.0 ps at FF (miss) | own check port registers |
+| flat timing, chip | 0 at sign-off | interim tree: func SS setup -169.4 ps, hold -41.2 ps; shift hold -140.5 ps (miss) | own check flat timing |
+| 12-chain shift simulation | every chain passes | all 12 pass at FF (top tree, routed slice); at SS the 8.0 ns strobe reads one bit late | doc/gate_simulation.rst |
+| four-state reset simulation | no control output unknown after reset | 13 of 13 known from the third core edge | doc/gate_simulation.rst |
+| static IR drop | 1.8% top, 0.6% slice, at workload and shift power | slice 0.505% at workload power (89.8 mW), 0.103% at shift power (18.7 mW); top not run | runs/slice_route3.rst |
+| sign-off, both levels, both modes | SIGNOFF PASS | slice: third full run, 24 passed, open clocks and electrical; shift variant passed power and IR; top: no full run. Open items in signoff/pending | runs/slice_route3.rst |
 
 The slice and top cell counts are above the plan's estimates, and the
 outlines follow them: the slice is 90.8 x 136.1 um and the top 456 x 228 um
@@ -60,9 +67,25 @@ instead of 82 x 124 and 420 x 210. The top's flops were cut from 7,139 to
   show, and a bank read enable whose extra reads are never used. Each was
   examined, and the verification page lists it with its reason; none is
   visible at the ports in function.
-- The top has not yet run gate-level simulation, equivalence, crossings,
-  timing with a clock tree, IR drop, DRC or LVS. The slice ran them once
-  (runs/slice_signoff_first.rst).
+- The top has not yet been routed, so it has not run equivalence,
+  crossings, sign-off timing, IR drop, DRC or LVS. The slice runs them in
+  every full sign-off (runs/slice_route3.rst).
+- The slice's ECO stage (`SLICE_ECO=1`) does not work yet. Routing only the
+  touched nets again made the detailed router take up every net and not
+  converge; the version that reroutes the whole slice on new guides has not
+  finished a run. The two slew misses of the slice wait for it.
+- At SS the top's shift clock comes about 6.4 ns after `test_clk`, so
+  `scan_out` changes about 8.9 ns after its edge and the 8.0 ns strobe of
+  the integration notes reads one bit late. No single strobe time has been
+  shown to suit both corners on the real tree.
+- Every input port register of the top misses hold at FF after the tree,
+  because its input delay counts from an early reference arrival while the
+  capture clock carries its full OCV. Repair fixes it with about 5,500 hold
+  buffers, which is not a good answer.
+- Placement repair sized 10 of the top's 12 lockup latches up to DLLx2 or
+  DLLx3, where the specification asks for DLLx1.
+- The early slice views of `make slice-abstract-placed` time the unbuffered
+  clock net and are of no use to the top.
 
 ## RTL freeze
 
