@@ -80,8 +80,8 @@ strip between the staging SRAMs and the slices is 7.7 um tall and carries
 the staging logic's wiring from slice to slice, so the horizontal layers
 are derated by 15% instead of the platform's 25%.
 
-Open issues
------------
+Open problems
+-------------
 
 Every input port register misses hold at FF after the tree, by up to about
 125 ps before repair. A port's minimum input delay of 0 counts from the

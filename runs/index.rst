@@ -100,11 +100,11 @@ cell area. Each run has its record beside this page.
      - Slice, third route and full sign-off
    * - top_final
      - top
-     - placement, clock tree building
-     - -2.07 (placed)
-     - -2.07
-     - not measured
+     - clock tree; global route stopped in pin access
+     - -101.4
+     - -7,676
+     - -51.4 (FF)
      - not routed
      - not routed
      - see record
-     - Top level, rebuilt on the routed slice's views (in progress)
+     - Top level, rebuilt on the routed slice's views

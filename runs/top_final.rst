@@ -1,5 +1,5 @@
-Top level, rebuilt on the routed slice's views (in progress)
-============================================================
+Top level, rebuilt on the routed slice's views
+==============================================
 
 The top was built again from synthesis at 4 threads, first on interim slice
 views and then on the views of the routed slice (slice_route3). The interim
@@ -29,22 +29,25 @@ global routing, and M2, M4 and M6 are derated by 15%.
      - -2.07 ps
    * - register clock arrivals after balancing, SS and FF
      - 871 to 934 ps, 521 to 590 ps
-     - tree still building at the time of writing
+     - targets 1,055 ps and 665 ps (229 and 173 pad buffers), mean 1,037.5 ps and 616.0 ps
    * - port registers from their mean, SS and FF
      - -29.6 to +14.9 ps, -14.0 to +41.8 ps (at most 30)
      - not measured
    * - slice ``clk`` lead less slice insertion, SS and FF
      - +22 to +28 ps, -16 to -21 ps
-     - +22.0 to +24.0 ps, -16.6 to -23.8 ps (three of four slices logged)
+     - +22.0 to +28.2 ps, -15.4 to -23.8 ps
    * - staging SRAMs ahead of their registers, SS and FF
      - 65.7 ps, 40.6 ps (40 wanted)
-     - within -3.9 to +6.5 ps of the target
-   * - hold repair
-     - 5,520 hold buffers, hold -37.9 ps left
-     - not run yet
+     - 72.4 ps, 39.0 ps
+   * - timing after repair, setup SS and hold FF
+     - setup -533.7 ps, hold -37.9 ps (5,520 hold buffers)
+     - setup -101.4 ps (TNS -7.68 ns, clock gate enables in g_ingress), hold -51.4 ps (1 hold buffer; repair stopped, RSZ-0064)
+   * - shift windows, closest gap at FF and SS
+     - 371 ps and 814 ps (20 cells a step)
+     - 279.2 ps and 675.5 ps, u_slice3 to top (22 cells a step), miss at FF
    * - global route
      - 4 overflows (GRT-0116)
-     - not run yet
+     - stopped in pin access: DRT-0073, no access point for u_slice0/scan_in[2]
 
 The interim global route ran out of tracks in the 7.7 um strip between the
 staging SRAM row and the slices' south edge, and on a ``test_mode`` leaf
@@ -61,13 +64,29 @@ by up to 41.8 ps against the 30 ps rule for port registers.
 
 The shift delay line's step went from 16 to 20 and then 22 cells. On the
 interim tree at 20 cells the closest shift windows were u_slice3 and the top,
-371 ps apart at FF and 814 ps at SS. The routed slice's insertion (92 to
-211 ps at FF) would bring that to about 304 ps, hence 22. The windows at 22
-have not been measured on a tree yet.
+371 ps apart at FF and 814 ps at SS, and the routed slice's insertion (92 to
+211 ps at FF) was expected to bring that to about 304 ps, hence 22. On the
+real tree at 22 cells the gap is 279.2 ps at FF (``make top-shift-windows``
+on 4_cts): each later group's window widens with the OCV of its longer
+clock path (u_slice0 153.5 ps wide, the top 759.3 ps at FF), and the top's
+balanced tree is deep (1,037.5 ps mean at SS), so a longer step buys less
+than it did. Another cell or two, or a shallower top tree, is needed.
 
-Not done: detailed routing, GDS and the top's sign-off run. An early
-sign-off run on the placed top passed lock, placement, constrained, sdc and
-exceptions (SIGNOFF PARTIAL).
+The hold repair after the tree inserted only one buffer and stopped with
+-51.4 ps left, because setup already misses by 101.4 ps on the clock-gate
+enables of g_ingress, whose gates were moved next to their registers and
+now open earlier than the flops that drive their enables.
+
+Global routing stopped in pin access on ``u_slice0/scan_in[2]``, an M4 pin
+of the routed slice's LEF at the slice's west edge (DRT-0073). The pin lies
+on the top's M4 track, and the obstructions of before_grt.tcl stop 0.5 um
+inside the slice, so the cause is not found yet. The interim run, with the
+placed slice's LEF, got through pin access.
+
+Not done: global and detailed routing, GDS and the top's sign-off run. An
+early sign-off run on the placed top passed lock, placement, constrained,
+sdc and exceptions (SIGNOFF PARTIAL). One clock tree run on these views was
+killed partway and was started again from placement's database.
 
 .. image:: img/top_place_final.png
    :width: 600

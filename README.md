@@ -18,8 +18,9 @@ staggered shift clocks.
 Its third full sign-off (run slice_route3) passed 24 checks, with setup
 +6.8 ps at SS, hold +5.7 ps at FF and static IR at 0.505%, and left two
 slew items open: one clock pin at 113.6 ps and seven `scan_en` pins at
-0.3203 ns. The top has been placed on the routed slice's views and its clock
-tree is being built; it has not been routed and has had no full sign-off run.
+0.3203 ns. The top has been placed on the routed slice's views and has a clock tree
+that misses setup by 101 ps and hold by 51 ps; its global route stopped in
+pin access on a slice pin, and it has had no full sign-off run.
 The RTL is frozen. No level has a SIGNOFF PASS. Open items stand in the table
 below and in signoff/pending.
 
@@ -36,13 +37,13 @@ below and in signoff/pending.
 | slice placed timing, func, SS | WNS no worse than -45 ps now, 0 at sign-off | +18.5 ps (ideal clocks) | runs/slice_place.rst, 8934c25 |
 | slice routed timing, func | 0 at sign-off | setup +6.8 ps at SS, hold +5.7 ps at FF | runs/slice_route3.rst |
 | top placed timing, func, SS | as above | -2.07 ps (ideal clocks, routed slice views) | runs/top_final.rst |
-| top after a clock tree, SS setup and FF hold | 0 at sign-off | interim tree: input port registers miss hold by up to about 125 ps before repair; not routed | runs/top_final.rst |
+| top after its clock tree, SS setup and FF hold | 0 at sign-off | -101.4 ps and -51.4 ps after repair; global route stopped in pin access | runs/top_final.rst |
 | SLVT share of cells | at most 32% | slice 25.6% (routed), top 19.1% (interim tree), chip 24.5% | own check cell shares, runs/slice_route3.rst |
 | scan chains | 12, at most 2,400 flops, balanced within 2% | longest 2,288, spread 0.22%, chains traced through both levels | own check scan chains (slice 6_final, interim top tree) |
 | slice cells | planned 27,000 | 35,001 synthesized, 37,546 routed (not padded) | runs/slice_route3.rst |
 | top cells | planned 15,000 | 23,075 placed (not padded) | runs/top_final.rst |
 | hold buffers | under 10% of cell area | slice 5.71% (routed); top 9.43% (interim tree); chip 6.41% | own check cell shares |
-| shift arrival windows | at least 300 ps apart, SS and FF | interim tree at 20 cells a step: 327.8 ps at FF, 727.6 ps at SS (u_slice3 to top); not measured at 22 | own check shift windows, runs/top_final.rst |
+| shift arrival windows | at least 300 ps apart, SS and FF | top tree at 22 cells a step: u_slice3 to top 279.2 ps at FF (miss), 675.5 ps at SS | runs/top_final.rst |
 | port registers | within 30 ps of their mean | interim tree: slice boundary -41.7 ps at SS, scan_in[10] flop +37.0 ps at FF (miss) | own check port registers |
 | flat timing, chip | 0 at sign-off | interim tree: func SS setup -169.4 ps, hold -41.2 ps; shift hold -140.5 ps (miss) | own check flat timing |
 | 12-chain shift simulation | every chain passes | all 12 pass at FF (top tree, routed slice); at SS the 8.0 ns strobe reads one bit late | doc/gate_simulation.rst |
