@@ -44,9 +44,10 @@ slice_cts_hash := $(call slice_digest, echo $(slice_place_hash); $(call slice_co
 slice_grt_hash := $(call slice_digest, echo $(slice_cts_hash); $(call slice_config,routing); \
   cat flow/tbm_slice/after_global_route.tcl)
 slice_route_hash := $(call slice_digest, echo $(slice_grt_hash))
-# The ECO's detailed routing rerouted every net after the full global route
-# that it starts from (825,000 violations halfway through its first pass),
-# so it is off by default until that is solved.
+# The ECO routes the whole slice again (two hours at 4 threads). Its first
+# run cured both slew misses, but its routing broke M2, M3 and V1 rules and
+# the clock repeaters put four port registers 52 ps after the mean, so it
+# is off by default.
 SLICE_ECO ?= 0
 slice_eco_hash := $(call slice_digest, echo $(slice_route_hash) $(SLICE_ECO); $(call slice_config,eco); \
   cat flow/tbm_slice/eco.tcl)

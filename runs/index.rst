@@ -108,3 +108,13 @@ cell area. Each run has its record beside this page.
      - not routed
      - see record
      - Top level, rebuilt on the routed slice's views
+   * - slice_eco
+     - slice
+     - ECO, rerouted, GDS, full sign-off (outside the build)
+     - +10.2
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 9,431 V1.M2.EN.2 and four more classes
+     - see record
+     - Slice, first ECO that routes the whole slice again
