@@ -71,10 +71,10 @@ instead of 82 x 124 and 420 x 210. The top's flops were cut from 7,139 to
 - The top has not yet been routed, so it has not run equivalence,
   crossings, sign-off timing, IR drop, DRC or LVS. The slice runs them in
   every full sign-off (runs/slice_route3.rst).
-- The slice's ECO stage (`SLICE_ECO=1`) does not work yet. Routing only the
-  touched nets again made the detailed router take up every net and not
-  converge; the version that reroutes the whole slice on new guides has not
-  finished a run. The two slew misses of the slice wait for it.
+- The slice's ECO stage (`SLICE_ECO=1`) is not usable yet. Its one full run
+  (runs/slice_eco.rst) cured both slew misses, but its routing broke M2, M3
+  and V1 rules, lost 12 shapes from the GDS and left four port registers
+  52 ps from their mean. The two slew misses of the slice wait for it.
 - At SS the top's shift clock comes about 6.4 ns after `test_clk`, so
   `scan_out` changes about 8.9 ns after its edge and the 8.0 ns strobe of
   the integration notes reads one bit late. No single strobe time has been
