@@ -53,7 +53,7 @@ slice_eco_hash := $(call slice_digest, echo $(slice_route_hash) $(SLICE_ECO); $(
   cat flow/tbm_slice/eco.tcl)
 slice_final_hash := $(call slice_digest, echo $(slice_eco_hash); $(call slice_config,finishing))
 slice_abstract_hash := $(call slice_digest, echo $(slice_final_hash); \
-  cat flow/tbm_slice/abstract.tcl constraints/tbm_slice_flow.sdc)
+  cat flow/tbm_slice/abstract.tcl flow/tbm_slice/lef_clear_pins.py constraints/tbm_slice_flow.sdc)
 
 # The stages form a chain, and the placed report hangs off it.
 slice_stages := synth floorplan macros pdn global place cts grt route eco final abstract

@@ -11,6 +11,20 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Clock mux outputs
+# The tree builder starts each tree at the centre of its sinks, so the core and ring clock muxes
+# (AO22x2) drove a long wire themselves: on the core clock 321 ps of slew and 160 ps of delay at SS
+# (run top_final), and the first buffer on that wire took another 110 ps. A BUFx24 beside each of
+# the two muxes now drives that wire.
+foreach mux {u_mux_core u_mux_ring} {
+  set pin [get_pins u_clock_ctrl/$mux/u_mux/Y]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set location [lmap value [$inst getLocation] {expr {$value / double($dbu)}}]
+  insert_buffer -net [get_nets -of_objects $pin] -buffer_cell BUFx24_ASAP7_75t_L -location $location \
+    -buffer_name ${mux}_drive -net_name ${mux}_driven
+}
+estimate_parasitics -placement
+
 # Core tree balance
 # Two passes, because each buffer's delay is only estimated and the second pass pads what the
 # first left short.

@@ -183,41 +183,71 @@ proc buffer_control {port_name} {
   utl::info FLW 916 "$port_name: $sinks pins, $buffers buffers in $level levels below a root buffer"
 }
 
-buffer_control test_mode
-buffer_control scan_en
-
 # Clock gates
-# The placer left the clock gates far from some of their registers, and a gated branch then
-# started its own long tree below the gate. Each gate moves to the centre of the registers that it
-# clocks, so the tree reaches it as it reaches any other sink there and its own tree stays local.
-set moved 0
+# A gate with a few hundred registers got its own tree of two or three levels, and its clock pin
+# then ran some 230 ps ahead of the registers at SS (run top_final): the enable, which comes from a
+# quad port with 410 ps of its budget gone, missed the gate's setup by 101 ps. Each gate is cloned
+# so that every copy clocks at most 24 registers within 40 um, the groups split at the median of
+# their longer side, and each copy sits at the centre of its registers, so that its own tree stays
+# one leaf deep. The copies share the gate's clock, enable and test enable.
+set ::gate_limit 24
+set ::gate_span [expr {40 * [$block getDbUnitsPerMicron]}]
+set gates 0
+set copies 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
-  set net [[$inst findITerm GCLK] getNet]
-  if {$net eq "NULL"} {
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
     continue
   }
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
+  set points {}
+  foreach iterm [$gated getITerms] {
     if {[$iterm isInputSignal]} {
       lassign [$iterm getAvgXY] found x y
-      lappend xs $x
-      lappend ys $y
+      lappend points [list $iterm $x $y]
     }
   }
-  if {![llength $xs]} {
+  if {![llength $points]} {
     continue
   }
-  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-  lassign [clear_of_macros $x $y] x y
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  incr moved
+  incr gates
+  set index 0
+  foreach group [split_by_median $points $::gate_limit $::gate_span] {
+    set xs [lmap point $group {lindex $point 1}]
+    set ys [lmap point $group {lindex $point 2}]
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    lassign [clear_of_macros $x $y] x y
+    if {$index == 0} {
+      set gate $inst
+    } else {
+      set name [$inst getName]_copy_$index
+      set gate [odb::dbInst_create $block [$inst getMaster] $name]
+      foreach pin {CLK ENA SE} {
+        set shared [[$inst findITerm $pin] getNet]
+        if {$shared ne "NULL"} {
+          [$gate findITerm $pin] connect $shared
+        }
+      }
+      set net [odb::dbNet_create $block $name]
+      $net setSigType CLOCK
+      [$gate findITerm GCLK] connect $net
+      foreach point $group {
+        [lindex $point 0] disconnect
+        [lindex $point 0] connect $net
+      }
+      incr copies
+    }
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    incr index
+  }
 }
-utl::info FLW 918 "$moved clock gates moved to the centre of their registers"
+utl::info FLW 918 "$gates clock gates placed at their registers, $copies copies added (at most $::gate_limit registers each)"
+
+buffer_control test_mode
+buffer_control scan_en
 
 global_connect
