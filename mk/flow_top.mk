@@ -45,6 +45,13 @@ TOP_BACKEND_HOOKS := flow/igloo_tbm/backend.mk $(addprefix flow/igloo_tbm/,befor
 TOP_ORFS_BACKEND = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/igloo_tbm/backend.mk WORK_HOME=$(TOP_WORK) TOP_DESIGN=$(abspath $(TOP_DESIGN)) \
   SLICE_VIEWS=$(TOP_SLICE_VIEWS) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(TOP_DONT_USE)"
+# Pin access and detailed routing take most of the top's time and scale with threads, so these
+# stages run at a fixed 8 threads, whatever NUM_CORES the caller passes (a run repeats exactly only
+# at one thread count).
+TOP_ROUTE_THREADS := 8
+TOP_ORFS_ROUTE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/igloo_tbm/backend.mk WORK_HOME=$(TOP_WORK) TOP_DESIGN=$(abspath $(TOP_DESIGN)) \
+  SLICE_VIEWS=$(TOP_SLICE_VIEWS) NUM_CORES=$(TOP_ROUTE_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 top-cts: top-place
 	$(TOP_STAGE) $(TOP_STAMPS)/cts.hash $(TOP_RESULTS)/4_cts.odb \
@@ -54,17 +61,17 @@ top-cts: top-place
 top-grt: top-cts
 	$(TOP_STAGE) $(TOP_STAMPS)/grt.hash $(TOP_RESULTS)/5_1_grt.odb \
 	  $(TOP_STAMPS)/cts.hash flow/igloo_tbm/backend.mk flow/igloo_tbm/before_grt.tcl -- \
-	  $(TOP_ORFS_BACKEND) do-grt
+	  $(TOP_ORFS_ROUTE) do-grt
 
 top-route: top-grt
 	$(TOP_STAGE) $(TOP_STAMPS)/route.hash $(TOP_RESULTS)/5_route.odb \
 	  $(TOP_STAMPS)/grt.hash flow/igloo_tbm/backend.mk -- \
-	  $(TOP_ORFS_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  $(TOP_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-final: top-route
 	$(TOP_STAGE) $(TOP_STAMPS)/final.hash $(TOP_RESULTS)/6_final.gds \
 	  $(TOP_STAMPS)/route.hash flow/igloo_tbm/backend.mk -- \
-	  $(TOP_ORFS_BACKEND) do-finish do-gds
+	  $(TOP_ORFS_ROUTE) do-finish do-gds
 
 # Shift clock windows of the five scan groups at SS and FF, on TOP_WINDOWS_STAGE with placement
 # parasitics

@@ -40,12 +40,13 @@ if { $::env(TBM_CORNER) eq "slow" } {
       odb::dbObstruction_destroy $obstruction
     }
   }
-  # Each obstruction is written as the shape that it is (no bloat), since merged shapes closed off
-  # the pins' surroundings, and the wire that leaves each pin on the pin's layer then joins the
-  # pin (lef_clear_pins.py): as an obstruction it left the top's router no access point
-  # (DRT-0073 on the side and edge pins).
-  write_abstract_lef -bloat_factor 0 $::env(TBM_ABSTRACT)/tbm_slice_raw.lef
-  exec python3 $::env(TBM_ROOT)/flow/tbm_slice/lef_clear_pins.py \
-    $::env(TBM_ABSTRACT)/tbm_slice_raw.lef $::env(TBM_ABSTRACT)/tbm_slice.lef >@ stdout
-  file delete $::env(TBM_ABSTRACT)/tbm_slice_raw.lef
+  # The merged obstructions close off the pins, and exact ones (no bloat) make a 54 MB LEF of 1.3
+  # million shapes, so lef_clear_pins.py takes the exact shapes only near the pins and joins to each
+  # pin the wire that leaves it on its layer. As an obstruction, that wire left the top's router no
+  # access point (DRT-0073).
+  write_abstract_lef $::env(TBM_ABSTRACT)/tbm_slice_merged.lef
+  write_abstract_lef -bloat_factor 0 $::env(TBM_ABSTRACT)/tbm_slice_exact.lef
+  exec python3 $::env(TBM_ROOT)/flow/tbm_slice/lef_clear_pins.py $::env(TBM_ABSTRACT)/tbm_slice_merged.lef \
+    $::env(TBM_ABSTRACT)/tbm_slice_exact.lef $::env(TBM_ABSTRACT)/tbm_slice.lef >@ stdout
+  file delete $::env(TBM_ABSTRACT)/tbm_slice_merged.lef $::env(TBM_ABSTRACT)/tbm_slice_exact.lef
 }
