@@ -6,8 +6,21 @@ fans it out to the five clock muxes of ``tbm_clock_ctrl``: one for each
 slice and one for the top's own flops. Behind ``u_mux_core`` it builds two
 trees, one for the 32 clock gates, which it treats like macros, and one for
 the 1,185 free-running flops. Each gate then gets a small tree of its own.
-The gates are moved to the centre of their registers before the tree is
-built, so that each gated tree stays local.
+Before the tree is built, each gate is cloned so that every copy clocks at
+most 24 registers within 40 um (the registers split at the median of their
+longer side), and each copy sits at the centre of its registers. With a gate
+of 257 registers and a tree of two or three levels below it, the gate's
+clock pin ran some 230 ps ahead of its registers at SS, and the enable,
+which comes from a quad port with 410 ps of its budget gone, missed the
+gate's setup by 101 ps (run top_final). With 262 copies of the 32 gates the
+worst enable missed by 65.8 ps after repair (run top_route).
+
+The core and ring clock muxes are ``AO22x2`` cells, and the tree builder
+starts each tree at the centre of its sinks, so the muxes drove a long wire
+themselves: 321 ps of slew and 160 ps of delay at SS on the core clock, and
+the first buffer on that wire took another 110 ps (run top_final). A
+``BUFx24`` beside each of the two muxes drives that wire after the tree is
+built, ahead of every other clock edit.
 
 The tree builder does not balance these trees against each other. On the
 first placement the free-running flops came out late and wide (787 to
@@ -79,6 +92,19 @@ the slice's own wiring and the pins on all four edges stay reachable. The
 strip between the staging SRAMs and the slices is 7.7 um tall and carries
 the staging logic's wiring from slice to slice, so the horizontal layers
 are derated by 15% instead of the platform's 25%.
+
+The slice's LEF is written twice: with the writer's merged obstructions,
+and with every shape exact (``-bloat_factor 0``). The merged obstructions
+overlap or abut the pins, because the wire that leaves a pin on its own
+layer is an obstruction too, and the top's pin access found no access point
+on ``u_slice0/scan_in[2]`` (DRT-0073, run top_final); written exact, with the
+pins' wires still as obstructions, it found none on ``ld_data[0]``. The exact
+LEF holds 1.3 million shapes (54 MB). ``flow/tbm_slice/lef_clear_pins.py``
+therefore keeps the merged obstructions, cuts a window of 0.6 um around each
+signal pin out of their metal and cut layers, puts the exact shapes back
+inside the windows, and joins to each pin the exact shapes that touch it on
+its layer: metal that overlaps or abuts a pin is the pin's net. A pin-access
+trial on the top with that LEF got through every pin.
 
 Open problems
 -------------

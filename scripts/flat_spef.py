@@ -10,8 +10,14 @@ def fail(message):
     sys.exit(f"flat_spef: {message}")
 
 
-def read_spef(path):
+def read_spef(path, flat=False):
     """Header lines, ports and nets of one SPEF, with any name map expanded.
+
+    With flat, the SPEF belongs to a netlist of one module, whose names hold
+    the hierarchy divider as a plain character. The writer escapes it in
+    some names and not in others (the clock gate copies' nets came out as
+    u_gate\\/u_icg_copy_1 after u_ingress/g_entry), so every divider is
+    written plain, as the other names of that netlist are.
 
     A net is (name, total, conns, caps, resistors), where conns holds
     (kind, node, rest), caps (node, value) and resistors (node, node, value).
@@ -30,8 +36,8 @@ def read_spef(path):
             index, _, rest = token.partition(":")
             if index not in names:
                 fail(f"{path}: {index} is not in the name map")
-            return names[index] + (":" + rest if rest else "")
-        return token
+            token = names[index] + (":" + rest if rest else "")
+        return token.replace("\\/", "/") if flat else token
 
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
@@ -102,7 +108,7 @@ parser.add_argument("port_output", help="the same header and only the nets on to
 parser.add_argument("--instances", nargs="+", default=[f"u_slice{index}" for index in range(4)])
 args = parser.parse_args()
 
-top_header, top_ports, top_nets = read_spef(args.top)
+top_header, top_ports, top_nets = read_spef(args.top, flat=True)
 slice_header, _, slice_nets = read_spef(args.slice)
 
 # The flow's extraction and the placement estimates write different units,
