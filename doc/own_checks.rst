@@ -93,7 +93,18 @@ since their port loads would otherwise be timed without the wires.
 
 Note that a net named exactly like an instance cannot be annotated. ``sta``
 reads its internal node ``name:6`` as pin ``6`` of that instance, and the
-check fails on the net's loads.
+check fails on the net's loads. The top's clock hooks made such nets (the
+test-control trees, the slice and ring clock chains and the clock gate
+copies), and on the tree of run top_route this check, the shift windows and
+the port registers all failed with parasitics missing at 7,012 drivers or
+loads. The test for loaded nets without parasitics lives in the loader
+(``scripts/flat_design.tcl``), after any bad-input edit, and each of the
+three flat checks reports it and fails on it.
+
+The top's netlist is one module whose names hold ``/`` as a plain
+character, but the flow's SPEF writer escaped it in some names and not in
+others (``u_ingress/g_entry\[0\].u_gate\/u_icg_copy_1``). The script writes
+every divider of the top's SPEF plain, as the netlist's other names are.
 
 Two additions are needed to time the chip flat:
 

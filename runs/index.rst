@@ -118,3 +118,13 @@ cell area. Each run has its record beside this page.
      - 9,431 V1.M2.EN.2 and four more classes
      - see record
      - Slice, first ECO that routes the whole slice again
+   * - top_route
+     - top
+     - clock tree, global route with no overflow; detailed route not finished
+     - -70.8
+     - -11,829
+     - -57.4 (FF)
+     - 0
+     - 15,920 after the first pass
+     - see record
+     - Top level, first detailed route

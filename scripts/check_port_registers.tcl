@@ -137,6 +137,7 @@ if {$mode eq "shift"} {
   }
 }
 
+incr failed [report_parasitics $report "$mode $corner"]
 set verdict [expr {$failed ? "FAIL" : "PASS"}]
 puts $report "$verdict port_registers $mode $corner"
 close $report

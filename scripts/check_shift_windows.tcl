@@ -93,6 +93,7 @@ if {[llength $stray]} {
   puts $report "[llength $stray] registers on another group's clock, first [lrange $stray 0 4]"
   incr failed
 }
+incr failed [report_parasitics $report $corner]
 set verdict [expr {$failed ? "FAIL" : "PASS"}]
 puts $report "$verdict shift_windows $corner"
 close $report

@@ -70,3 +70,59 @@ if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
   puts "applying [file tail $::env(CHECK_EDIT)]"
   source $::env(CHECK_EDIT)
 }
+
+# Every loaded net must carry parasitics, or no time read from the design means anything.
+# Each check reports what is missing with report_parasitics and fails on it.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [split [sta::redirect_string_end] \n]
+set section ""
+set unloaded 0
+set missing {}
+proc wire_loads {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" && [get_ports -quiet $name] ne ""} {
+    set pin [sta::get_port_pin [get_ports $name]]
+  }
+  if {$pin eq ""} {
+    error "annotation report names $name, which is no pin or port"
+  }
+  set count 0
+  set edges [[lindex [$pin vertices] end] out_edge_iterator]
+  while {[$edges has_next]} {
+    if {[[$edges next] role] eq "wire"} {
+      incr count
+    }
+  }
+  $edges finish
+  return $count
+}
+foreach line $annotation {
+  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count section]} {
+    dict set found $section $count
+  } elseif {[regexp {^ (\S+)$} $line -> driver]} {
+    if {$section eq "unannotated"} {
+      if {[wire_loads $driver]} {
+        lappend missing $driver
+      } else {
+        incr unloaded
+      }
+    }
+  } elseif {[regexp {^  (\S+)$} $line -> load]} {
+    lappend missing "$driver to $load"
+  } elseif {[string trim $line] ne ""} {
+    error "unparsed line in the parasitic annotation report: $line"
+  }
+}
+if {![info exists found] || [dict size $found] != 2} {
+  error "parasitic annotation report without its two sections"
+}
+
+proc report_parasitics {report label} {
+  puts $report "$label parasitics: $::unloaded drivers without loads have none"
+  if {[llength $::missing]} {
+    puts $report "$label parasitics missing at [llength $::missing] drivers or loads, first [lrange $::missing 0 2]"
+    return 1
+  }
+  return 0
+}

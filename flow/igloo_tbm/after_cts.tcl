@@ -239,7 +239,8 @@ proc lay_chain {sink count} {
       set y $corridor_y
     }
     set buffer [odb::dbInst_create $block $::chain_master ${name}_clock_chain_$index]
-    set downstream [odb::dbNet_create $block ${name}_clock_chain_$index]
+    # named apart from the buffer, or its SPEF nodes read as the buffer's pins
+    set downstream [odb::dbNet_create $block ${name}_clock_chain_net_$index]
     $downstream setSigType CLOCK
     [$buffer findITerm A] connect $upstream
     [$buffer findITerm Y] connect $downstream
@@ -318,7 +319,7 @@ proc ring_chain {output count} {
     return [list $original {}]
   }
   lassign [$output getAvgXY] found x y
-  set upstream [odb::dbNet_create $block ring_clock_chain_0]
+  set upstream [odb::dbNet_create $block ring_clock_net_0]
   $upstream setSigType CLOCK
   $output disconnect
   $output connect $upstream
@@ -328,7 +329,7 @@ proc ring_chain {output count} {
     [$buffer findITerm A] connect $upstream
     set downstream $original
     if {$index < $count} {
-      set downstream [odb::dbNet_create $block ring_clock_chain_$index]
+      set downstream [odb::dbNet_create $block ring_clock_net_$index]
       $downstream setSigType CLOCK
     }
     [$buffer findITerm Y] connect $downstream

@@ -47,6 +47,10 @@ foreach port [$block getBTerms] {
 }
 utl::info FLW 912 "$buffered scan outputs buffered at their pins"
 
+# Every net made here is named apart from the cell that drives it. A net named like an instance
+# makes its SPEF nodes (NET:0) read as that instance's pins, and OpenSTA then left 43,000 nodes of
+# those nets unannotated (run top_route).
+
 # Test controls
 # Repair leaves test_mode alone, because it is a constant under case analysis, and the first tree
 # left 4.6 ns of slew on the clock gates' SE pins. Sign-off holds scan_en constant too, so it gets
@@ -152,7 +156,7 @@ proc buffer_control {port_name} {
       set name ${port_name}_tree_${level}_$index
       set master [lindex $::control_masters [expr {$level > 1}]]
       set buffer [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_net]
       [$buffer findITerm Y] connect $net
       foreach point $group {
         [lindex $point 0] connect $net
@@ -168,7 +172,7 @@ proc buffer_control {port_name} {
   # The port's own driver is weak, so a strong buffer at the pin drives the top of the tree
   set name ${port_name}_tree_root
   set buffer [odb::dbInst_create $block [lindex $::control_masters 1] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   [$buffer findITerm Y] connect $net
   foreach point $points {
     [lindex $point 0] connect $net
@@ -231,7 +235,7 @@ foreach inst [$block getInsts] {
           [$gate findITerm $pin] connect $shared
         }
       }
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_gclk]
       $net setSigType CLOCK
       [$gate findITerm GCLK] connect $net
       foreach point $group {

@@ -18,9 +18,10 @@ staggered shift clocks.
 Its third full sign-off (run slice_route3) passed 24 checks, with setup
 +6.8 ps at SS, hold +5.7 ps at FF and static IR at 0.505%, and left two
 slew items open: one clock pin at 113.6 ps and seven `scan_en` pins at
-0.3203 ns. The top has been placed on the routed slice's views and has a clock tree
-that misses setup by 101 ps and hold by 51 ps; its global route stopped in
-pin access on a slice pin, and it has had no full sign-off run.
+0.3203 ns. The top has been placed on the routed slice's views, has a
+clock tree that misses setup by 70.8 ps and hold by 57.4 ps (run top_route),
+and routes globally with no overflow; its first detailed route did not finish
+within a session, so it has no GDS and no sign-off run yet.
 The RTL is frozen. No level has a SIGNOFF PASS. Open items stand in the table
 below and in signoff/pending.
 
@@ -37,15 +38,15 @@ below and in signoff/pending.
 | slice placed timing, func, SS | WNS no worse than -45 ps now, 0 at sign-off | +18.5 ps (ideal clocks) | runs/slice_place.rst, 8934c25 |
 | slice routed timing, func | 0 at sign-off | setup +6.8 ps at SS, hold +5.7 ps at FF | runs/slice_route3.rst |
 | top placed timing, func, SS | as above | -2.07 ps (ideal clocks, routed slice views) | runs/top_final.rst |
-| top after its clock tree, SS setup and FF hold | 0 at sign-off | -101.4 ps and -51.4 ps after repair; global route stopped in pin access | runs/top_final.rst |
-| SLVT share of cells | at most 32% | slice 25.6% (routed), top 19.1% (interim tree), chip 24.5% | own check cell shares, runs/slice_route3.rst |
-| scan chains | 12, at most 2,400 flops, balanced within 2% | longest 2,288, spread 0.22%, chains traced through both levels | own check scan chains (slice 6_final, interim top tree) |
+| top after its clock tree, SS setup and FF hold | 0 at sign-off | -70.8 ps and -57.4 ps after repair (placement parasitics); global route with no overflow; detailed route not finished | runs/top_route.rst |
+| SLVT share of cells | at most 32% | slice 25.6% (routed), top 19.2% (tree of run top_route), chip 24.5% | own check cell shares, runs/slice_route3.rst |
+| scan chains | 12, at most 2,400 flops, balanced within 2% | longest 2,288, spread 0.22%, chains traced through both levels | own check scan chains (slice 6_final, top tree of run top_route) |
 | slice cells | planned 27,000 | 35,001 synthesized, 37,546 routed (not padded) | runs/slice_route3.rst |
 | top cells | planned 15,000 | 23,075 placed (not padded) | runs/top_final.rst |
-| hold buffers | under 10% of cell area | slice 5.71% (routed); top 9.43% (interim tree); chip 6.41% | own check cell shares |
-| shift arrival windows | at least 300 ps apart, SS and FF | top tree at 22 cells a step: u_slice3 to top 279.2 ps at FF (miss), 675.5 ps at SS | runs/top_final.rst |
-| port registers | within 30 ps of their mean | interim tree: slice boundary -41.7 ps at SS, scan_in[10] flop +37.0 ps at FF (miss) | own check port registers |
-| flat timing, chip | 0 at sign-off | interim tree: func SS setup -169.4 ps, hold -41.2 ps; shift hold -140.5 ps (miss) | own check flat timing |
+| hold buffers | under 10% of cell area | slice 5.71% (routed); top 9.84% (tree of run top_route); chip 6.52% | own check cell shares |
+| shift arrival windows | at least 300 ps apart, SS and FF | tree of run top_route: u_slice3 to top 325.9 ps at FF, 665.8 ps at SS (flow); own check 361.2 and 700.5 ps, failed for missing parasitics | runs/top_route.rst |
+| port registers | within 30 ps of their mean | tree of run top_route: slice boundary -43.9 to -66.4 ps, scan_in[10] flop +37.0 ps at FF (miss; read with missing parasitics) | own check port registers |
+| flat timing, chip | 0 at sign-off | tree of run top_route: func SS setup -97.3 ps, hold -75.1 ps; shift FF hold -139.2 ps; parasitics missing (miss) | own check flat timing |
 | 12-chain shift simulation | every chain passes | all 12 pass at FF (top tree, routed slice); at SS the 8.0 ns strobe reads one bit late | doc/gate_simulation.rst |
 | four-state reset simulation | no control output unknown after reset | 13 of 13 known from the third core edge | doc/gate_simulation.rst |
 | static IR drop | 1.8% top, 0.6% slice, at workload and shift power | slice 0.505% at workload power (89.8 mW), 0.103% at shift power (18.7 mW); top not run | runs/slice_route3.rst |
@@ -68,6 +69,18 @@ instead of 82 x 124 and 420 x 210. The top's flops were cut from 7,139 to
   show, and a bank read enable whose extra reads are never used. Each was
   examined, and the verification page lists it with its reason; none is
   visible at the ports in function.
+- The top's first detailed route (run top_route) took 1 h 40 min at 8
+  threads for its first pass, which ended with 15,920 violations and used
+  22 GB; it did not finish within the session. Why the top routes so
+  slowly is not known yet.
+- The nets that the top's clock hooks make were named like the cells that
+  drive them, and OpenSTA reads such a net's SPEF nodes as that cell's pins:
+  the own checks on the tree of run top_route found parasitics missing at
+  7,012 drivers or loads and fail on it. The hooks now name those nets
+  apart; no tree has been built with them in the build yet.
+- On the top's input port paths, setup and hold overlap after the tree:
+  the hold pass alone met hold with 271 buffers only by taking setup to
+  -222 ps. The port registers' placement or clocking has to change.
 - The top has not yet been routed, so it has not run equivalence,
   crossings, sign-off timing, IR drop, DRC or LVS. The slice runs them in
   every full sign-off (runs/slice_route3.rst).
@@ -81,8 +94,8 @@ instead of 82 x 124 and 420 x 210. The top's flops were cut from 7,139 to
   shown to suit both corners on the real tree.
 - Every input port register of the top misses hold at FF after the tree,
   because its input delay counts from an early reference arrival while the
-  capture clock carries its full OCV. Repair fixes it with about 5,500 hold
-  buffers, which is not a good answer.
+  capture clock carries its full OCV (run top_route: reference 571.0 ps,
+  capture 672.0 ps at FF).
 - Placement repair sized 10 of the top's 12 lockup latches up to DLLx2 or
   DLLx3, where the specification asks for DLLx1.
 - The early slice views of `make slice-abstract-placed` time the unbuffered
