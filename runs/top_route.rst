@@ -98,12 +98,19 @@ Detailed routing ran at 8 threads. Its first pass took 1 h 40 min, peaked
 at 22.6 GB and ended with 15,920 violations, 9,259 of them on M2
 (eolKeepOut 4,422, shorts 1,708, rechecks 1,715, end of line 955, spacing
 459); the next layers were M3 (3,357) and M4 (2,127); M1 had 48 and M7 13. The second pass was at
-10% after 12.6 min when this record was written, and the session ended
-before routing could finish, so the run has no routed database, GDS or
-sign-off. M2 carries the rails' followpins, and before_grt.tcl derates it by
+10% after 12.6 min, with the first pass's count still standing, when the run
+was stopped: it could not have finished within the session, and the clock
+tree it routed had the misnamed nets described below. So the run has no
+routed database, GDS or sign-off. M2 carries the rails' followpins, and before_grt.tcl derates it by
 15% only, against the platform's 25%: the global route put 17.75% of M2's
 capacity to use and the detailed router could not place it. A larger M2
-derating is the first thing to try, judged at global route.
+derating was the first thing to try, judged at global route. A trial outside
+the build, on a clock tree from this run's placement with the renamed nets
+and M2 derated by 45% (M4 and M6 still 15%), did not clear its overflow in
+30 extra iterations; the router then took the non-default rules off clock
+nets and went round again, and the trial was stopped after two rounds of
+30 extra iterations with overflow left. So M2 cannot simply give up capacity at this
+placement: the dense patches (see the picture) have to thin out.
 
 .. list-table:: Detailed route, first pass, violations by layer
    :header-rows: 1
@@ -182,3 +189,14 @@ port-to-register paths that miss setup and the crowding of M2.
 
 .. image:: img/top_route_grt.png
    :width: 600
+
+Shift simulation
+----------------
+
+``make shift-sim SHIFT_SIM_STAGE=4_cts SHIFT_SIM_SLICE_STAGE=6_final`` on this
+run's tree with the routed slice, delay line at FF: all 12 chains shifted
+their pattern over 2,596 cycles, and ``scan_out`` changed 5.952 ns after the
+launching ``test_clk`` edge, inside the 8.0 ns strobe. With the delay line at
+SS (``SHIFT_SIM_CORNER=SS``) ``scan_out`` changed 9.560 ns after the edge, so
+the 8.0 ns strobe read every chain one bit late: a miss, as on the earlier
+tree (8.92 ns).

@@ -20,8 +20,9 @@ Its third full sign-off (run slice_route3) passed 24 checks, with setup
 slew items open: one clock pin at 113.6 ps and seven `scan_en` pins at
 0.3203 ns. The top has been placed on the routed slice's views, has a
 clock tree that misses setup by 70.8 ps and hold by 57.4 ps (run top_route),
-and routes globally with no overflow; its first detailed route did not finish
-within a session, so it has no GDS and no sign-off run yet.
+and routes globally with no overflow; its first detailed route was stopped in
+its second pass, after a first pass of 1 h 40 min that left 15,920
+violations, so it has no GDS and no sign-off run yet.
 The RTL is frozen. No level has a SIGNOFF PASS. Open items stand in the table
 below and in signoff/pending.
 
@@ -47,7 +48,7 @@ below and in signoff/pending.
 | shift arrival windows | at least 300 ps apart, SS and FF | tree of run top_route: u_slice3 to top 325.9 ps at FF, 665.8 ps at SS (flow); own check 361.2 and 700.5 ps, failed for missing parasitics | runs/top_route.rst |
 | port registers | within 30 ps of their mean | tree of run top_route: slice boundary -43.9 to -66.4 ps, scan_in[10] flop +37.0 ps at FF (miss; read with missing parasitics) | own check port registers |
 | flat timing, chip | 0 at sign-off | tree of run top_route: func SS setup -97.3 ps, hold -75.1 ps; shift FF hold -139.2 ps; parasitics missing (miss) | own check flat timing |
-| 12-chain shift simulation | every chain passes | all 12 pass at FF (top tree, routed slice); at SS the 8.0 ns strobe reads one bit late | doc/gate_simulation.rst |
+| 12-chain shift simulation | every chain passes | tree of run top_route with the routed slice: all 12 pass at FF (scan_out 5.95 ns after its edge, 8.0 ns strobe); at SS scan_out changes 9.56 ns after its edge and all 12 read one bit late (miss) | doc/gate_simulation.rst, runs/top_route.rst |
 | four-state reset simulation | no control output unknown after reset | 13 of 13 known from the third core edge | doc/gate_simulation.rst |
 | static IR drop | 1.8% top, 0.6% slice, at workload and shift power | slice 0.505% at workload power (89.8 mW), 0.103% at shift power (18.7 mW); top not run | runs/slice_route3.rst |
 | sign-off, both levels, both modes | SIGNOFF PASS | slice: third full run, 24 passed, open clocks and electrical; shift variant passed power and IR; top: no full run. Open items in signoff/pending | runs/slice_route3.rst |
@@ -71,8 +72,9 @@ instead of 82 x 124 and 420 x 210. The top's flops were cut from 7,139 to
   visible at the ports in function.
 - The top's first detailed route (run top_route) took 1 h 40 min at 8
   threads for its first pass, which ended with 15,920 violations and used
-  22 GB; it did not finish within the session. Why the top routes so
-  slowly is not known yet.
+  22 GB, and was stopped in its second pass. 9,259 of the violations were
+  on M2, which the top derates by 15% only; that is the first suspect, and
+  not yet shown to be the cause.
 - The nets that the top's clock hooks make were named like the cells that
   drive them, and OpenSTA reads such a net's SPEF nodes as that cell's pins:
   the own checks on the tree of run top_route found parasitics missing at
@@ -81,6 +83,9 @@ instead of 82 x 124 and 420 x 210. The top's flops were cut from 7,139 to
 - On the top's input port paths, setup and hold overlap after the tree:
   the hold pass alone met hold with 271 buffers only by taking setup to
   -222 ps. The port registers' placement or clocking has to change.
+- `make signoff` has never run end to end from a clean checkout: the top
+  has not reached GDS, and every stage of both levels has run only in the
+  build folder, stage by stage.
 - The top has not yet been routed, so it has not run equivalence,
   crossings, sign-off timing, IR drop, DRC or LVS. The slice runs them in
   every full sign-off (runs/slice_route3.rst).
@@ -88,9 +93,9 @@ instead of 82 x 124 and 420 x 210. The top's flops were cut from 7,139 to
   (runs/slice_eco.rst) cured both slew misses, but its routing broke M2, M3
   and V1 rules, lost 12 shapes from the GDS and left four port registers
   52 ps from their mean. The two slew misses of the slice wait for it.
-- At SS the top's shift clock comes about 6.4 ns after `test_clk`, so
-  `scan_out` changes about 8.9 ns after its edge and the 8.0 ns strobe of
-  the integration notes reads one bit late. No single strobe time has been
+- At SS `scan_out` changes 9.56 ns after its `test_clk` edge on the tree of
+  run top_route (8.92 ns on the earlier tree), so the 8.0 ns strobe of the
+  integration notes reads one bit late. No single strobe time has been
   shown to suit both corners on the real tree.
 - Every input port register of the top misses hold at FF after the tree,
   because its input delay counts from an early reference arrival while the
