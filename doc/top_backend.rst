@@ -83,6 +83,25 @@ until a group has at most 12 pins and spans at most 60 um, each group gets
 a ``BUFx4f`` at its centre, the upper levels use ``BUFx12f``, and a root
 buffer sits at the pin.
 
+Placement regions
+-----------------
+
+``flow/igloo_tbm/post_floorplan.tcl`` gives the placer fenced regions: the
+west band for the command port, the ring head, the core registers, the
+clock control and the ring's reset synchronizer; a band 10 um deep over each
+slice's quad pins for that slice's distributor output register; and, from
+run top_ingress on, a band 12 um deep under each quad port's pins for its
+ingress buffer, ending 6 um short of the north edge so that the port
+buffers and the input ports' hold buffers have that strip. Without the
+ingress bands the placer drew all four ingress buffers, whose port
+registers should sit at their edge, and the distributor's select logic
+into one patch in the middle of the north strip (ingress 0, whose pins lie
+at x 33 to 114 um, had its cells' mean at x 234 um). After the clock tree
+stage added 4,792 hold buffers, 2,080 of them in that patch, its 5 um bins
+were up to 95% full, and the first detailed pass of run top_route took
+1 h 40 min and left 15,920 violations. The distributor's select logic stays
+free between the ingress and output bands.
+
 Routing
 -------
 

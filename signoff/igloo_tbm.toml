@@ -1,18 +1,20 @@
 # The slice's views: -D views=rtl where no abstract has been built yet (early
 # runs on the synthesized netlist in CI), else the abstract of the built slice.
 # Power and IR settings come from a file for each mode: -D power=shift for the
-# shift run.
+# shift run. -D layout=FOLDER judges the layout of another work folder of the
+# flow (its results folder), as for a trial beside the build.
 include = ["signoff/igloo_tbm.limits.toml", "signoff/igloo_tbm.views_$views.toml", "signoff/igloo_tbm.power_$power.toml"]
 design = "designs/igloo_tbm.json"
 
 [vars]
 views = "abstract"
 power = "func"
+layout = "build/flow/igloo_tbm/results/asap7/igloo_tbm/base"
 
 [files]
-synth = "build/flow/igloo_tbm/results/asap7/igloo_tbm/base/1_2_yosys.v"
-odb = "build/flow/igloo_tbm/results/asap7/igloo_tbm/base/6_final.odb"
-gds = "build/flow/igloo_tbm/results/asap7/igloo_tbm/base/6_final.gds"
+synth = "$layout/1_2_yosys.v"
+odb = "$layout/6_final.odb"
+gds = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"

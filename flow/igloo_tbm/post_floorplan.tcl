@@ -53,6 +53,37 @@ foreach slice {0 1 2 3} {
     [string map [list @ $slice] {^u_distributor/g_out\\\[@\\\]}]]
 }
 
+# Each quad ingress buffer holds its port registers, so it stands under its own quad pins, in a band
+# 12 um deep that ends 6 um short of the north edge (the port buffers and the input ports' hold
+# buffers take that strip). Without it the placer drew all four ingress buffers and the distributor's
+# select logic into one patch at the middle of the strip, 95% full after the clock tree stage, which
+# the detailed router could not finish. The distributor's select logic stays free between these bands
+# and the output bands.
+set core_y1 [expr {[[$block getCoreArea] yMax] / double($dbu)}]
+foreach port {0 1 2 3} {
+  set pin_x {}
+  foreach bterm [$block getBTerms] {
+    if {![string match "quad${port}_*" [$bterm getName]]} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      if {[$bpin getPlacementStatus] eq "NONE"} {
+        continue
+      }
+      set box [$bpin getBBox]
+      lappend pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    }
+  }
+  if {[llength $pin_x] == 0} {
+    utl::error FLW 907 "quad$port has no placed pins to stand its ingress buffer under"
+  }
+  set pin_x [lsort -real $pin_x]
+  set band_y1 [expr {$core_y1 - 6.0}]
+  lappend members ingress$port [make_region ingress$port \
+    [list [lindex $pin_x 0] [expr {$band_y1 - 12.0}] [lindex $pin_x end] $band_y1] \
+    [string map [list @ $port] {^g_ingress\\\[@\\\]\.u_ingress/}]]
+}
+
 # The west band, beside u_slice0 and clear of a 6 um strip along the west pins, holds the command
 # port, the ring head with its core registers, the clock control with its delay line and the ring's
 # reset synchronizer. The core reset synchronizer stays free: its pin-following output gates every
@@ -61,7 +92,6 @@ foreach slice {0 1 2 3} {
 lappend members west [make_region west [list [expr {$core_x0 + 6.0}] $slice_y0 [expr {$slice_x0 - 1.5}] \
   [expr {$slice_top + 1.5}]] {^(u_cmd|u_ring_head|u_core_regs|u_clock_ctrl|u_ring_reset)\\?/}]
 
-# The other units need no region. The north pins and the slices' quad pins hold the ingress buffers
-# and the distributor in the north strip, and the SRAMs and the AXI pins hold the staging logic and
+# The other units need no region. The SRAMs and the AXI pins hold the staging logic and
 # the AXI master in the south strip.
 utl::info FLW 904 "region members: $members"
