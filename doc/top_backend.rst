@@ -128,6 +128,20 @@ trial on the top with that LEF got through every pin.
 Open problems
 -------------
 
+The detailed router's first pass takes about 1 h 30 min at 8 threads and
+leaves about 15,000 violations, most on M2, with or without the ingress
+bands (runs top_route and top_ingress). About 1,300 horizontal global-route
+guides cross the 40 um north strip at x = 260 um, the distributor's
+crossbar; a global route with M2 derated by half over that strip alone
+overflowed. The strip needs more room, or the crossbar's long wires have to
+use the M6 bands over the slices, which carry only 10 to 20 guides at each
+cut.
+
+The top's hold buffers were 10.58% of its cell area in run top_ingress
+(limit under 10%). About 2,900 of the 5,249 sit on scan connections, one a
+chain, between flops that hang on different clock gate copies, because the
+chains are ordered by place alone.
+
 Every input port register misses hold at FF after the tree, by up to about
 125 ps before repair. A port's minimum input delay of 0 counts from the
 early arrival at its reference register, while the capture register's late

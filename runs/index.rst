@@ -128,3 +128,13 @@ cell area. Each run has its record beside this page.
      - 15,920 after the first pass
      - see record
      - Top level, first detailed route
+   * - top_ingress
+     - top
+     - ingress buffers fenced under their pins; clock tree, global route with no overflow; detailed route not finished
+     - -56.2
+     - -5,779
+     - -62.5 (FF)
+     - 0
+     - 15,193 after the first pass
+     - see record
+     - Top level, quad ingress buffers fenced under their pins

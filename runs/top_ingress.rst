@@ -1,0 +1,119 @@
+Top level, quad ingress buffers fenced under their pins
+=======================================================
+
+The top was built again in the build from its floorplan (``make top-route``;
+4 threads through the clock tree, 8 from global routing on) after
+``flow/igloo_tbm/post_floorplan.tcl`` gained one fenced region for each quad
+ingress buffer. The slice is the layout of run slice_route3 with the
+windowed LEF of run top_route. Flow files of commit a77f37b.
+
+Why
+---
+
+The clock tree database of run top_route was read by a short script that
+counts standard-cell area in 5 um bins and names the cells in the densest
+ones. All four ingress buffers (3,595 cells) and 1,304 distributor cells
+sat in one patch in the middle of the north strip: ingress 0, whose pins lie
+at x 33 to 114 um, had its cells' mean at x 234 um. The placement was at
+most 62% full in a bin; the clock tree stage then added 7,900 cells, among
+them 4,792 hold buffers (489 um\ :sup:`2`), 2,080 of them in that patch, and
+98 bins ended over 60% full, the worst at 95%. The specification puts every
+port register at its edge, so each ingress buffer now has a band 12 um deep
+under its own quad pins, ending 6 um short of the north edge.
+
+.. image:: img/top_ingress_cts.png
+   :alt: the top after its clock tree stage in run top_ingress, ingress buffers in bands under the quad pins
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run top_route
+     - this run
+   * - region members
+     - outputs 4 x 254, west 2,006
+     - and ingress 1,141 / 1,144 / 1,144 / 1,144
+   * - placement, setup at SS (ideal clocks), HPWL after legalization
+     - -2.07 ps, 481.1 mm
+     - -23.3 ps (a staging SRAM path, whose lead only the tree gives), 487.0 mm
+   * - 5 um bins over 60% full after the tree, fullest bin
+     - 98, 95%
+     - 33, 88% (the east end of ``u_slice0``'s output band)
+   * - setup at SS after repair (placement parasitics), TNS
+     - -70.8 ps, -11.83 ns
+     - -56.2 ps, -5.78 ns
+   * - hold at FF after repair
+     - -57.4 ps
+     - -62.5 ps
+   * - hold buffers at the top
+     - 4,792 (489 um\ :sup:`2`, 9.84%)
+     - 5,249 (535.7 um\ :sup:`2`, 10.58%, over the 10% limit)
+   * - clock balance targets, SS and FF
+     - 954.6 ps, 641.9 ps
+     - 958.4 ps, 640.8 ps (second pass 952.1, 634.4)
+   * - slice ``clk`` chains, offset less insertion
+     - -6.9 to +0.1 ps
+     - -0.0 to +8.0 ps
+   * - global route
+     - no overflow, 617.5 mm, 10.48% of capacity
+     - no overflow, 638.1 mm, 10.90%
+   * - detailed route, first pass
+     - 1 h 40 min, 15,920 violations
+     - 1 h 30 min, 15,193 violations (M2 8,764)
+   * - stage times
+     - place 821 s, tree 3,266 s, global route 710 s
+     - floorplan 269 s, place 1,148 s, tree 4,023 s, global route 536 s
+
+Own checks on this tree with the routed slice (``make checks
+CHECK_TOP_STAGE=4_cts CHECK_SLICE_STAGE=6_final``): the renamed nets of the
+hooks leave no load or driver without parasitics (only 1,455 drivers that
+have no loads have none, which is reported). Flat timing fails: func SS
+setup -96.2 ps (slice-to-slice scan paths from a lockup latch through two
+hold buffers of the next slice into ``SI``, a half-cycle path in func that
+``scan_en`` never selects), func SS hold -53.5 ps, func FF hold -76.1 ps,
+shift SS hold -61.7 ps, shift FF hold -129.2 ps. Shift windows pass:
+closest gap u_slice3 to top 330.8 ps at FF and 687.9 ps at SS. Port
+registers fail: the slice boundary registers lie -31.4 to -34.3 ps from the
+top's port registers (run top_route -43.9 to -66.4 ps), and the
+``scan_in[10]`` flop +35.3 ps at FF. Scan chains pass (longest 2,288,
+spread 0.22%). Cell shares fail on the top's hold buffers (10.58%).
+
+Where the hold buffers go
+-------------------------
+
+A script followed each chain of hold buffers from its driver to its loads.
+About 2,900 of the 5,249 sit on scan connections, one a chain, from a
+flop's output to the next flop's ``SI`` in the same unit (1,611 in the
+ingress buffers, 781 in ``u_stage``, 213 in the distributor); most of the
+rest are on the input ports. The chains are stitched by placement alone,
+so neighbours in a chain often hang on different clock gate copies and
+leaves, and the OCV of their separate branches has to be paid in delay.
+Ordering each chain by clock gate, then by place, is the next change.
+
+Detailed routing
+----------------
+
+The fences did not shorten the router's first pass (1 h 30 min against
+1 h 40 min) nor clear its M2 violations. The 10% steps of the pass came at
+a similar pace to run top_route in every column of the die. The global
+route guides were then counted at vertical cuts: at x = 260 um about 1,300
+horizontal guides cross the 40 um north strip (629 on M2, 414 on M4, 280
+on M6), the distributor's crossbar, against 410 on M2 in the south
+strip at x = 300 um. A trial that derated M2 by half over the north
+strip only (``set_global_routing_region_adjustment``) left 13 overflows
+after 30 extra iterations (674.6 mm), so it was not kept. The second pass
+was at 80% with 5,654 violations counted after 1 h 28 min when the run was
+stopped, since it could not finish within the session. The run has no
+routed database, GDS or sign-off.
+
+Next
+----
+
+The north strip carries the crossbar on 40 um; the top is 2:1 by the
+specification, so more room there means a taller die with wider side
+bands, or moving the crossbar's long wires onto M6 over the slices, whose
+bands for top buses carry only 10 to 20 guides at each cut. Scan order by
+clock gate, to bring the top's hold buffers under 10%.

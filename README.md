@@ -19,10 +19,11 @@ Its third full sign-off (run slice_route3) passed 24 checks, with setup
 +6.8 ps at SS, hold +5.7 ps at FF and static IR at 0.505%, and left two
 slew items open: one clock pin at 113.6 ps and seven `scan_en` pins at
 0.3203 ns. The top has been placed on the routed slice's views, has a
-clock tree that misses setup by 70.8 ps and hold by 57.4 ps (run top_route),
-and routes globally with no overflow; its first detailed route was stopped in
-its second pass, after a first pass of 1 h 40 min that left 15,920
-violations, so it has no GDS and no sign-off run yet.
+clock tree that misses setup by 56.2 ps and hold by 62.5 ps (run
+top_ingress, its ingress buffers fenced under their pins), and routes
+globally with no overflow; its detailed route was stopped in its second
+pass, after a first pass of 1 h 30 min that left 15,193 violations, so it
+has no GDS and no sign-off run yet.
 The RTL is frozen. No level has a SIGNOFF PASS. Open items stand in the table
 below and in signoff/pending.
 
@@ -39,15 +40,15 @@ below and in signoff/pending.
 | slice placed timing, func, SS | WNS no worse than -45 ps now, 0 at sign-off | +18.5 ps (ideal clocks) | runs/slice_place.rst, 8934c25 |
 | slice routed timing, func | 0 at sign-off | setup +6.8 ps at SS, hold +5.7 ps at FF | runs/slice_route3.rst |
 | top placed timing, func, SS | as above | -2.07 ps (ideal clocks, routed slice views) | runs/top_final.rst |
-| top after its clock tree, SS setup and FF hold | 0 at sign-off | -70.8 ps and -57.4 ps after repair (placement parasitics); global route with no overflow; detailed route not finished | runs/top_route.rst |
-| SLVT share of cells | at most 32% | slice 25.6% (routed), top 19.2% (tree of run top_route), chip 24.5% | own check cell shares, runs/slice_route3.rst |
-| scan chains | 12, at most 2,400 flops, balanced within 2% | longest 2,288, spread 0.22%, chains traced through both levels | own check scan chains (slice 6_final, top tree of run top_route) |
+| top after its clock tree, SS setup and FF hold | 0 at sign-off | -56.2 ps and -62.5 ps after repair (placement parasitics); global route with no overflow; detailed route not finished | runs/top_ingress.rst |
+| SLVT share of cells | at most 32% | slice 25.6% (routed), top 18.9% (tree of run top_ingress), chip 24.5% | own check cell shares, runs/slice_route3.rst |
+| scan chains | 12, at most 2,400 flops, balanced within 2% | longest 2,288, spread 0.22%, chains traced through both levels | own check scan chains (slice 6_final, top tree of run top_ingress) |
 | slice cells | planned 27,000 | 35,001 synthesized, 37,546 routed (not padded) | runs/slice_route3.rst |
 | top cells | planned 15,000 | 23,075 placed (not padded) | runs/top_final.rst |
-| hold buffers | under 10% of cell area | slice 5.71% (routed); top 9.84% (tree of run top_route); chip 6.52% | own check cell shares |
-| shift arrival windows | at least 300 ps apart, SS and FF | tree of run top_route: u_slice3 to top 325.9 ps at FF, 665.8 ps at SS (flow); own check 361.2 and 700.5 ps, failed for missing parasitics | runs/top_route.rst |
-| port registers | within 30 ps of their mean | tree of run top_route: slice boundary -43.9 to -66.4 ps, scan_in[10] flop +37.0 ps at FF (miss; read with missing parasitics) | own check port registers |
-| flat timing, chip | 0 at sign-off | tree of run top_route: func SS setup -97.3 ps, hold -75.1 ps; shift FF hold -139.2 ps; parasitics missing (miss) | own check flat timing |
+| hold buffers | under 10% of cell area | slice 5.71% (routed); top 10.58% (tree of run top_ingress, miss); chip 6.67% | own check cell shares |
+| shift arrival windows | at least 300 ps apart, SS and FF | tree of run top_ingress: own check u_slice3 to top 330.8 ps at FF, 687.9 ps at SS (pass on the tree) | runs/top_ingress.rst |
+| port registers | within 30 ps of their mean | tree of run top_ingress: slice boundary -31.4 to -34.3 ps, scan_in[10] flop +35.3 ps at FF (miss) | own check port registers |
+| flat timing, chip | 0 at sign-off | tree of run top_ingress: func SS setup -96.2 ps, hold -53.5 ps; shift FF hold -129.2 ps (miss) | own check flat timing |
 | 12-chain shift simulation | every chain passes | tree of run top_route with the routed slice: all 12 pass at FF (scan_out 5.95 ns after its edge, 8.0 ns strobe); at SS scan_out changes 9.56 ns after its edge and all 12 read one bit late (miss) | doc/gate_simulation.rst, runs/top_route.rst |
 | four-state reset simulation | no control output unknown after reset | 13 of 13 known from the third core edge | doc/gate_simulation.rst |
 | static IR drop | 1.8% top, 0.6% slice, at workload and shift power | slice 0.505% at workload power (89.8 mW), 0.103% at shift power (18.7 mW); top not run | runs/slice_route3.rst |
@@ -70,16 +71,21 @@ instead of 82 x 124 and 420 x 210. The top's flops were cut from 7,139 to
   show, and a bank read enable whose extra reads are never used. Each was
   examined, and the verification page lists it with its reason; none is
   visible at the ports in function.
-- The top's first detailed route (run top_route) took 1 h 40 min at 8
-  threads for its first pass, which ended with 15,920 violations and used
-  22 GB, and was stopped in its second pass. 9,259 of the violations were
-  on M2, which the top derates by 15% only; that is the first suspect, and
-  not yet shown to be the cause.
-- The nets that the top's clock hooks make were named like the cells that
-  drive them, and OpenSTA reads such a net's SPEF nodes as that cell's pins:
-  the own checks on the tree of run top_route found parasitics missing at
-  7,012 drivers or loads and fail on it. The hooks now name those nets
-  apart; no tree has been built with them in the build yet.
+- The top's detailed route does not finish within a session: its first
+  pass took 1 h 40 min (run top_route) and, with the ingress buffers fenced
+  under their pins, 1 h 30 min (run top_ingress), both at 8 threads and
+  22 GB, and left about 15,000 violations, most on M2. About 1,300
+  horizontal global-route guides cross the 40 um north strip at its busiest
+  cut, the distributor's crossbar; derating M2 there by half overflowed.
+  The strip needs more room or the crossbar's long wires must go over the
+  slices on M6.
+- The top's hold buffers are 10.58% of its cell area (limit under 10%);
+  about 2,900 of the 5,249 sit on scan connections between flops on
+  different clock gate copies, because the chains are ordered by place
+  alone (run top_ingress).
+- In func, flat timing times the slice-to-slice scan paths from a lockup
+  latch into the next slice's ``SI`` as half-cycle paths (-96.2 ps at SS);
+  ``scan_en`` never selects them in func, but no exception covers them.
 - On the top's input port paths, setup and hold overlap after the tree:
   the hold pass alone met hold with 271 buffers only by taking setup to
   -222 ps. The port registers' placement or clocking has to change.
