@@ -63,6 +63,9 @@ Figures
    * - detailed route, first pass
      - 1 h 40 min, 15,920 violations
      - 1 h 30 min, 15,193 violations (M2 8,764)
+   * - detailed route, second pass
+     - stopped at 10%
+     - 1 h 55 min, 3,594 violations
    * - stage times
      - place 821 s, tree 3,266 s, global route 710 s
      - floorplan 269 s, place 1,148 s, tree 4,023 s, global route 536 s
@@ -105,9 +108,10 @@ on M6), the distributor's crossbar, against 410 on M2 in the south
 strip at x = 300 um. A trial that derated M2 by half over the north
 strip only (``set_global_routing_region_adjustment``) left 13 overflows
 after 30 extra iterations (674.6 mm), so it was not kept. The second pass
-was at 80% with 5,654 violations counted after 1 h 28 min when the run was
-stopped, since it could not finish within the session. The run has no
-routed database, GDS or sign-off.
+took 1 h 55 min and left 3,594 violations; the third ran far faster (30% in
+under 8 minutes, 3,238 counted), but the run ends with the session, before
+the router, fill and layout stages finish. The run has no routed database,
+GDS or sign-off.
 
 Next
 ----

@@ -21,9 +21,9 @@ slew items open: one clock pin at 113.6 ps and seven `scan_en` pins at
 0.3203 ns. The top has been placed on the routed slice's views, has a
 clock tree that misses setup by 56.2 ps and hold by 62.5 ps (run
 top_ingress, its ingress buffers fenced under their pins), and routes
-globally with no overflow; its detailed route was stopped in its second
-pass, after a first pass of 1 h 30 min that left 15,193 violations, so it
-has no GDS and no sign-off run yet.
+globally with no overflow; its detailed route did not finish within the
+session (first pass 1 h 30 min, 15,193 violations; second 1 h 55 min,
+3,594), so it has no GDS and no sign-off run yet.
 The RTL is frozen. No level has a SIGNOFF PASS. Open items stand in the table
 below and in signoff/pending.
 
@@ -74,7 +74,8 @@ instead of 82 x 124 and 420 x 210. The top's flops were cut from 7,139 to
 - The top's detailed route does not finish within a session: its first
   pass took 1 h 40 min (run top_route) and, with the ingress buffers fenced
   under their pins, 1 h 30 min (run top_ingress), both at 8 threads and
-  22 GB, and left about 15,000 violations, most on M2. About 1,300
+  22 GB, and left about 15,000 violations, most on M2; the second pass
+  of run top_ingress took 1 h 55 min and left 3,594. About 1,300
   horizontal global-route guides cross the 40 um north strip at its busiest
   cut, the distributor's crossbar; derating M2 there by half overflowed.
   The strip needs more room or the crossbar's long wires must go over the
