@@ -121,9 +121,33 @@ Note that hold inside a slice reads a few picoseconds worse flat than in the
 slice's own run, and that the flow's extraction gives one RC set for both
 corners.
 
-Bad input: ``tests/cases/flat_timing_bad.tcl`` annotates 300 ps on the clock
+The scan bound in ``func``
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slice's ``scan_out`` follows the lockup latch at the end of its segments,
+which opens while the clock is low, and reaches the ``SI`` pin of the first
+flop of the next segment: a half-cycle relation within ``core_clk``. On the
+tree of run top_ingress it was the worst setup path of ``func`` at SS
+(-96.2 ps), although no ``SI`` pin is read with ``scan_en`` low. Sign-off's
+``func`` mode and this check therefore read
+``constraints/igloo_tbm_func_scan.sdc`` after the func constraints, which
+gives those connections only a bound, as ``scan_in`` and ``scan_out`` have.
+The flow does not read it, since it leaves ``scan_en`` free.
+
+The exception rests on a property of the design, which the check shows in
+every ``func`` session: from each of the 48 ``scan_out`` pins of the slices
+it follows wires and combinational cells (the hold buffers) to the end
+points, and each must be an ``SI`` pin whose flop has ``SE`` at a constant 0
+under the mode's case analysis. Any other end point, or none, fails the
+check. On the same tree the 48 end points were all such pins, and the worst
+``func`` setup at SS became -74.6 ps, on a command path from ``u_cmd`` into
+``u_slice3``.
+
+Bad inputs: ``tests/cases/flat_timing_bad.tcl`` annotates 300 ps on the clock
 net into ``u_slice1`` at SS in ``func``, so paths across that slice's
-boundary fail setup and hold.
+boundary fail setup and hold. ``tests/cases/flat_timing_scan_bound_bad.tcl``
+takes the case analysis off ``scan_en`` in ``func``; the check then reports
+all 48 end points with ``SE`` unknown and fails.
 
 Cell shares
 -----------

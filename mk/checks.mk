@@ -123,6 +123,10 @@ checks-bad: $(CHECK_FLAT_VIEWS)
 	rm -rf $(CHECK_BAD) && mkdir -p $(CHECK_BAD)
 	$(call check_flat_session,flat_timing,func,SS,$(CURDIR)/tests/cases/flat_timing_bad.tcl,$(CHECK_BAD)/flat_timing.txt)
 	$(call check_expect_fail,flat_timing)
+	$(call check_flat_session,flat_timing,func,SS,$(CURDIR)/tests/cases/flat_timing_scan_bound_bad.tcl,$(CHECK_BAD)/flat_timing_scan_bound.txt)
+	tail -n 1 $(CHECK_BAD)/flat_timing_scan_bound.txt | grep '^FAIL flat_timing' \
+	  && grep -q 'scan_out.*not shown' $(CHECK_BAD)/flat_timing_scan_bound.txt \
+	  || { echo "flat_timing did not fail on the free scan_en"; exit 1; }
 	$(call check_flat_session,shift_windows,shift,FF,$(CURDIR)/tests/cases/shift_windows_bad.tcl,$(CHECK_BAD)/shift_windows.txt)
 	$(call check_expect_fail,shift_windows)
 	$(call check_flat_session,port_registers,shift,FF,$(CURDIR)/tests/cases/port_registers_bad.tcl,$(CHECK_BAD)/port_registers.txt)

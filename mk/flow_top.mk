@@ -10,7 +10,11 @@ TOP_STAGE := flow/igloo_tbm/stage.sh
 
 TOP_DESIGN ?= designs/igloo_tbm.json
 TOP_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN))
-TOP_SDC := $(sort $(wildcard constraints/igloo_tbm_*.sdc)) /opt/signoff/sdc.tcl
+# Constraints hashed into each stage's stamp. The flow reads the flow constraints, which source the
+# func ones and the budget procedures; the shift constraints are hashed as well. The func scan bound
+# (igloo_tbm_func_scan.sdc) is read only by sign-off and the own checks.
+TOP_SDC := constraints/igloo_tbm_flow.sdc constraints/igloo_tbm_func.sdc constraints/igloo_tbm_shift.sdc \
+  /opt/signoff/sdc.tcl
 TOP_HOOKS := flow/igloo_tbm/config.mk $(addprefix flow/igloo_tbm/,floorplan.tcl post_floorplan.tcl pdn.tcl after_global_place.tcl) \
   $(sort $(wildcard flow/common/*.tcl))
 TOP_SLICE_VIEWS ?= $(CURDIR)/$(BUILD)/flow/tbm_slice/abstract
@@ -46,9 +50,9 @@ TOP_ORFS_BACKEND = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/igloo_tbm/backend.mk WORK_HOME=$(TOP_WORK) TOP_DESIGN=$(abspath $(TOP_DESIGN)) \
   SLICE_VIEWS=$(TOP_SLICE_VIEWS) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(TOP_DONT_USE)"
 # Pin access and detailed routing take most of the top's time and scale with threads, so these
-# stages run at a fixed 8 threads, whatever NUM_CORES the caller passes (a run repeats exactly only
-# at one thread count).
-TOP_ROUTE_THREADS := 8
+# stages run at a fixed 12 threads, whatever NUM_CORES the caller passes (a run repeats exactly only
+# at one thread count). Detailed routing of the top peaks near 23 GB at 8 threads.
+TOP_ROUTE_THREADS := 12
 TOP_ORFS_ROUTE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/igloo_tbm/backend.mk WORK_HOME=$(TOP_WORK) TOP_DESIGN=$(abspath $(TOP_DESIGN)) \
   SLICE_VIEWS=$(TOP_SLICE_VIEWS) NUM_CORES=$(TOP_ROUTE_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)"

@@ -41,6 +41,10 @@ read_spef $::env(CHECK_FLAT_SPEF)
 
 set ::clock_tree_built 1
 read_sdc $root/constraints/igloo_tbm_$mode.sdc
+# Sign-off's func mode reads the scan bound after the func constraints (see that file)
+if {$mode eq "func"} {
+  read_sdc $root/constraints/igloo_tbm_func_scan.sdc
+}
 set_propagated_clock [all_clocks]
 
 # The top's constraints name only the top's SRAMs. The banks inside the

@@ -18,7 +18,7 @@ gds = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/igloo_tbm_func.sdc"]
+sdc = ["constraints/igloo_tbm_func.sdc", "constraints/igloo_tbm_func_scan.sdc"]
 
 [[mode]]
 name = "shift"
