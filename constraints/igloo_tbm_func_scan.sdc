@@ -1,8 +1,7 @@
 # igloo_tbm functional mode, scan connections between the slices (ps)
 #
-# Sign-off and the flat timing check read this file after the func constraints. The flow does not:
-# it leaves scan_en free so that the shift paths get their hold repair, and there the argument
-# below, which rests on scan_en being held low, does not apply.
+# Sign-off and the flat timing check read this file after the func constraints, and so does the flow
+# (see the flow constraints for its own reason, since it leaves scan_en free).
 #
 # A slice's scan_out follows the lockup latch at the end of its segments, which opens while the clock
 # is low, and reaches only the SI pin of the first flop of the next segment, in the next slice or at

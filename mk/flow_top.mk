@@ -11,10 +11,9 @@ TOP_STAGE := flow/igloo_tbm/stage.sh
 TOP_DESIGN ?= designs/igloo_tbm.json
 TOP_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN))
 # Constraints hashed into each stage's stamp. The flow reads the flow constraints, which source the
-# func ones and the budget procedures; the shift constraints are hashed as well. The func scan bound
-# (igloo_tbm_func_scan.sdc) is read only by sign-off and the own checks.
-TOP_SDC := constraints/igloo_tbm_flow.sdc constraints/igloo_tbm_func.sdc constraints/igloo_tbm_shift.sdc \
-  /opt/signoff/sdc.tcl
+# func ones, the func scan bound and the budget procedures; the shift constraints are hashed as well.
+TOP_SDC := constraints/igloo_tbm_flow.sdc constraints/igloo_tbm_func.sdc constraints/igloo_tbm_func_scan.sdc \
+  constraints/igloo_tbm_shift.sdc /opt/signoff/sdc.tcl
 TOP_HOOKS := flow/igloo_tbm/config.mk $(addprefix flow/igloo_tbm/,floorplan.tcl post_floorplan.tcl pdn.tcl after_global_place.tcl) \
   $(sort $(wildcard flow/common/*.tcl))
 TOP_SLICE_VIEWS ?= $(CURDIR)/$(BUILD)/flow/tbm_slice/abstract

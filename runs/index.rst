@@ -138,3 +138,13 @@ cell area. Each run has its record beside this page.
      - 15,193 after the first pass
      - see record
      - Top level, quad ingress buffers fenced under their pins
+   * - top_scanorder
+     - top
+     - trial clock tree from the placement of run top_ingress, segments ordered by clock group; hold buffers 6.32% of top cell area
+     - -107.1
+     - -13,046
+     - -10.1 (FF)
+     - n/a
+     - n/a
+     - see record
+     - Top level, scan segments ordered by clock group (trial tree)

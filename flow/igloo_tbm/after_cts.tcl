@@ -3,6 +3,13 @@
 source [file join $::env(TOP_ROOT) flow igloo_tbm clock_offsets.tcl]
 source /opt/signoff/sdc.tcl
 
+# Lockup latches stay DLLx1, as the specification asks: the repairs below may not size them.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match scan_lockup_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # The clock edits below measure arrivals only, on the constraints that placement left.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -251,6 +251,9 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 918 "$gates clock gates placed at their registers, $copies copies added (at most $::gate_limit registers each)"
 
+# Scan segments in clock-group order, now that each gate copy has its registers
+source [file join $::env(TOP_ROOT) flow common scan_reorder.tcl]
+
 buffer_control test_mode
 buffer_control scan_en
 

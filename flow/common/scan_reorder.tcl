@@ -1,0 +1,226 @@
+# Scan segments reordered by clock group, before the clock tree
+#
+# Stitching after global placement orders each segment by place alone, so consecutive flops often
+# sit on different clock gates. Once the gates have been cloned into copies of a few registers each,
+# the tree gives every copy its own leaves, and a QN-to-SI connection between two copies sees their
+# skew: at the top, such connections took 2,766 of the hold buffers against 162 for those within
+# one copy and none within one leaf (run top_ingress, 4_cts.odb).
+#
+# Each segment keeps its flops, its source and its lockup latch; only the order inside it changes.
+# Flops on one gated clock net form a unit; a flop on an ungated net is a unit of its own. Units go
+# in the stitching's snake order by their centres, and each unit's flops in snake order among
+# themselves. The segment then ends off any synchronizer's first stage as before, and the latch
+# moves to the new last flop and takes its clock, and is set back to DLLx1 where placement repair
+# sized it up. The order file is written again.
+#
+# Reads SCAN_CHAINS, SCAN_CHAIN_START, SCAN_DIRECTION and SCAN_SYNC_FIRST_STAGES as scan_stitch.tcl
+# does, and RESULTS_DIR/scan_chains.txt as that script wrote it.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set chains $::env(SCAN_CHAINS)
+set order_path $::env(RESULTS_DIR)/scan_chains.txt
+
+proc reorder_center { inst } {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# snake order of items {key x y payload}: columns as wide as the items' height span
+proc reorder_snake { items } {
+  if {[llength $items] < 2} {
+    return [lmap item $items {lindex $item 3}]
+  }
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {max(2.0, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  set sense 1
+  if {[info exists ::env(SCAN_DIRECTION)] && $::env(SCAN_DIRECTION) eq "west"} {
+    set sense -1
+  }
+  set keyed {}
+  foreach item $items {
+    lassign $item key x y payload
+    set column [expr {int(floor($sense * $x / $width))}]
+    set along [expr {$column % 2 ? -$y : $y}]
+    lappend keyed [list $column $along $key $payload]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -real -index 1 [lsort -index 2 $keyed]]] {
+    lappend ordered [lindex $item 3]
+  }
+  return $ordered
+}
+
+proc reorder_first_stage { name } {
+  foreach pattern $::env(SCAN_SYNC_FIRST_STAGES) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# the net that drives a clock group: a gate's GCLK, or no group
+proc reorder_group { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 930 "scan flop [$inst getName] has no clock"
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return [$net getName]
+  }
+  return ""
+}
+
+# segments as stitched
+if {![file exists $order_path]} {
+  utl::error FLW 931 "no scan order file $order_path to reorder"
+}
+set segments [dict create]
+set latches [dict create]
+set handle [open $order_path r]
+while {[gets $handle line] >= 0} {
+  if {[string match "#*" $line] || [string trim $line] eq ""} {
+    continue
+  }
+  # names keep their escapes, so the line is split on blanks, not read as a list
+  set fields [regexp -all -inline {\S+} $line]
+  if {[llength $fields] != 5} {
+    utl::error FLW 932 "unparsed scan order line: $line"
+  }
+  lassign $fields chain position name
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 933 "scan order names $name, which is not in the design"
+  }
+  if {$name eq "scan_lockup_$chain"} {
+    dict set latches $chain $inst
+  } else {
+    dict lappend segments $chain $inst
+  }
+}
+close $handle
+if {[dict size $segments] != $chains || [dict size $latches] != $chains} {
+  utl::error FLW 934 "scan order holds [dict size $segments] segments and [dict size $latches]\
+    latches, not $chains"
+}
+
+set joins_before 0
+set resized 0
+set joins_after 0
+set order_file [open $order_path w]
+puts $order_file "# chain position instance x_um y_um"
+for {set k 0} {$k < $chains} {incr k} {
+  set flops [dict get $segments $k]
+  set latch [dict get $latches $k]
+
+  # source: the net on the first flop's SI
+  set source [[[lindex $flops 0] findITerm SI] getNet]
+  if {$source eq "NULL"} {
+    utl::error FLW 935 "segment $k has no source on its first SI"
+  }
+
+  # units by clock group
+  set units [dict create]
+  set previous ""
+  foreach inst $flops {
+    set group [reorder_group $inst]
+    if {$group ne "" && $group eq $previous} {
+      incr joins_before
+    }
+    set previous $group
+    set key [expr {$group eq "" ? "flop:[$inst getName]" : "net:$group"}]
+    lassign [reorder_center $inst] x y
+    dict lappend units $key [list [$inst getName] $x $y $inst]
+  }
+  set unit_items {}
+  dict for {key members} $units {
+    set xs [lmap member $members {lindex $member 1}]
+    set ys [lmap member $members {lindex $member 2}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    lappend unit_items [list $key $x $y $members]
+  }
+  set ordered {}
+  foreach members [reorder_snake $unit_items] {
+    lappend ordered {*}[reorder_snake $members]
+  }
+  if {[llength $ordered] != [llength $flops]} {
+    utl::error FLW 936 "segment $k lost flops in reordering"
+  }
+
+  # no segment ends on a synchronizer's first stage
+  set last [expr {[llength $ordered] - 1}]
+  if {[reorder_first_stage [[lindex $ordered $last] getName]]} {
+    for {set i [expr {$last - 1}]} {$i >= 0} {incr i -1} {
+      if {![reorder_first_stage [[lindex $ordered $i] getName]]} {
+        set moved [lindex $ordered $i]
+        lset ordered $i [lindex $ordered $last]
+        lset ordered $last $moved
+        break
+      }
+    }
+    if {$i < 0} {
+      utl::error FLW 937 "every flop of segment $k is a synchronizer's first stage"
+    }
+  }
+
+  # stitch again: each SI from the QN before it
+  foreach inst $ordered {
+    [$inst findITerm SI] disconnect
+  }
+  set net $source
+  set position 0
+  set previous ""
+  foreach inst $ordered {
+    [$inst findITerm SI] connect $net
+    set qn [$inst findITerm QN]
+    set net [$qn getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_qn_${k}_r$position"]
+      $qn connect $net
+    }
+    set group [reorder_group $inst]
+    if {$group ne "" && $group eq $previous} {
+      incr joins_after
+    }
+    set previous $group
+    lassign [reorder_center $inst] x y
+    puts $order_file [format "%d %d %s %.3f %.3f" $k $position [$inst getName] $x $y]
+    incr position
+  }
+
+  # the latch follows the new last flop, on its clock
+  set tail [lindex $ordered end]
+  set d [$latch findITerm D]
+  $d disconnect
+  $d connect $net
+  set clock [$latch findITerm CLK]
+  $clock disconnect
+  $clock connect [[$tail findITerm CLK] getNet]
+  set box [$tail getBBox]
+  $latch setLocation [$box xMin] [$box yMin]
+  # The specification's lockup latch is DLLx1; placement repair may have upsized it. It is set
+  # back here, and the top's hook after the tree keeps repair from sizing it again (the tree builder
+  # must still move its clock pin, so it cannot be held before).
+  set flavor [lindex [regexp -inline {_ASAP7_75t_[A-Z]+$} [[$latch getMaster] getName]] 0]
+  set wanted [[ord::get_db] findMaster "DLLx1$flavor"]
+  if {$wanted eq "NULL"} {
+    utl::error FLW 939 "no DLLx1$flavor for [$latch getName]"
+  }
+  if {[[$latch getMaster] getName] ne [$wanted getName]} {
+    $latch swapMaster $wanted
+    incr resized
+  }
+  $latch setPlacementStatus PLACED
+  lassign [reorder_center $latch] x y
+  puts $order_file [format "%d %d %s %.3f %.3f" $k $position [$latch getName] $x $y]
+}
+close $order_file
+
+utl::info FLW 938 "scan: segments reordered by clock group; connections within one gated clock net\
+  $joins_before before, $joins_after after, order in $order_path; $resized lockup latches set back\
+  to DLLx1"

@@ -80,13 +80,19 @@ instead of 82 x 124 and 420 x 210. The top's flops were cut from 7,139 to
   cut, the distributor's crossbar; derating M2 there by half overflowed.
   The strip needs more room or the crossbar's long wires must go over the
   slices on M6.
-- The top's hold buffers are 10.58% of its cell area (limit under 10%);
-  about 2,900 of the 5,249 sit on scan connections between flops on
-  different clock gate copies, because the chains are ordered by place
-  alone (run top_ingress).
-- In func, flat timing times the slice-to-slice scan paths from a lockup
-  latch into the next slice's ``SI`` as half-cycle paths (-96.2 ps at SS);
-  ``scan_en`` never selects them in func, but no exception covers them.
+- The top's hold buffers are 10.58% of its cell area in run top_ingress
+  (limit under 10%); about 2,900 of the 5,249 sit on scan connections
+  between flops on different clock gate copies, because the chains are
+  ordered by place alone. A trial tree with the segments ordered by clock
+  group (run top_scanorder) cut them to 3,008 (6.32%), but its setup at SS
+  was -107.1 ps against -56.2 ps, on slice-to-stage and SRAM address paths
+  whose clock targets moved, for a reason not yet traced. The flow now
+  carries that order; no routed top has been built with it.
+- In func, the slices' `scan_out` connections (half-cycle paths from a
+  lockup latch into the next segment's `SI`, -96.2 ps at SS on the tree of
+  run top_ingress) get only a bound from `constraints/igloo_tbm_func_scan.sdc`.
+  The flat timing check shows in each func session that all 48 end points
+  are `SI` pins with `SE` at a constant 0, and fails otherwise.
 - On the top's input port paths, setup and hold overlap after the tree:
   the hold pass alone met hold with 271 buffers only by taking setup to
   -222 ps. The port registers' placement or clocking has to change.
@@ -109,7 +115,9 @@ instead of 82 x 124 and 420 x 210. The top's flops were cut from 7,139 to
   capture clock carries its full OCV (run top_route: reference 571.0 ps,
   capture 672.0 ps at FF).
 - Placement repair sized 10 of the top's 12 lockup latches up to DLLx2 or
-  DLLx3, where the specification asks for DLLx1.
+  DLLx3, where the specification asks for DLLx1 (run top_ingress and the
+  routed top). The flow now sets them back before the tree and keeps repair
+  off them (12 `DLLx1` in the trial tree of run top_scanorder).
 - The early slice views of `make slice-abstract-placed` time the unbuffered
   clock net and are of no use to the top.
 
