@@ -144,7 +144,7 @@ cell area. Each run has its record beside this page.
      - -107.1
      - -13,046
      - -10.1 (FF)
-     - n/a
-     - n/a
+     - not run
+     - not run
      - see record
      - Top level, scan segments ordered by clock group (trial tree)
