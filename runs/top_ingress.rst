@@ -113,6 +113,44 @@ under 8 minutes, 3,238 counted), but the run ends with the session, before
 the router, fill and layout stages finish. The run has no routed database,
 GDS or sign-off.
 
+Detailed route at 12 threads
+----------------------------
+
+The next session routed the same global route again (``make top-final``,
+the flow files of this run with routing pinned at 12 threads, commit
+d427108). The pass counts repeat the 8-thread run exactly, and the passes
+after the second converge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - time
+     - violations after it
+   * - 0
+     - 1 h 11 min
+     - 15,193
+   * - 1
+     - 1 h 36 min
+     - 3,594
+   * - 2
+     - 34 min
+     - 2,747
+   * - 3
+     - 20 min
+     - 300
+   * - 4
+     - 10 min
+     - 74
+   * - 5 to 8 (guide tiles)
+     - 6, 2, 2 and 2 min
+     - 37, 34, 33, 33
+   * - 9 to 15 (stubborn tiles)
+     - about 20 min together
+     - 16 after pass 15
+
+The router peaked at 25.9 GB.
+
 Next
 ----
 

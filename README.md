@@ -21,9 +21,11 @@ slew items open: one clock pin at 113.6 ps and seven `scan_en` pins at
 0.3203 ns. The top has been placed on the routed slice's views, has a
 clock tree that misses setup by 56.2 ps and hold by 62.5 ps (run
 top_ingress, its ingress buffers fenced under their pins), and routes
-globally with no overflow; its detailed route did not finish within the
-session (first pass 1 h 30 min, 15,193 violations; second 1 h 55 min,
-3,594), so it has no GDS and no sign-off run yet.
+globally with no overflow. Its detailed route, at 12 threads, took
+1 h 11 min and 1 h 36 min for the first two passes (15,193 and 3,594
+violations) and then converged to 16 violations after 15 passes and about
+5 h, still running at the time of this record; the top has no GDS and no
+sign-off run yet.
 The RTL is frozen. No level has a SIGNOFF PASS. Open items stand in the table
 below and in signoff/pending.
 
@@ -40,7 +42,7 @@ below and in signoff/pending.
 | slice placed timing, func, SS | WNS no worse than -45 ps now, 0 at sign-off | +18.5 ps (ideal clocks) | runs/slice_place.rst, 8934c25 |
 | slice routed timing, func | 0 at sign-off | setup +6.8 ps at SS, hold +5.7 ps at FF | runs/slice_route3.rst |
 | top placed timing, func, SS | as above | -2.07 ps (ideal clocks, routed slice views) | runs/top_final.rst |
-| top after its clock tree, SS setup and FF hold | 0 at sign-off | -56.2 ps and -62.5 ps after repair (placement parasitics); global route with no overflow; detailed route not finished | runs/top_ingress.rst |
+| top after its clock tree, SS setup and FF hold | 0 at sign-off | -56.2 ps and -62.5 ps after repair (placement parasitics); global route with no overflow; detailed route at 16 violations after 15 passes, not finished when recorded | runs/top_ingress.rst |
 | SLVT share of cells | at most 32% | slice 25.6% (routed), top 18.9% (tree of run top_ingress), chip 24.5% | own check cell shares, runs/slice_route3.rst |
 | scan chains | 12, at most 2,400 flops, balanced within 2% | longest 2,288, spread 0.22%, chains traced through both levels | own check scan chains (slice 6_final, top tree of run top_ingress) |
 | slice cells | planned 27,000 | 35,001 synthesized, 37,546 routed (not padded) | runs/slice_route3.rst |
@@ -48,7 +50,7 @@ below and in signoff/pending.
 | hold buffers | under 10% of cell area | slice 5.71% (routed); top 10.58% (tree of run top_ingress, miss); chip 6.67% | own check cell shares |
 | shift arrival windows | at least 300 ps apart, SS and FF | tree of run top_ingress: own check u_slice3 to top 330.8 ps at FF, 687.9 ps at SS (pass on the tree) | runs/top_ingress.rst |
 | port registers | within 30 ps of their mean | tree of run top_ingress: slice boundary -31.4 to -34.3 ps, scan_in[10] flop +35.3 ps at FF (miss) | own check port registers |
-| flat timing, chip | 0 at sign-off | tree of run top_ingress: func SS setup -96.2 ps, hold -53.5 ps; shift FF hold -129.2 ps (miss) | own check flat timing |
+| flat timing, chip | 0 at sign-off | tree of run top_ingress: func SS setup -96.2 ps, -74.6 ps once the slices' scan_out connections are bounded, hold -53.5 ps; shift FF hold -129.2 ps (miss) | own check flat timing |
 | 12-chain shift simulation | every chain passes | tree of run top_route with the routed slice: all 12 pass at FF (scan_out 5.95 ns after its edge, 8.0 ns strobe); at SS scan_out changes 9.56 ns after its edge and all 12 read one bit late (miss) | doc/gate_simulation.rst, runs/top_route.rst |
 | four-state reset simulation | no control output unknown after reset | 13 of 13 known from the third core edge | doc/gate_simulation.rst |
 | static IR drop | 1.8% top, 0.6% slice, at workload and shift power | slice 0.505% at workload power (89.8 mW), 0.103% at shift power (18.7 mW); top not run | runs/slice_route3.rst |
@@ -71,11 +73,12 @@ instead of 82 x 124 and 420 x 210. The top's flops were cut from 7,139 to
   show, and a bank read enable whose extra reads are never used. Each was
   examined, and the verification page lists it with its reason; none is
   visible at the ports in function.
-- The top's detailed route does not finish within a session: its first
-  pass took 1 h 40 min (run top_route) and, with the ingress buffers fenced
-  under their pins, 1 h 30 min (run top_ingress), both at 8 threads and
-  22 GB, and left about 15,000 violations, most on M2; the second pass
-  of run top_ingress took 1 h 55 min and left 3,594. About 1,300
+- The top's detailed route takes most of a session: its first pass took
+  1 h 40 min (run top_route) and, with the ingress buffers fenced under
+  their pins, 1 h 30 min (run top_ingress), both at 8 threads and 22 GB,
+  and left about 15,000 violations, most on M2. At 12 threads the passes
+  of run top_ingress took 1 h 11 min and 1 h 36 min, then 34, 20 and
+  10 min, and reached 16 violations after 15 passes (about 5 h, 25.9 GB). About 1,300
   horizontal global-route guides cross the 40 um north strip at its busiest
   cut, the distributor's crossbar; derating M2 there by half overflowed.
   The strip needs more room or the crossbar's long wires must go over the
