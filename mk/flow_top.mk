@@ -71,10 +71,12 @@ top-route: top-grt
 	  $(TOP_STAMPS)/grt.hash flow/igloo_tbm/backend.mk -- \
 	  $(TOP_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+TOP_ORFS_FINAL = $(subst /flow/igloo_tbm/backend.mk,/flow/igloo_tbm/final.mk,$(TOP_ORFS_ROUTE))
 top-final: top-route
 	$(TOP_STAGE) $(TOP_STAMPS)/final.hash $(TOP_RESULTS)/6_final.gds \
-	  $(TOP_STAMPS)/route.hash flow/igloo_tbm/backend.mk -- \
-	  $(TOP_ORFS_ROUTE) do-finish do-gds
+	  $(TOP_STAMPS)/route.hash flow/igloo_tbm/backend.mk flow/igloo_tbm/final.mk \
+	  flow/igloo_tbm/final_report.tcl -- \
+	  $(TOP_ORFS_FINAL) do-finish do-gds
 
 # Shift clock windows of the five scan groups at SS and FF, on TOP_WINDOWS_STAGE with placement
 # parasitics
