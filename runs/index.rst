@@ -130,7 +130,7 @@ cell area. Each run has its record beside this page.
      - Top level, first detailed route
    * - top_ingress
      - top
-     - ingress buffers fenced under their pins; clock tree, global route with no overflow; detailed route at 12 threads down to 16 violations after 15 passes, not finished when recorded
+     - ingress buffers fenced under their pins; routed to GDS (about 5 h at 12 threads, 16 M4 violations); first top sign-off run: setup -110.0 ps at SS, failed structure, electrical, slack, crossings, routing
      - -56.2
      - -5,779
      - -62.5 (FF)

@@ -149,7 +149,65 @@ after the second converge:
      - about 20 min together
      - 16 after pass 15
 
-The router peaked at 25.9 GB.
+The router peaked at 25.9 GB. It ended after its 64th pass with 16
+violations, all ``Lef58EolKeepOut`` on M4 at the edges of the slices where
+the top's scan chain nets meet the slices' pins (``u_slice0`` at x = 118.3
+um, and the same spots of the other three). Antenna repair found no
+violation.
+
+Layout and sign-off
+-------------------
+
+The flow's final report then stopped on PSM-0021: the platform gives M8
+and M9 no resistance, and the top's grid reaches M9. The final stage now
+reads ``flow/igloo_tbm/final.mk``, which adds a hook giving them the
+extraction rules' values, so that the routed database stands; the final
+stage of this run ran with the flow files of commit d427108 and that hook
+(commit 0017724). The flow's own drop analysis then read 0.74% on VDD.
+
+.. image:: img/top_ingress_final.png
+   :alt: the routed top of run top_ingress, cells by unit
+
+The first sign-off run of the top (``signoff run signoff/igloo_tbm.toml``,
+func and shift, at 8 threads) read the routed layout with the slice of
+run slice_route3. Passed: lock, size, placement, design, equiv (scan_en
+and test_mode at 0), parasitics, corners, grid, bench (17), coverage,
+macros, power, gatesim (24), lvs (metal traced to pins; the kit has no
+deck), rtl. Failed:
+
+* structure: the 12 lockup latches, 32 constant outputs (``axi_araddr``
+  low bits and others) and 121 unread inputs (``axi_bresp[0]``, parts of
+  ``cmd_data`` and others) are not listed under ``[[allow]]``.
+* electrical: slew up to 1.783 ns at SS on the inputs of the ``scan_en``
+  tree's third level (``scan_en_tree_3_7/A``; 277 pins over 0.32 ns at SS)
+  and one ingress output at 23.74 fF (limit 23.04).
+* slack: setup -110.0 ps at SS (ingress read pointer to the distributor's
+  output register; 654 end points, -17.13 ns); hold -29.9 ps func SS,
+  -63.2 ps func FF (``quad3_valid`` into ingress 3), -146.1 ps shift SS
+  (``u_core_regs`` into ``u_ring_head`` SI).
+* crossings: 55 crossings without a ``[[crossing]]`` entry (the reset
+  inputs, the scan inputs, the ring and core register handshakes).
+* routing: the 16 M4 end-of-line keep-out violations above.
+* ir: an error, not a drop: the feed points of the configuration
+  (``M9`` at 25, 17 um for VDD and 50, 42 um for VSS) lie on no M9 wire
+  of the top's grid.
+
+The own checks on the routed top with the routed slice (``make -k checks
+CHECK_TOP_STAGE=6_final CHECK_SLICE_STAGE=6_final``, extracted parasitics):
+flat timing func SS setup -130.0 ps (TNS -71.19 ns), hold -32.4 ps; func FF
+hold -47.4 ps; shift SS hold -146.1 ps, shift FF -59.8 ps; the 48 end
+points behind the slices' ``scan_out`` are shown to be ``SI`` pins with
+``SE`` at 0. Shift windows fail at FF: u_slice3 to the top 258.6 ps (at
+least 300; 330.8 ps on the tree's estimates); SS passes (564.0 ps). Port
+registers fail: the slice boundary registers lie +53.9 to +79.2 ps from
+the top's port registers at SS and +34.4 ps and more at FF. Cell shares
+fail on the top's hold buffers (5,249, 10.58%; the flow's repair after
+global routing is skipped, so routing added none). Scan chains pass
+(longest 2,288, spread 0.22%), with 10 of the top's 12 lockup latches
+``DLLx2``.
+
+Setup is 74 ps worse on the extracted layout than on the tree's estimates;
+the flow skips its repair after global routing to keep the run short.
 
 Next
 ----

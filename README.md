@@ -18,14 +18,12 @@ staggered shift clocks.
 Its third full sign-off (run slice_route3) passed 24 checks, with setup
 +6.8 ps at SS, hold +5.7 ps at FF and static IR at 0.505%, and left two
 slew items open: one clock pin at 113.6 ps and seven `scan_en` pins at
-0.3203 ns. The top has been placed on the routed slice's views, has a
-clock tree that misses setup by 56.2 ps and hold by 62.5 ps (run
-top_ingress, its ingress buffers fenced under their pins), and routes
-globally with no overflow. Its detailed route, at 12 threads, took
-1 h 11 min and 1 h 36 min for the first two passes (15,193 and 3,594
-violations) and then converged to 16 violations after 15 passes and about
-5 h, still running at the time of this record; the top has no GDS and no
-sign-off run yet.
+0.3203 ns. The top has been routed to GDS once on the routed slice's views
+(run top_ingress: detailed route about 5 h at 12 threads, 16 M4
+violations left) and has had its first sign-off run in func and shift:
+17 checks passed, and structure, electrical, slack (setup -110.0 ps at SS,
+hold -146.1 ps in shift at SS), crossings and routing failed, with IR not
+computed because the configuration's feed points miss the M9 grid.
 The RTL is frozen. No level has a SIGNOFF PASS. Open items stand in the table
 below and in signoff/pending.
 
@@ -42,19 +40,20 @@ below and in signoff/pending.
 | slice placed timing, func, SS | WNS no worse than -45 ps now, 0 at sign-off | +18.5 ps (ideal clocks) | runs/slice_place.rst, 8934c25 |
 | slice routed timing, func | 0 at sign-off | setup +6.8 ps at SS, hold +5.7 ps at FF | runs/slice_route3.rst |
 | top placed timing, func, SS | as above | -2.07 ps (ideal clocks, routed slice views) | runs/top_final.rst |
-| top after its clock tree, SS setup and FF hold | 0 at sign-off | -56.2 ps and -62.5 ps after repair (placement parasitics); global route with no overflow; detailed route at 16 violations after 15 passes, not finished when recorded | runs/top_ingress.rst |
+| top after its clock tree, SS setup and FF hold | 0 at sign-off | -56.2 ps and -62.5 ps after repair (placement parasitics); global route with no overflow | runs/top_ingress.rst |
+| top routed, sign-off slack | 0 | setup -110.0 ps at SS, hold -63.2 ps func FF, -146.1 ps shift SS; 16 M4 routing violations | runs/top_ingress.rst, sign-off func and shift |
 | SLVT share of cells | at most 32% | slice 25.6% (routed), top 18.9% (tree of run top_ingress), chip 24.5% | own check cell shares, runs/slice_route3.rst |
 | scan chains | 12, at most 2,400 flops, balanced within 2% | longest 2,288, spread 0.22%, chains traced through both levels | own check scan chains (slice 6_final, top tree of run top_ingress) |
 | slice cells | planned 27,000 | 35,001 synthesized, 37,546 routed (not padded) | runs/slice_route3.rst |
 | top cells | planned 15,000 | 23,075 placed (not padded) | runs/top_final.rst |
-| hold buffers | under 10% of cell area | slice 5.71% (routed); top 10.58% (tree of run top_ingress, miss); chip 6.67% | own check cell shares |
-| shift arrival windows | at least 300 ps apart, SS and FF | tree of run top_ingress: own check u_slice3 to top 330.8 ps at FF, 687.9 ps at SS (pass on the tree) | runs/top_ingress.rst |
-| port registers | within 30 ps of their mean | tree of run top_ingress: slice boundary -31.4 to -34.3 ps, scan_in[10] flop +35.3 ps at FF (miss) | own check port registers |
-| flat timing, chip | 0 at sign-off | tree of run top_ingress: func SS setup -96.2 ps, -74.6 ps once the slices' scan_out connections are bounded, hold -53.5 ps; shift FF hold -129.2 ps (miss) | own check flat timing |
+| hold buffers | under 10% of cell area | slice 5.71% (routed); top 10.58% (routed top of run top_ingress, miss; 6.32% in trial tree top_scanorder); chip 6.67% | own check cell shares |
+| shift arrival windows | at least 300 ps apart, SS and FF | routed top of run top_ingress: u_slice3 to top 258.6 ps at FF (miss), 564.0 ps at SS; 330.8 ps at FF on the tree's estimates | own check shift windows, runs/top_ingress.rst |
+| port registers | within 30 ps of their mean | routed top of run top_ingress: slice boundary +53.9 to +79.2 ps at SS, scan_in[10] flop +35.3 ps at FF (miss) | own check port registers |
+| flat timing, chip | 0 at sign-off | routed top of run top_ingress, extracted: func SS setup -130.0 ps, hold -32.4 ps; func FF hold -47.4 ps; shift SS hold -146.1 ps (miss); the slices' scan_out connections bounded in func | own check flat timing |
 | 12-chain shift simulation | every chain passes | tree of run top_route with the routed slice: all 12 pass at FF (scan_out 5.95 ns after its edge, 8.0 ns strobe); at SS scan_out changes 9.56 ns after its edge and all 12 read one bit late (miss) | doc/gate_simulation.rst, runs/top_route.rst |
 | four-state reset simulation | no control output unknown after reset | 13 of 13 known from the third core edge | doc/gate_simulation.rst |
-| static IR drop | 1.8% top, 0.6% slice, at workload and shift power | slice 0.505% at workload power (89.8 mW), 0.103% at shift power (18.7 mW); top not run | runs/slice_route3.rst |
-| sign-off, both levels, both modes | SIGNOFF PASS | slice: third full run, 24 passed, open clocks and electrical; shift variant passed power and IR; top: no full run. Open items in signoff/pending | runs/slice_route3.rst |
+| static IR drop | 1.8% top, 0.6% slice, at workload and shift power | slice 0.505% at workload power (89.8 mW), 0.103% at shift power (18.7 mW); top not computed by sign-off (feed points miss the M9 grid; the flow's own analysis read 0.74%) | runs/slice_route3.rst, runs/top_ingress.rst |
+| sign-off, both levels, both modes | SIGNOFF PASS | slice: third full run, 24 passed, open clocks and electrical; shift variant passed power and IR; top: first run, 17 passed, failed structure, electrical, slack, crossings, routing, IR not computed. Open items in signoff/pending | runs/slice_route3.rst, runs/top_ingress.rst |
 
 The slice and top cell counts are above the plan's estimates, and the
 outlines follow them: the slice is 90.8 x 136.1 um and the top 456 x 228 um
@@ -99,12 +98,16 @@ instead of 82 x 124 and 420 x 210. The top's flops were cut from 7,139 to
 - On the top's input port paths, setup and hold overlap after the tree:
   the hold pass alone met hold with 271 buffers only by taking setup to
   -222 ps. The port registers' placement or clocking has to change.
-- `make signoff` has never run end to end from a clean checkout: the top
-  has not reached GDS, and every stage of both levels has run only in the
-  build folder, stage by stage.
-- The top has not yet been routed, so it has not run equivalence,
-  crossings, sign-off timing, IR drop, DRC or LVS. The slice runs them in
-  every full sign-off (runs/slice_route3.rst).
+- `make signoff` has never run end to end from a clean checkout: every
+  stage of both levels has run only in the build folder, stage by stage.
+  The routed top of run top_ingress came from the flow of commit d427108
+  with the final stage's hook of commit 0017724; later commits change the
+  top's flow (scan order, flow constraints), so its next build starts again
+  from synthesis.
+- The top's first sign-off run (run top_ingress) failed structure,
+  electrical, slack, crossings and routing, and its IR check stopped on
+  feed points that miss the M9 grid (signoff/pending). The `[[allow]]`
+  and `[[crossing]]` entries that the top needs have not been written.
 - The slice's ECO stage (`SLICE_ECO=1`) is not usable yet. Its one full run
   (runs/slice_eco.rst) cured both slew misses, but its routing broke M2, M3
   and V1 rules, lost 12 shapes from the GDS and left four port registers
