@@ -170,7 +170,9 @@ stage of this run ran with the flow files of commit d427108 and that hook
 
 The first sign-off run of the top (``signoff run signoff/igloo_tbm.toml``,
 func and shift, at 8 threads) read the routed layout with the slice of
-run slice_route3. Passed: lock, size, placement, design, equiv (scan_en
+run slice_route3. When this was written, drc, mutants and the checks
+after them had not yet reported (runs/top_ingress_signoff.txt holds the
+excerpt). Passed: lock, size, placement, design, equiv (scan_en
 and test_mode at 0), parasitics, corners, grid, bench (17), coverage,
 macros, power, gatesim (24), lvs (metal traced to pins; the kit has no
 deck), rtl. Failed:
