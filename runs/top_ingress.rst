@@ -170,12 +170,11 @@ stage of this run ran with the flow files of commit d427108 and that hook
 
 The first sign-off run of the top (``signoff run signoff/igloo_tbm.toml``,
 func and shift, at 8 threads) read the routed layout with the slice of
-run slice_route3. When this was written, drc, mutants and the checks
-after them had not yet reported (runs/top_ingress_signoff.txt holds the
-excerpt). Passed: lock, size, placement, design, equiv (scan_en
+run slice_route3. When this was written, drc had not yet reported
+(runs/top_ingress_signoff.txt holds the excerpt). Passed: lock, size, placement, design, equiv (scan_en
 and test_mode at 0), parasitics, corners, grid, bench (17), coverage,
 macros, power, gatesim (24), lvs (metal traced to pins; the kit has no
-deck), rtl. Failed:
+deck), rtl, mutants, exceptions, constrained, sdc. Failed:
 
 * structure: the 12 lockup latches, 32 constant outputs (``axi_araddr``
   low bits and others) and 121 unread inputs (``axi_bresp[0]``, parts of
@@ -190,6 +189,11 @@ deck), rtl. Failed:
 * crossings: 55 crossings without a ``[[crossing]]`` entry (the reset
   inputs, the scan inputs, the ring and core register handshakes).
 * routing: the 16 M4 end-of-line keep-out violations above.
+* clocks: port register skew 59.7 ps at SS in func (``u_cmd`` payload
+  registers, limit 45.45 ps) and 77.3 ps at FF (ingress 1); in shift the
+  lockup latches that drive ``scan_out`` count as port registers and lie
+  2.08 ns from their group's mean at SS; clock slew 227.0 ps at TT on two
+  distributor pins.
 * ir: an error, not a drop: the feed points of the configuration
   (``M9`` at 25, 17 um for VDD and 50, 42 um for VSS) lie on no M9 wire
   of the top's grid.

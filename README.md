@@ -21,10 +21,10 @@ slew items open: one clock pin at 113.6 ps and seven `scan_en` pins at
 0.3203 ns. The top has been routed to GDS once on the routed slice's views
 (run top_ingress: detailed route about 5 h at 12 threads, 16 M4
 violations left) and has had its first sign-off run in func and shift:
-15 checks had passed, and structure, electrical, slack (setup -110.0 ps at SS,
-hold -146.1 ps in shift at SS), crossings and routing failed, with IR not
-computed because the configuration's feed points miss the M9 grid; drc,
-mutants and the last checks had not reported when this was written.
+18 checks had passed, and structure, electrical, slack (setup -110.0 ps at SS,
+hold -146.1 ps in shift at SS), crossings, routing and clocks failed, with IR not
+computed because the configuration's feed points miss the M9 grid; drc
+had not reported when this was written.
 The RTL is frozen. No level has a SIGNOFF PASS. Open items stand in the table
 below and in signoff/pending.
 
@@ -54,7 +54,7 @@ below and in signoff/pending.
 | 12-chain shift simulation | every chain passes | tree of run top_route with the routed slice: all 12 pass at FF (scan_out 5.95 ns after its edge, 8.0 ns strobe); at SS scan_out changes 9.56 ns after its edge and all 12 read one bit late (miss) | doc/gate_simulation.rst, runs/top_route.rst |
 | four-state reset simulation | no control output unknown after reset | 13 of 13 known from the third core edge | doc/gate_simulation.rst |
 | static IR drop | 1.8% top, 0.6% slice, at workload and shift power | slice 0.505% at workload power (89.8 mW), 0.103% at shift power (18.7 mW); top not computed by sign-off (feed points miss the M9 grid; the flow's own analysis read 0.74%) | runs/slice_route3.rst, runs/top_ingress.rst |
-| sign-off, both levels, both modes | SIGNOFF PASS | slice: third full run, 24 passed, open clocks and electrical; shift variant passed power and IR; top: first run, 15 passed, failed structure, electrical, slack, crossings, routing, IR not computed, drc and mutants not yet reported. Open items in signoff/pending | runs/slice_route3.rst, runs/top_ingress.rst |
+| sign-off, both levels, both modes | SIGNOFF PASS | slice: third full run, 24 passed, open clocks and electrical; shift variant passed power and IR; top: first run, 18 passed, failed structure, electrical, slack, crossings, routing, clocks, IR not computed, drc not yet reported. Open items in signoff/pending | runs/slice_route3.rst, runs/top_ingress.rst |
 
 The slice and top cell counts are above the plan's estimates, and the
 outlines follow them: the slice is 90.8 x 136.1 um and the top 456 x 228 um
