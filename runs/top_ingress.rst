@@ -170,11 +170,13 @@ stage of this run ran with the flow files of commit d427108 and that hook
 
 The first sign-off run of the top (``signoff run signoff/igloo_tbm.toml``,
 func and shift, at 8 threads) read the routed layout with the slice of
-run slice_route3. When this was written, drc had not yet reported
-(runs/top_ingress_signoff.txt holds the excerpt). Passed: lock, size, placement, design, equiv (scan_en
+run slice_route3; it took 79 min and ended in SIGNOFF FAIL with 20
+checks passed (runs/top_ingress_signoff.txt holds the excerpt). Passed:
+lock, size, placement, design, equiv (scan_en
 and test_mode at 0), parasitics, corners, grid, bench (17), coverage,
 macros, power, gatesim (24), lvs (metal traced to pins; the kit has no
-deck), rtl, mutants, exceptions, constrained, sdc. Failed:
+deck), rtl, mutants, exceptions, constrained, sdc, goals. Open: levels (the
+slice's own open items). Failed:
 
 * structure: the 12 lockup latches, 32 constant outputs (``axi_araddr``
   low bits and others) and 121 unread inputs (``axi_bresp[0]``, parts of
@@ -194,6 +196,11 @@ deck), rtl, mutants, exceptions, constrained, sdc. Failed:
   lockup latches that drive ``scan_out`` count as port registers and lie
   2.08 ns from their group's mean at SS; clock slew 227.0 ps at TT on two
   distributor pins.
+* drc: 843 markers of M4.W.3 (an M4 width that is an even multiple of the
+  minimum) from x = 29.6 um on the west side, on the 212 of 1,058 windows
+  that the deck ran; not yet traced to their nets.
+* record: an error; ``runs/signoff.csv`` has no row for the top, since the
+  run was not made with ``--record``.
 * ir: an error, not a drop: the feed points of the configuration
   (``M9`` at 25, 17 um for VDD and 50, 42 um for VSS) lie on no M9 wire
   of the top's grid.
@@ -211,6 +218,11 @@ fail on the top's hold buffers (5,249, 10.58%; the flow's repair after
 global routing is skipped, so routing added none). Scan chains pass
 (longest 2,288, spread 0.22%), with 10 of the top's 12 lockup latches
 ``DLLx2``.
+
+The shift simulation on the final netlists of both levels (``make
+shift-sim``, FF, 8.0 ns strobe) passed all 12 chains over 2,596 shift
+cycles, with ``scan_out`` changing 5.952 ns after its ``test_clk`` edge.
+The run at SS had not finished when this was written.
 
 Setup is 74 ps worse on the extracted layout than on the tree's estimates;
 the flow skips its repair after global routing to keep the run short.
