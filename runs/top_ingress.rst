@@ -222,7 +222,11 @@ global routing is skipped, so routing added none). Scan chains pass
 The shift simulation on the final netlists of both levels (``make
 shift-sim``, FF, 8.0 ns strobe) passed all 12 chains over 2,596 shift
 cycles, with ``scan_out`` changing 5.952 ns after its ``test_clk`` edge.
-The run at SS had not finished when this was written.
+At SS ``scan_out`` changes 9.560 ns after its edge, as on the tree of
+run top_route, so the 8.0 ns strobe reads one bit late and all 12 chains
+fail (latency one flop longer, about 150 wrong bits each). The shift
+variant of sign-off (power and IR at shift activity) had not run when
+this was written.
 
 Setup is 74 ps worse on the extracted layout than on the tree's estimates;
 the flow skips its repair after global routing to keep the run short.

@@ -51,7 +51,7 @@ below and in signoff/pending.
 | shift arrival windows | at least 300 ps apart, SS and FF | routed top of run top_ingress: u_slice3 to top 258.6 ps at FF (miss), 564.0 ps at SS; 330.8 ps at FF on the tree's estimates | own check shift windows, runs/top_ingress.rst |
 | port registers | within 30 ps of their mean | routed top of run top_ingress: slice boundary +53.9 to +79.2 ps at SS, scan_in[10] flop +35.3 ps at FF (miss) | own check port registers |
 | flat timing, chip | 0 at sign-off | routed top of run top_ingress, extracted: func SS setup -130.0 ps, hold -32.4 ps; func FF hold -47.4 ps; shift SS hold -146.1 ps (miss); the slices' scan_out connections bounded in func | own check flat timing |
-| 12-chain shift simulation | every chain passes | final netlists of run top_ingress and run slice_route3: all 12 pass at FF (2,596 shift cycles, scan_out 5.952 ns after its edge, 8.0 ns strobe); SS on the final netlists not finished when recorded; on the tree of run top_route at SS scan_out changed 9.56 ns after its edge and all 12 read one bit late (miss) | doc/gate_simulation.rst, runs/top_ingress.rst, runs/top_route.rst |
+| 12-chain shift simulation | every chain passes | final netlists of run top_ingress and run slice_route3: all 12 pass at FF (2,596 shift cycles, scan_out 5.952 ns after its edge, 8.0 ns strobe); at SS scan_out changes 9.560 ns after its edge and all 12 read one bit late (miss), as on the tree of run top_route | doc/gate_simulation.rst, runs/top_ingress.rst, runs/top_route.rst |
 | four-state reset simulation | no control output unknown after reset | 13 of 13 known from the third core edge | doc/gate_simulation.rst |
 | static IR drop | 1.8% top, 0.6% slice, at workload and shift power | slice 0.505% at workload power (89.8 mW), 0.103% at shift power (18.7 mW); top not computed by sign-off (feed points miss the M9 grid; the flow's own analysis read 0.74%) | runs/slice_route3.rst, runs/top_ingress.rst |
 | sign-off, both levels, both modes | SIGNOFF PASS | slice: third full run, 24 passed, open clocks and electrical; shift variant passed power and IR; top: first run, 20 passed, failed structure, electrical, slack, crossings, routing, clocks, drc; IR and record stopped with errors. Open items in signoff/pending | runs/slice_route3.rst, runs/top_ingress.rst |
