@@ -40,7 +40,7 @@ slice_place_hash := $(call slice_digest, echo $(slice_global_hash))
 slice_report_hash := $(call slice_digest, echo $(slice_place_hash); \
   cat flow/tbm_slice/report_placed.tcl constraints/tbm_slice_func.sdc constraints/tbm_slice_shift.sdc)
 slice_cts_hash := $(call slice_digest, echo $(slice_place_hash); $(call slice_config,clock tree); \
-  cat flow/tbm_slice/before_cts.tcl flow/tbm_slice/after_cts.tcl flow/tbm_slice/bank_clock.tcl)
+  cat flow/tbm_slice/before_cts.tcl flow/tbm_slice/after_cts.tcl flow/tbm_slice/bank_clock.tcl flow/common/clock_outliers.tcl)
 slice_grt_hash := $(call slice_digest, echo $(slice_cts_hash); $(call slice_config,routing); \
   cat flow/tbm_slice/after_global_route.tcl)
 slice_route_hash := $(call slice_digest, echo $(slice_grt_hash))

@@ -205,6 +205,9 @@ foreach net [$block getNets] {
   }
 }
 utl::report "clock tree: $moved leaf buffers moved back to their registers"
+
+source [file join $::env(TBM_ROOT) flow common clock_outliers.tcl]
+move_clock_outliers 40.0
 estimate_parasitics -placement
 
 # Setup first, then hold. Setup keeps TBM_SETUP_MARGIN in hand for routing.

@@ -41,5 +41,15 @@ for { set round 1 } { $round <= 3 } { incr round } {
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_round.rpt
 }
+# Slew once more
+# Timing repair inserts and sizes cells after the design repair above, and leaves nets over the
+# limit with its margin again (101 in the first run of this step). Seven SE pins of the colour lane
+# had reached 0.3203 ns at SS after extraction without it (run slice_route3).
+estimate_parasitics -global_routing
+repair_design -slew_margin $::env(TBM_SLEW_MARGIN) -cap_margin $::env(TBM_SLEW_MARGIN) -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_final.rpt
+
 check_placement -verbose
 estimate_parasitics -global_routing
