@@ -148,3 +148,13 @@ cell area. Each run has its record beside this page.
      - not run
      - see record
      - Top level, scan segments ordered by clock group (trial tree)
+   * - slice_route4
+     - slice
+     - GDS, full sign-off; clock pins moved off far leaves, slew repair after timing repair
+     - +6.4
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 1 (M4 spacing)
+     - 5,170.2
+     - Slice, fourth route and full sign-off
