@@ -22,6 +22,15 @@ the first buffer on that wire took another 110 ps (run top_final). A
 ``BUFx24`` beside each of the two muxes drives that wire after the tree is
 built, ahead of every other clock edit.
 
+The tree builder clusters the registers behind one gate by its own
+topology, and it left single registers and gates on a leaf 40 to 130 um
+away. ``flow/common/clock_outliers.tcl`` moves every clock pin more than
+40 um from its leaf buffer to the nearest leaf of the same root, when that
+leaf is at most half as far. It does not compare the two leaves'
+arrivals, so a pin can land on an earlier net, such as one in the middle of
+the tree builder's delay chains, and the balance pass below then pads that
+branch.
+
 The tree builder does not balance these trees against each other. On the
 first placement the free-running flops came out late and wide (787 to
 946 ps at SS) against the gated ones (about 790 to 860 ps). We therefore
@@ -69,19 +78,54 @@ from a longer step than an earlier one. The ring flops take the same tap as
 the top's core flops, but their tree is small, so a chain of ``BUFx4``
 buffers behind ``u_mux_ring`` brings their mean insertion up to that of the
 core flops. Those buffers sit together, so the chain's delay grows evenly
-with its length, and the length is predicted from trials of none and four. ``make top-shift-windows`` measures the windows. It lets
-``test_mode`` go and holds the mux selects instead, because OpenSTA passes
-no clock through a clock gate whose SE pin is held at 1.
+with its length, and the length is predicted from trials of none and four.
+``make top-shift-windows`` measures the windows. It lets ``test_mode`` go
+and holds the mux selects instead, because OpenSTA passes no clock through
+a clock gate whose SE pin is held at 1.
+
+The gap between ``u_slice3`` and the top was 330.8 ps at FF on the tree's
+estimates but 258.6 ps after routing (run top_ingress). The top's two
+muxes therefore take the last tap through a trim chain of
+``TOP_SHIFT_TRIM_BUFFERS`` ``BUFx2`` cells (eight, about 88 ps at FF and
+twice that at SS). The chain lies on the shift path alone. It also moves
+``scan_out`` later at SS, where the shift simulation already reads one bit
+late with the 8.0 ns strobe.
+
+The flow times the top on its functional clocks, on which ``core_clk`` and
+``ring_clk`` are unrelated, so chain links between core and ring flops got
+no hold repair and missed hold in shift by up to 146.1 ps at SS after
+routing (run top_ingress). After the tree, ``flow/igloo_tbm/shift_hold.tcl``
+loads the tree's database with the shift constraints alone, repairs hold
+with a 20 ps margin and writes the database back, once at FF and once at
+SS, each corner in a session of its own. With both corners loaded, the FF
+analysis took SS delays for the capture side of the generated shift clocks
+and showed misses of 5 to 6.4 ns. As in the shift windows script,
+``test_mode`` is let go and the mux selects are held instead. Only links
+between groups are repaired there: links within one group share the tree
+below the mux with func, where they are repaired, and a trial repair of
+every link at FF padded 3,864 end points with 3,901 buffers, which we take
+for the delay line's derate without reconvergence credit.
+
+Every lockup latch of the top hangs on the free-running core clock
+(``SCAN_LOCKUP_CLOCK``), so ``scan_out`` lies in the top's core group. On
+the clock of its segment's last flop, a latch behind a clock gate had no
+rising clock edge in shift, since OpenSTA passes only the falling edge
+through a gate whose SE pin is held at 1, and sign-off measured
+``scan_lockup_7`` 2.08 ns from its group's mean at SS (run top_ingress).
 
 Test controls
 -------------
 
 ``test_mode`` and ``scan_en`` are constants under case analysis in
-sign-off, so repair never buffers them. Before the tree, each gets a tree of
-its own by location: its pins are split at the median of the longer side
-until a group has at most 12 pins and spans at most 60 um, each group gets
-a ``BUFx4f`` at its centre, the upper levels use ``BUFx12f``, and a root
-buffer sits at the pin.
+sign-off, and ``test_mode`` is one in the flow's constraints too. Before the
+tree, each gets a tree of its own by location: its pins are split at the
+median of the longer side until a group has at most 12 pins and spans at
+most 60 um, each group gets a ``BUFx4f`` at its centre, the upper levels use
+``BUFx12f``, and a root buffer sits at the pin. The upper levels have no
+span limit, and with no slew repair after the tree their nets reached
+1.78 ns of slew after routing (run top_ingress). Repair of slew and load
+now runs after the tree and again after global routing, with a 30% margin
+and with the case on ``test_mode`` lifted for that step.
 
 Placement regions
 -----------------
@@ -102,8 +146,26 @@ were up to 95% full, and the first detailed pass of run top_route took
 1 h 40 min and left 15,920 violations. The distributor's select logic stays
 free between the ingress and output bands.
 
+Power grid
+----------
+
+VDD bumps lie on a 50 um grid from (25, 25) um and VSS bumps on the same
+grid 25 um further in x and y. The M8 and M9 straps of each net repeat
+every 10 um, the two nets 5 um apart, so every bump sits on a crossing of
+its own net's straps. pdngen centres each layer's first VSS strap at the
+given offset from the core origin. Run top_ingress took the offset to the
+strap's edge, which put every strap 4.2 um off its bumps, and sign-off's
+IR check found no M9 wire under the feed points. ``flow/igloo_tbm/after_pdn.tcl``
+now stops the flow when a bump misses an M8 or M9 strap of its net; on the
+old grid it reported all 162 bump and layer pairs.
+
 Routing
 -------
+
+Repair of slew, load, setup and hold on global-route parasitics runs in
+``flow/igloo_tbm/after_global_route.tcl``, as in the slice. Without it, setup
+at SS went from -56.2 ps on the tree's estimates to -110.0 ps at sign-off
+(run top_ingress).
 
 The top routes on M2 to M7. Over each slice, M1 to M5 are blocked
 0.5 um inside its outline, so that the top's nets do not thread through

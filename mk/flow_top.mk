@@ -14,7 +14,7 @@ TOP_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(s
 # func ones, the func scan bound and the budget procedures; the shift constraints are hashed as well.
 TOP_SDC := constraints/igloo_tbm_flow.sdc constraints/igloo_tbm_func.sdc constraints/igloo_tbm_func_scan.sdc \
   constraints/igloo_tbm_shift.sdc /opt/signoff/sdc.tcl
-TOP_HOOKS := flow/igloo_tbm/config.mk $(addprefix flow/igloo_tbm/,floorplan.tcl post_floorplan.tcl pdn.tcl after_global_place.tcl) \
+TOP_HOOKS := flow/igloo_tbm/config.mk $(addprefix flow/igloo_tbm/,floorplan.tcl post_floorplan.tcl pdn.tcl after_pdn.tcl after_global_place.tcl) \
   $(sort $(wildcard flow/common/*.tcl))
 TOP_SLICE_VIEWS ?= $(CURDIR)/$(BUILD)/flow/tbm_slice/abstract
 TOP_VIEWS := $(sort $(wildcard $(TOP_SLICE_VIEWS)/tbm_slice*.lef $(TOP_SLICE_VIEWS)/tbm_slice*.lib))
@@ -23,9 +23,12 @@ TOP_VIEWS := $(sort $(wildcard $(TOP_SLICE_VIEWS)/tbm_slice*.lef $(TOP_SLICE_VIE
 # on the command line.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# The thread count is pinned, so that placement and repair repeat exactly whatever NUM_CORES the
+# caller passes.
+TOP_THREADS := 8
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/igloo_tbm/config.mk WORK_HOME=$(TOP_WORK) TOP_DESIGN=$(abspath $(TOP_DESIGN)) \
-  SLICE_VIEWS=$(TOP_SLICE_VIEWS) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(TOP_DONT_USE)"
+  SLICE_VIEWS=$(TOP_SLICE_VIEWS) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 top-synth:
 	$(TOP_STAGE) $(TOP_STAMPS)/synth.hash $(TOP_RESULTS)/1_2_yosys.v \
@@ -44,14 +47,15 @@ top-place: top-floorplan
 
 # Clock tree, routing and layout
 # These stages read backend.mk, which adds their settings to config.mk.
-TOP_BACKEND_HOOKS := flow/igloo_tbm/backend.mk $(addprefix flow/igloo_tbm/,before_cts.tcl after_cts.tcl clock_offsets.tcl balance_clock.tcl)
+TOP_BACKEND_HOOKS := flow/igloo_tbm/backend.mk $(addprefix flow/igloo_tbm/,before_cts.tcl after_cts.tcl \
+  clock_offsets.tcl balance_clock.tcl shift_hold.tcl lockups.tcl)
 TOP_ORFS_BACKEND = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/igloo_tbm/backend.mk WORK_HOME=$(TOP_WORK) TOP_DESIGN=$(abspath $(TOP_DESIGN)) \
-  SLICE_VIEWS=$(TOP_SLICE_VIEWS) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(TOP_DONT_USE)"
+  SLICE_VIEWS=$(TOP_SLICE_VIEWS) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)"
 # Pin access and detailed routing take most of the top's time and scale with threads, so these
-# stages run at a fixed 12 threads, whatever NUM_CORES the caller passes (a run repeats exactly only
-# at one thread count). Detailed routing of the top peaks near 23 GB at 8 threads.
-TOP_ROUTE_THREADS := 12
+# stages run at a fixed 14 threads, whatever NUM_CORES the caller passes (a run repeats exactly only
+# at one thread count). Detailed routing of the top peaked at 25.9 GB at 12 threads.
+TOP_ROUTE_THREADS := 14
 TOP_ORFS_ROUTE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/igloo_tbm/backend.mk WORK_HOME=$(TOP_WORK) TOP_DESIGN=$(abspath $(TOP_DESIGN)) \
   SLICE_VIEWS=$(TOP_SLICE_VIEWS) NUM_CORES=$(TOP_ROUTE_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)"
@@ -59,11 +63,16 @@ TOP_ORFS_ROUTE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 top-cts: top-place
 	$(TOP_STAGE) $(TOP_STAMPS)/cts.hash $(TOP_RESULTS)/4_cts.odb \
 	  $(TOP_STAMPS)/place.hash $(TOP_SDC) $(TOP_HOOKS) $(TOP_BACKEND_HOOKS) $(TOP_VIEWS) -- \
-	  $(TOP_ORFS_BACKEND) do-cts
+	  bash -c '$(TOP_ORFS_BACKEND) do-cts && \
+	    $(TOP_ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/igloo_tbm/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold_fast \
+	      TOP_SHIFT_CORNER=fast && \
+	    $(TOP_ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/igloo_tbm/shift_hold.tcl RUN_LOG_NAME_STEM=4_3_shift_hold_slow \
+	      TOP_SHIFT_CORNER=slow'
 
 top-grt: top-cts
 	$(TOP_STAGE) $(TOP_STAMPS)/grt.hash $(TOP_RESULTS)/5_1_grt.odb \
-	  $(TOP_STAMPS)/cts.hash flow/igloo_tbm/backend.mk flow/igloo_tbm/before_grt.tcl -- \
+	  $(TOP_STAMPS)/cts.hash flow/igloo_tbm/backend.mk flow/igloo_tbm/before_grt.tcl \
+	  flow/igloo_tbm/after_global_route.tcl flow/igloo_tbm/lockups.tcl -- \
 	  $(TOP_ORFS_ROUTE) do-grt
 
 top-route: top-grt

@@ -58,3 +58,19 @@ two clock pins. ``write_data[84]`` sits 22.9 um from its leaf buffer,
 under the 40 um bound, and its estimated slew after the tree was 21 ps at
 SS, so the routed wire must detour, probably round a bank column. That has
 not been traced. The record row in runs/signoff.csv was written by this run.
+
+Trial: leaf buffers at the centre of their registers' box
+--------------------------------------------------------
+
+In a copy of the build folder, the step after the tree that moves a leaf
+buffer back to its registers was changed: a leaf whose farthest register
+lay over 15 um away went to the centre of its registers' box when that
+brought the farthest one 3 um nearer (32 leaves moved, against 4 with the
+mean and a 20 um bound). Routed and extracted, with the flow's own timing
+and an own TT timing session on the same files, every register clock pin
+was under 60 ps at TT (the two write crossbar flops came down from 63.5 ps),
+and detailed routing ended with no violation. Setup at SS fell to -7.4 ps
+(TNS -13.1 ps), from -0.2 ps at global route, so the change was not taken.
+The clock gates of the hazard tables reached 89 ps at TT in the trial and
+70 ps in this run; sign-off's clock slew item counts two pins in this run,
+which matches the two flops, so it does not seem to count those gates.

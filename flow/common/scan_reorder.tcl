@@ -10,8 +10,8 @@
 # Flops on one gated clock net form a unit; a flop on an ungated net is a unit of its own. Units go
 # in the stitching's snake order by their centres, and each unit's flops in snake order among
 # themselves. The segment then ends off any synchronizer's first stage as before, and the latch
-# moves to the new last flop and takes its clock, and is set back to DLLx1 where placement repair
-# sized it up. The order file is written again.
+# moves to the new last flop and takes its clock (or SCAN_LOCKUP_CLOCK's), and is set back to DLLx1
+# where placement repair sized it up. The order file is written again.
 #
 # Reads SCAN_CHAINS, SCAN_CHAIN_START, SCAN_DIRECTION and SCAN_SYNC_FIRST_STAGES as scan_stitch.tcl
 # does, and RESULTS_DIR/scan_chains.txt as that script wrote it.
@@ -20,6 +20,14 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chains $::env(SCAN_CHAINS)
 set order_path $::env(RESULTS_DIR)/scan_chains.txt
+
+# A latch on a gated clock net had no rising clock in shift, where every gate's SE is held at 1, and
+# a ring flop's latch put scan_out on the ring's clock. SCAN_LOCKUP_CLOCK names an output pin whose
+# net clocks every latch instead (the top's core clock mux).
+set lockup_clock NULL
+if {[info exists ::env(SCAN_LOCKUP_CLOCK)] && $::env(SCAN_LOCKUP_CLOCK) ne ""} {
+  set lockup_clock [[sta::sta_to_db_pin [get_pins $::env(SCAN_LOCKUP_CLOCK)]] getNet]
+}
 
 proc reorder_center { inst } {
   set box [$inst getBBox]
@@ -193,14 +201,18 @@ for {set k 0} {$k < $chains} {incr k} {
     incr position
   }
 
-  # the latch follows the new last flop, on its clock
+  # the latch follows the new last flop, on its clock or on SCAN_LOCKUP_CLOCK's net
   set tail [lindex $ordered end]
   set d [$latch findITerm D]
   $d disconnect
   $d connect $net
   set clock [$latch findITerm CLK]
   $clock disconnect
-  $clock connect [[$tail findITerm CLK] getNet]
+  if {$lockup_clock ne "NULL"} {
+    $clock connect $lockup_clock
+  } else {
+    $clock connect [[$tail findITerm CLK] getNet]
+  }
   set box [$tail getBBox]
   $latch setLocation [$box xMin] [$box yMin]
   # The specification's lockup latch is DLLx1; placement repair may have upsized it. It is set

@@ -19,6 +19,15 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 export TOP_FLOW_SDC = $(TOP_ROOT)/constraints/igloo_tbm_flow.sdc
 export TOP_SETUP_MARGIN = 20
 export HOLD_SLACK_MARGIN = 10
+# Slew and load margin of the repairs after the tree and global routing, in percent, as the slice's
+export TOP_SLEW_MARGIN = 30
+# Hold repair in shift (shift_hold.tcl) keeps more in hand than in func, since its misses grew from
+# the tree to extraction.
+export TOP_SHIFT_SDC = $(TOP_ROOT)/constraints/igloo_tbm_shift.sdc
+export TOP_SHIFT_HOLD_MARGIN = 20
+# Buffers between the last tap of the shift delay line and the top's two muxes (BUFx2, about 11 ps
+# each at FF). Eight add about 88 ps to the 258.6 ps left at FF after routing (run top_ingress).
+export TOP_SHIFT_TRIM_BUFFERS = 8
 
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/before_grt.tcl
@@ -29,6 +38,7 @@ export GDS_ALLOW_EMPTY = fake.*
 SLICE_GDS ?= $(TOP_ROOT)/build/flow/tbm_slice/results/asap7/tbm_slice/base/6_final.gds
 export ADDITIONAL_GDS = $(wildcard $(SLICE_GDS))
 
-# The flow's repair after global routing is skipped for now to keep a routing run short. Timing at
-# global route is judged from its parasitics instead.
+# Repair on global-route parasitics runs in our hook, so that hold repair can use the delay cells
+# there too, and the flow's own is skipped.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/after_global_route.tcl

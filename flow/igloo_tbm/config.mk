@@ -56,6 +56,7 @@ export POST_FLOORPLAN_TCL = $(TOP_FLOW)/post_floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.5
 export MACRO_ROWS_HALO_Y = 1.5
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/after_pdn.tcl
 export LAYER_PARASITICS_FILE = $(TOP_ROOT)/flow/common/wire_rc.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -69,6 +70,8 @@ export SCAN_CHAIN_END = scan_out
 export SCAN_DIRECTION = west
 export SCAN_EXCLUDE = u_core_reset* u_ring_reset*
 export SCAN_SYNC_FIRST_STAGES = *stage1*
+# Every lockup latch of the top hangs on the free-running core clock, so scan_out lies in the top's core group.
+export SCAN_LOCKUP_CLOCK = u_clock_ctrl/u_mux_core/u_mux/Y
 
 # Placement
 export PLACE_DENSITY = 0.55

@@ -43,10 +43,12 @@ foreach {net first} {VDD 25.0 VSS 50.0} {
   }
 }
 
-# Straps are placed by the offset of their lower or left edge from the core origin. This gives the
-# offset that puts a VDD strap centre on a bump column or row.
-proc strap_offset {centre origin width pitch} {
-  set offset [expr {fmod($centre - $width / 2 - $origin, $pitch)}]
+# pdngen puts the centre of each layer's first VSS strap at the offset from the core origin and the
+# VDD strap half a pitch later, so this gives the offset that centres a VDD strap on a bump column or
+# row. The straps sat 4.2 um off the bumps with an offset taken to the strap's edge, and
+# after_pdn.tcl now stops the flow if a bump misses a strap of its net.
+proc strap_offset {centre origin pitch} {
+  set offset [expr {fmod($centre + $pitch / 2 - $origin, $pitch)}]
   if {$offset < 0} {
     set offset [expr {$offset + $pitch}]
   }
@@ -60,11 +62,11 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing [expr {$mesh_pitch / 2 - 0.544}] -pitch $mesh_pitch \
-  -offset [strap_offset 25.0 $core_x0 0.544 $mesh_pitch]
+  -offset [strap_offset 25.0 $core_x0 $mesh_pitch]
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -pitch $mesh_pitch \
-  -offset [strap_offset 25.0 $core_y0 $mesh_width $mesh_pitch]
+  -offset [strap_offset 25.0 $core_y0 $mesh_pitch]
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -pitch $mesh_pitch \
-  -offset [strap_offset 25.0 $core_x0 $mesh_width $mesh_pitch]
+  -offset [strap_offset 25.0 $core_x0 $mesh_pitch]
 
 # Vias above M6 need a wider cut pitch than pdngen's default to meet the via spacing rules
 add_pdn_connect -grid top -layers {M1 M2}
