@@ -25,12 +25,16 @@ Test
 ``test_mode`` is static: 0 in function and 1 for shift, with ``scan_en`` at
 1 while shifting. The tester drives ``scan_in`` 2.5 ns after its
 ``test_clk`` edge, within 0.5 ns. Because the five groups shift on staggered
-clocks and the last segment ends in a lockup latch, ``scan_out`` changes
-about 4.4 ns after the ``test_clk`` edge at FF and 6.3 ns at SS, plus the
-clock's insertion delay. The tester therefore strobes ``scan_out`` 8.0 ns
-after the launching ``test_clk`` edge, 3.0 ns into the next cycle, which lies
-inside the window of both corners. The figures are estimates until flat
-timing at FF and SS gives the window.
+clocks and the last segment ends in a lockup latch that opens on the top's
+falling edge, ``scan_out`` changes well into the next cycle: 5.95 ns after
+the launching ``test_clk`` edge at FF and 9.56 ns at SS in the shift
+simulation of the final netlists of run top_ingress. A bit therefore stays
+valid from 9.56 to 10.95 ns after its edge across the two corners. The top's
+shift clock now passes a trim chain of about 90 ps at FF and 180 ps at SS
+behind its tap, which moves that window to about 9.74 to 11.04 ns. The
+tester strobes ``scan_out`` 10.4 ns after the launching ``test_clk`` edge,
+0.4 ns into the second cycle after it. The earlier strobe of 8.0 ns, taken
+from estimates, read each bit one cycle late at SS.
 
 Chain k runs from ``scan_in[k]`` through a segment of each of ``u_slice0`` to
 ``u_slice3`` and then the top to ``scan_out[k]``. Every flop inverts, since

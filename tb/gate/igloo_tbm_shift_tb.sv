@@ -16,7 +16,7 @@ module igloo_tbm_shift_tb;
   localparam real DRIVE_DELAY = 2.5;
   localparam real FIRST_EDGE = 10.0;
 
-  real strobe_delay = 8.0;
+  real strobe_delay = 10.4;
 
   logic        test_clk = 1'b0;
   logic        test_mode = 1'b1;
@@ -112,7 +112,7 @@ module igloo_tbm_shift_tb;
     if (!$value$plusargs("pattern_bits=%d", pattern_bits))
       pattern_bits = 256;
     if (!$value$plusargs("strobe_ns=%f", strobe_delay))
-      strobe_delay = 8.0;
+      strobe_delay = 10.4;
     cycles = HEADER_BITS + WALK_BITS + pattern_bits + longest;
     if (cycles > MAX_CYCLES) begin
       $display("ERROR %0d cycles exceed the testbench's %0d", cycles, MAX_CYCLES);
