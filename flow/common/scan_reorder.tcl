@@ -13,8 +13,8 @@
 # moves to the new last flop and takes its clock (or SCAN_LOCKUP_CLOCK's), and is set back to DLLx1
 # where placement repair sized it up. The order file is written again.
 #
-# Reads SCAN_CHAINS, SCAN_CHAIN_START, SCAN_DIRECTION and SCAN_SYNC_FIRST_STAGES as scan_stitch.tcl
-# does, and RESULTS_DIR/scan_chains.txt as that script wrote it.
+# Reads SCAN_CHAINS, SCAN_CHAIN_START (a pin), SCAN_DIRECTION and SCAN_SYNC_FIRST_STAGES as
+# scan_stitch.tcl does, and writes RESULTS_DIR/scan_chains.txt again.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -83,37 +83,62 @@ proc reorder_group { inst } {
   return ""
 }
 
-# segments as stitched
-if {![file exists $order_path]} {
-  utl::error FLW 931 "no scan order file $order_path to reorder"
+# segments as stitched, walked in the database from each chain's source to its latch
+# The order file cannot serve: this step writes it again, so a second run of the stage read the
+# order it had made itself, took a middle flop's input for the source and cut 11 of the 12 chains
+# off their sources.
+if {![string match pin:* $::env(SCAN_CHAIN_START)]} {
+  utl::error FLW 931 "reordering needs a pin as SCAN_CHAIN_START, not $::env(SCAN_CHAIN_START)"
 }
+lassign [split [string range $::env(SCAN_CHAIN_START) 4 end] /] start_inst start_pin
+
+# scan inputs and latch inputs that a net reaches, through buffers; a flop's QN also feeds its logic
+proc reorder_next { net depth } {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SI" || ([string match scan_lockup_* [$inst getName]] && $pin eq "D")} {
+      lappend found $iterm
+    } elseif {$pin eq "A" && $depth < 8 && [string match BUF* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[reorder_next $output [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $found
+}
+
 set segments [dict create]
 set latches [dict create]
-set handle [open $order_path r]
-while {[gets $handle line] >= 0} {
-  if {[string match "#*" $line] || [string trim $line] eq ""} {
-    continue
+for {set k 0} {$k < $chains} {incr k} {
+  set net [[[$block findInst $start_inst] findITerm "$start_pin\[$k\]"] getNet]
+  set flops {}
+  while {1} {
+    set next [reorder_next $net 0]
+    if {[llength $next] != 1} {
+      utl::error FLW 932 "chain $k reaches [llength $next] scan inputs from [$net getName] after\
+        [llength $flops] flops"
+    }
+    set inst [[lindex $next 0] getInst]
+    if {[string match scan_lockup_* [$inst getName]]} {
+      if {[$inst getName] ne "scan_lockup_$k"} {
+        utl::error FLW 933 "chain $k ends on [$inst getName]"
+      }
+      dict set latches $k $inst
+      break
+    }
+    lappend flops $inst
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      utl::error FLW 934 "chain $k stops at [$inst getName] after [llength $flops] flops"
+    }
   }
-  # names keep their escapes, so the line is split on blanks, not read as a list
-  set fields [regexp -all -inline {\S+} $line]
-  if {[llength $fields] != 5} {
-    utl::error FLW 932 "unparsed scan order line: $line"
-  }
-  lassign $fields chain position name
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    utl::error FLW 933 "scan order names $name, which is not in the design"
-  }
-  if {$name eq "scan_lockup_$chain"} {
-    dict set latches $chain $inst
-  } else {
-    dict lappend segments $chain $inst
-  }
-}
-close $handle
-if {[dict size $segments] != $chains || [dict size $latches] != $chains} {
-  utl::error FLW 934 "scan order holds [dict size $segments] segments and [dict size $latches]\
-    latches, not $chains"
+  dict set segments $k $flops
 }
 
 set joins_before 0
@@ -125,11 +150,8 @@ for {set k 0} {$k < $chains} {incr k} {
   set flops [dict get $segments $k]
   set latch [dict get $latches $k]
 
-  # source: the net on the first flop's SI
-  set source [[[lindex $flops 0] findITerm SI] getNet]
-  if {$source eq "NULL"} {
-    utl::error FLW 935 "segment $k has no source on its first SI"
-  }
+  # source: the net on the first flop's SI, through any buffer placement put on it
+  set source [[[$block findInst $start_inst] findITerm "$start_pin\[$k\]"] getNet]
 
   # units by clock group
   set units [dict create]
