@@ -200,17 +200,19 @@ use the M6 bands over the slices, which carry only 10 to 20 guides at each
 cut.
 
 The top's hold buffers were 10.58% of its cell area in run top_ingress
-(limit under 10%). About 2,900 of the 5,249 sit on scan connections, one a
+(limit under 10%). About 2,900 of the 5,249 sat on scan connections, one a
 chain, between flops that hang on different clock gate copies, because the
-chains are ordered by place alone. ``flow/common/scan_reorder.tcl`` now
+chains were ordered by place alone. ``flow/common/scan_reorder.tcl`` now
 orders each top segment again by clock group before the tree, once the
-gates are cloned (see its header); each segment keeps its flops, so the
-chains stay equal within one flop. A trial tree with it (run
-top_scanorder) had 3,008 hold buffers (6.32%) and 12 ``DLLx1`` lockup
-latches, but setup at SS of -107.1 ps against -56.2 ps, on slice-to-stage
-and SRAM address paths, with the core tree's balance target 22 ps later and
-the SRAM clock target 74 ps earlier at FF. Why the order moves those
-targets has not been traced. No routed top has been built with it.
+gates are cloned; each segment keeps its flops, so the chains stay equal
+within one flop. It walks each chain in the database from ``u_slice3`` to
+its lockup latch. A first version read the order file instead, which it
+also writes, so a second run of the stage cut 11 of the 12 chains off their
+source. The tree of run top_shifthold has 3,239 hold buffers (6.75%). The
+trial tree of run top_scanorder had lost setup with the new order (-107.1
+ps at SS, the SRAM clock target 74 ps earlier at FF); run top_shifthold did
+not repeat that (SRAM target 550.1 ps against 556.6 ps), and the trial's
+cause was not traced.
 
 Every input port register misses hold at FF after the tree, by up to about
 125 ps before repair. A port's minimum input delay of 0 counts from the

@@ -158,3 +158,13 @@ cell area. Each run has its record beside this page.
      - 1 (M4 spacing)
      - 5,170.2
      - Slice, fourth route and full sign-off
+   * - top_shifthold
+     - top
+     - rebuilt on slice_route4; repair at global route, shift hold repair between groups, lockups on the core clock, bumps on their straps; global route, detailed route started
+     - -50.6
+     - -2,034
+     - -81.6 (FF)
+     - 0
+     - not finished
+     - see record
+     - Top level, second build on the routed slice

@@ -14,19 +14,19 @@ staggered shift clocks.
 
 ![Placed top level with its four slices](runs/img/top_place_final.png)
 
-**Status: not signed off.** The slice has been routed to GDS three times.
-Its third full sign-off (run slice_route3) passed 24 checks, with setup
-+6.8 ps at SS, hold +5.7 ps at FF and static IR at 0.505%, and left two
-slew items open: one clock pin at 113.6 ps and seven `scan_en` pins at
-0.3203 ns. The top has been routed to GDS once on the routed slice's views
-(run top_ingress: detailed route about 5 h at 12 threads, 16 M4
-violations left) and has had its first sign-off run in func and shift
-(SIGNOFF FAIL): 20 checks passed; structure, electrical, slack (setup
--110.0 ps at SS, hold -146.1 ps in shift at SS), crossings, routing
-(16 M4 markers), clocks and drc (843 M4.W.3 markers) failed; IR stopped on
-feed points that miss the M9 grid, and the run has no record row yet.
-The RTL is frozen. No level has a SIGNOFF PASS. Open items stand in the table
-below and in signoff/pending.
+**Status: not signed off.** The slice has been routed to GDS four times.
+Its fourth full sign-off (run slice_route4) passed 24 checks, with setup
++6.4 ps at SS, hold +5.3 ps at FF and static IR at 0.509%. Two clock pins
+at 63.5 ps of slew (limit 60) and one M4 spacing marker are left. The top
+has been routed to GDS once (run top_ingress) and had one sign-off run in
+func and shift, SIGNOFF FAIL with 20 checks passed. Its second build on the
+new slice (run top_shifthold) carries the fixes for what that run found:
+bumps on their straps, lockups on the core clock, slew and timing repair at
+global route, shift hold repair between groups and a trim of the top's
+shift tap. It reached global route with no overflow, setup -50.6 ps at SS
+and hold -81.6 ps at FF on input port paths, and is being routed. The RTL
+is frozen. No level has a SIGNOFF PASS. Open items stand in the table below
+and in signoff/pending.
 
 ## Targets and results
 
@@ -39,22 +39,22 @@ below and in signoff/pending.
 | mutants caught, slice (general, control) | 26 of 30, 14 of 20 | 28, 19 | CI, 5cce6fb |
 | coverage, lines and branches | 90% | top 100%, 99.7%; slice 100%, 100% | CI, 5cce6fb |
 | slice placed timing, func, SS | WNS no worse than -45 ps now, 0 at sign-off | +18.5 ps (ideal clocks) | runs/slice_place.rst, 8934c25 |
-| slice routed timing, func | 0 at sign-off | setup +6.8 ps at SS, hold +5.7 ps at FF | runs/slice_route3.rst |
+| slice routed timing, func | 0 at sign-off | setup +6.4 ps at SS, hold +5.3 ps at FF | runs/slice_route4.rst |
 | top placed timing, func, SS | as above | -2.07 ps (ideal clocks, routed slice views) | runs/top_final.rst |
-| top after its clock tree, SS setup and FF hold | 0 at sign-off | -56.2 ps and -62.5 ps after repair (placement parasitics); global route with no overflow | runs/top_ingress.rst |
+| top after its clock tree, SS setup and FF hold | 0 at sign-off | -65.1 ps and -65.6 ps after repair (placement parasitics); at global route after repair -50.6 ps and -81.6 ps, no overflow | runs/top_shifthold.rst |
 | top routed, sign-off slack | 0 | setup -110.0 ps at SS, hold -63.2 ps func FF, -146.1 ps shift SS; 16 M4 routing violations | runs/top_ingress.rst, sign-off func and shift |
-| SLVT share of cells | at most 32% | slice 25.6% (routed), top 18.9% (tree of run top_ingress), chip 24.5% | own check cell shares, runs/slice_route3.rst |
-| scan chains | 12, at most 2,400 flops, balanced within 2% | longest 2,288, spread 0.22%, chains traced through both levels | own check scan chains (slice 6_final, top tree of run top_ingress) |
+| SLVT share of cells | at most 32% | slice 25.6% (routed), top 19.8% (tree of run top_shifthold), chip 24.6% | own check cell shares, runs/slice_route4.rst |
+| scan chains | 12, at most 2,400 flops, balanced within 2% | longest 2,288, spread 0.22%, 12 DLLx1 lockups at each level, chains traced through both levels | own check scan chains (slice 6_final, top tree of run top_shifthold) |
 | slice cells | planned 27,000 | 35,001 synthesized, 37,546 routed (not padded) | runs/slice_route3.rst |
 | top cells | planned 15,000 | 23,075 placed (not padded) | runs/top_final.rst |
-| hold buffers | under 10% of cell area | slice 5.71% (routed); top 10.58% (routed top of run top_ingress, miss; 6.32% in trial tree top_scanorder); chip 6.67% | own check cell shares |
-| shift arrival windows | at least 300 ps apart, SS and FF | routed top of run top_ingress: u_slice3 to top 258.6 ps at FF (miss), 564.0 ps at SS; 330.8 ps at FF on the tree's estimates | own check shift windows, runs/top_ingress.rst |
+| hold buffers | under 10% of cell area | slice 5.46% (routed); top 6.75% (tree of run top_shifthold; 10.58% routed in run top_ingress); chip 5.71% | own check cell shares |
+| shift arrival windows | at least 300 ps apart, SS and FF | tree of run top_shifthold: u_slice3 to top 375.9 ps at FF and 745.5 ps at SS (estimates); routed top of run top_ingress 258.6 ps at FF (miss) | own check shift windows, runs/top_shifthold.rst |
 | port registers | within 30 ps of their mean | routed top of run top_ingress: slice boundary +53.9 to +79.2 ps at SS, scan_in[10] flop +35.3 ps at FF (miss) | own check port registers |
 | flat timing, chip | 0 at sign-off | routed top of run top_ingress, extracted: func SS setup -130.0 ps, hold -32.4 ps; func FF hold -47.4 ps; shift SS hold -146.1 ps (miss); the slices' scan_out connections bounded in func | own check flat timing |
-| 12-chain shift simulation | every chain passes | final netlists of run top_ingress and run slice_route3: all 12 pass at FF (2,596 shift cycles, scan_out 5.952 ns after its edge, 8.0 ns strobe); at SS scan_out changes 9.560 ns after its edge and all 12 read one bit late (miss), as on the tree of run top_route | doc/gate_simulation.rst, runs/top_ingress.rst, runs/top_route.rst |
+| 12-chain shift simulation | every chain passes | final netlists of run top_ingress and run slice_route3: all 12 pass at FF (scan_out 5.952 ns after its edge); at SS scan_out changes 9.560 ns after its edge, so the former 8.0 ns strobe read one bit late (miss). The strobe is now 10.4 ns; no netlist has been simulated with it | doc/gate_simulation.rst, doc/integration.rst, runs/top_ingress.rst |
 | four-state reset simulation | no control output unknown after reset | 13 of 13 known from the third core edge | doc/gate_simulation.rst |
-| static IR drop | 1.8% top, 0.6% slice, at workload and shift power | slice 0.505% at workload power (89.8 mW), 0.103% at shift power (18.7 mW); top not computed by sign-off (feed points miss the M9 grid; the flow's own analysis read 0.74%) | runs/slice_route3.rst, runs/top_ingress.rst |
-| sign-off, both levels, both modes | SIGNOFF PASS | slice: third full run, 24 passed, open clocks and electrical; shift variant passed power and IR; top: first run, 20 passed, failed structure, electrical, slack, crossings, routing, clocks, drc; IR and record stopped with errors. Open items in signoff/pending | runs/slice_route3.rst, runs/top_ingress.rst |
+| static IR drop | 1.8% top, 0.6% slice, at workload and shift power | slice 0.509% at workload power (89.7 mW), 0.104% at shift power (18.7 mW); top not yet computed by sign-off (the feed points of run top_ingress missed the M9 grid, now fixed) | runs/slice_route4.rst, runs/top_ingress.rst |
+| sign-off, both levels, both modes | SIGNOFF PASS | slice: fourth full run, 24 passed, failed routing (1 marker), open clocks; shift variant passed power and IR; top: first run (top_ingress), 20 passed, failed structure, electrical, slack, crossings, routing, clocks, drc; IR and record stopped with errors. Open items in signoff/pending | runs/slice_route4.rst, runs/top_ingress.rst |
 
 The slice and top cell counts are above the plan's estimates, and the
 outlines follow them: the slice is 90.8 x 136.1 um and the top 456 x 228 um
@@ -83,14 +83,14 @@ instead of 82 x 124 and 420 x 210. The top's flops were cut from 7,139 to
   cut, the distributor's crossbar; derating M2 there by half overflowed.
   The strip needs more room or the crossbar's long wires must go over the
   slices on M6.
-- The top's hold buffers are 10.58% of its cell area in run top_ingress
-  (limit under 10%); about 2,900 of the 5,249 sit on scan connections
-  between flops on different clock gate copies, because the chains are
-  ordered by place alone. A trial tree with the segments ordered by clock
-  group (run top_scanorder) cut them to 3,008 (6.32%), but its setup at SS
-  was -107.1 ps against -56.2 ps, on slice-to-stage and SRAM address paths
-  whose clock targets moved, for a reason not yet traced. The flow now
-  carries that order; no routed top has been built with it.
+- The top's hold buffers were 10.58% of its cell area in run top_ingress
+  (limit under 10%), about 2,900 of them on scan connections between flops
+  on different clock gate copies. With the segments ordered by clock group
+  the tree of run top_shifthold has 3,239 (6.75%). The trial tree of run
+  top_scanorder had lost setup with that order (-107.1 ps at SS, with the
+  SRAM clock target 74 ps earlier); run top_shifthold did not repeat it
+  (SRAM target 550.1 ps at FF against 556.6 ps), and the trial's cause
+  was not traced.
 - In func, the slices' `scan_out` connections (half-cycle paths from a
   lockup latch into the next segment's `SI`, -96.2 ps at SS on the tree of
   run top_ingress) get only a bound from `constraints/igloo_tbm_func_scan.sdc`.
@@ -101,30 +101,51 @@ instead of 82 x 124 and 420 x 210. The top's flops were cut from 7,139 to
   -222 ps. The port registers' placement or clocking has to change.
 - `make signoff` has never run end to end from a clean checkout: every
   stage of both levels has run only in the build folder, stage by stage.
-  The routed top of run top_ingress came from the flow of commit d427108
-  with the final stage's hook of commit 0017724; later commits change the
-  top's flow (scan order, flow constraints), so its next build starts again
-  from synthesis.
+  The build folder of run top_ingress was lost; run top_shifthold builds
+  both levels again with the current flow.
 - The top's first sign-off run (run top_ingress) failed structure,
   electrical, slack, crossings and routing, and its IR check stopped on
   feed points that miss the M9 grid (signoff/pending). The `[[allow]]`
-  and `[[crossing]]` entries that the top needs have not been written.
+  and `[[crossing]]` entries are now written from the RTL and that run's
+  lists, but no sign-off run has checked them.
 - The slice's ECO stage (`SLICE_ECO=1`) is not usable yet. Its one full run
   (runs/slice_eco.rst) cured both slew misses, but its routing broke M2, M3
   and V1 rules, lost 12 shapes from the GDS and left four port registers
-  52 ps from their mean. The two slew misses of the slice wait for it.
-- At SS `scan_out` changes 9.56 ns after its `test_clk` edge on the tree of
-  run top_route (8.92 ns on the earlier tree), so the 8.0 ns strobe of the
-  integration notes reads one bit late. No single strobe time has been
-  shown to suit both corners on the real tree.
+  52 ps from their mean. The `scan_en` slew miss is now cured in the flow.
+  Two write crossbar flops keep 63.5 ps of clock slew at TT (run
+  slice_route4); a trial that centred every leaf buffer on its registers'
+  box cured them but took setup to -7.4 ps, and was not taken.
+- At SS `scan_out` changed 9.56 ns after its `test_clk` edge and at FF
+  5.95 ns on the final netlists of run top_ingress, so the 8.0 ns strobe
+  read one bit late at SS. The integration notes now give 10.4 ns, inside
+  the window of both corners. The trim of the top's shift tap moves that
+  window by about 90 ps at FF and 180 ps at SS, and no netlist has been
+  simulated with the new strobe yet.
 - Every input port register of the top misses hold at FF after the tree,
   because its input delay counts from an early reference arrival while the
   capture clock carries its full OCV (run top_route: reference 571.0 ps,
   capture 672.0 ps at FF).
 - Placement repair sized 10 of the top's 12 lockup latches up to DLLx2 or
   DLLx3, where the specification asks for DLLx1 (run top_ingress and the
-  routed top). The flow now sets them back before the tree and keeps repair
-  off them (12 `DLLx1` in the trial tree of run top_scanorder).
+  routed top). The flow now sets them back before the tree and after every
+  repair step (12 `DLLx1` in the tree of run top_shifthold).
+- The flow repairs shift hold only on links between groups. Links within
+  one group are repaired in func on the same tree below the mux; repaired
+  in shift too, they took 3,901 buffers at FF, which we take for the delay
+  line's derate without reconvergence credit. This was not traced, and
+  sign-off's shift timing is what judges those links.
+- OpenROAD with both corners loaded took SS delays for the capture side of
+  the generated shift clocks at FF (misses of 5 to 6.4 ns); the flow's
+  shift steps load one corner a session.
+- The shift gap between `u_slice3` and the top is 375.9 ps at FF on the
+  tree's estimates of run top_shifthold. Routing took 72 ps off that gap in
+  run top_ingress, so the routed margin over 300 ps may be small.
+- A core reset shorter than about seven core cycles during a ring read can
+  let the ring head take `core_read_data` while the core registers reload
+  it for the same request (`rtl/tbm_core_regs.sv`, `rtl/tbm_ring_head.sv`),
+  so the answer could mix bits from before and after the reset. The
+  interface gives no minimum reset width. This was found by reading the RTL
+  while writing the crossing entries; no test covers it.
 - The early slice views of `make slice-abstract-placed` time the unbuffered
   clock net and are of no use to the top.
 
