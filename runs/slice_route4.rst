@@ -74,3 +74,9 @@ and detailed routing ended with no violation. Setup at SS fell to -7.4 ps
 The clock gates of the hazard tables reached 89 ps at TT in the trial and
 70 ps in this run; sign-off's clock slew item counts two pins in this run,
 which matches the two flops, so it does not seem to count those gates.
+
+A second trial moved only leaves whose farthest register lay over 20 um
+away (22 leaves). Every register clock pin came out under 50 ps at TT and
+detailed routing ended with no violation, but the flow's extracted timing
+gave setup -0.5 ps at SS and hold -3.2 ps at FF (TNS -7.4 ps). Not taken
+either; a small ECO on timing might make it usable.
