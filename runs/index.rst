@@ -160,11 +160,11 @@ cell area. Each run has its record beside this page.
      - Slice, fourth route and full sign-off
    * - top_shifthold
      - top
-     - rebuilt on slice_route4; repair at global route, shift hold repair between groups, lockups on the core clock, bumps on their straps; global route, detailed route started
-     - -50.6
-     - -2,034
-     - -81.6 (FF)
+     - rebuilt on slice_route4; repair at global route, shift hold repair between groups, lockups on the core clock, bumps on their straps; routed to GDS (1 h 28 min), sign-off FAIL, 19 passed
+     - -71.2
+     - -6,439
+     - -67.4 (FF)
      - 0
-     - not finished
+     - 24 (M4 end of line)
      - see record
      - Top level, second build on the routed slice

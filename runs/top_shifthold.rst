@@ -72,8 +72,81 @@ The hold misses left at global route are the input port paths that the
 known limits describe: hold repair stops there because setup on the same
 paths would break. Setup misses are on the clock gate enables of ingress 2.
 
-Global route took 661 s with repair. Detailed routing started at 23:49
-at 14 threads and had not finished when this record was written. The
-picture shows the global-routed top.
+Global route took 661 s with repair. Detailed routing took 1 h 28 min at
+14 threads (27.1 GB): 13,475 violations after the first pass, 380 after the
+fourth, 89 after the fifth and 24 at the end, all Lef58EolKeepOut on M4
+where the top's scan chain nets meet the slices' ``scan_out`` pins. Run
+top_ingress took about 5 h. The final stage took 216 s.
 
-.. image:: img/top_shifthold_grt.png
+Sign-off
+--------
+
+``signoff run signoff/igloo_tbm.toml --record -j 10`` gave SIGNOFF FAIL with
+19 passed (excerpt in runs/top_shifthold_signoff.txt). Structure and
+crossings passed except for their stale pending rows, once one crossing
+from a ring flop into ``scan_lockup_4`` had an entry. Record failed only
+on its stale row and wrote the top's row to runs/signoff.csv.
+
+.. list-table:: Sign-off against run top_ingress
+   :header-rows: 1
+
+   * - item
+     - top_ingress
+     - this run
+   * - setup, func, SS
+     - -110.0 ps, 654 end points
+     - -71.2 ps, 247 end points (-6.44 ns)
+   * - hold, func, FF
+     - -63.2 ps
+     - -67.4 ps, 976 end points, mostly input port paths
+   * - hold, shift, SS
+     - -146.1 ps
+     - -58.4 ps, 83 end points
+   * - slew
+     - 1.783 ns on the scan_en tree, 277 pins
+     - 0.378 ns on u_cmd, 8 pins
+   * - routing
+     - 16 markers
+     - 24 markers
+   * - drc, M4.W.3
+     - 843 markers
+     - 1,030 markers
+   * - grid
+     - pass
+     - 16 supply pins of the trim buffers on no net
+   * - ir
+     - feed points on no wire
+     - stopped on the trim buffers; probe 5.87% VDD, 7.05% VSS
+   * - port register skew, func SS
+     - 59.7 ps
+     - 103.8 ps
+
+The eight trim buffers were held against repair before ``global_connect``,
+which skips held cells, so their supply pins stayed on no net. The grid
+check failed on them and IR stopped. ``after_cts.tcl`` now holds them after
+``global_connect``; the top has not been rebuilt with that. As a probe, a
+copy of ``6_final.odb`` with those pins connected was judged with
+``-D layout=build/trial/ir_probe --only power,ir,grid``. Grid passed and IR
+computed for the first time: 5.87% on VDD and 7.05% on VSS at workload
+power (417.1 mW; limit 1.8%), worst in the middle of ``u_slice1`` and
+``u_slice2``. The slice alone drops 0.509%, so the top's M7 straps at
+10 um and the vias onto the slices' M6 straps carry too little. The
+feed points now lie on the straps.
+
+The 12 lockup latches on ``scan_out`` are still 2.08 ns off the mean at SS
+(0.70 ns at FF), now on the free-running core clock. The check takes a
+latch at its opening edge, the falling one. The falling edge of the shift
+clock runs through the 88 ``HB4xp67`` cells of the delay line more slowly
+than the rising one (44 ps against about 37 ps a cell at FF), so at SS the
+top's shift clock is low for only about 0.4 ns of the 5 ns period. That
+narrow low phase is a design problem of the delay line, not only of the
+check.
+
+With the 10.4 ns strobe, the 12-chain shift simulation of this run's final
+netlists passed at SS and at FF (2,596 cycles, scan_out 9.560 and 5.952 ns
+after its edge). The simulation gives the delay line its corner's delay
+but no delay to the trim buffers, so it shows the same 9.560 ns as before.
+
+The picture shows the routed top.
+
+.. image:: img/top_shifthold_final.png

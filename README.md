@@ -18,14 +18,13 @@ staggered shift clocks.
 Its fourth full sign-off (run slice_route4) passed 24 checks, with setup
 +6.4 ps at SS, hold +5.3 ps at FF and static IR at 0.509%. Two clock pins
 at 63.5 ps of slew (limit 60) and one M4 spacing marker are left. The top
-has been routed to GDS once (run top_ingress) and had one sign-off run in
-func and shift, SIGNOFF FAIL with 20 checks passed. Its second build on the
-new slice (run top_shifthold) carries the fixes for what that run found:
-bumps on their straps, lockups on the core clock, slew and timing repair at
-global route, shift hold repair between groups and a trim of the top's
-shift tap. It reached global route with no overflow, setup -50.6 ps at SS
-and hold -81.6 ps at FF on input port paths, and is being routed. The RTL
-is frozen. No level has a SIGNOFF PASS. Open items stand in the table below
+has been routed to GDS twice. Its second build (run top_shifthold) routed
+in 1 h 28 min with 24 M4 end-of-line markers at the slices' scan_out pins,
+and its sign-off in func and shift gave SIGNOFF FAIL with 19 passed:
+structure and crossings now pass, setup -71.2 ps at SS, hold -67.4 ps at
+FF on input port paths, IR 5.87% and 7.05% on a probe (limit 1.8%), and
+the shift simulation of all 12 chains passes at SS and FF. The RTL is
+frozen. No level has a SIGNOFF PASS. Open items stand in the table below
 and in signoff/pending.
 
 ## Targets and results
@@ -42,7 +41,7 @@ and in signoff/pending.
 | slice routed timing, func | 0 at sign-off | setup +6.4 ps at SS, hold +5.3 ps at FF | runs/slice_route4.rst |
 | top placed timing, func, SS | as above | -2.07 ps (ideal clocks, routed slice views) | runs/top_final.rst |
 | top after its clock tree, SS setup and FF hold | 0 at sign-off | -65.1 ps and -65.6 ps after repair (placement parasitics); at global route after repair -50.6 ps and -81.6 ps, no overflow | runs/top_shifthold.rst |
-| top routed, sign-off slack | 0 | setup -110.0 ps at SS, hold -63.2 ps func FF, -146.1 ps shift SS; 16 M4 routing violations | runs/top_ingress.rst, sign-off func and shift |
+| top routed, sign-off slack | 0 | run top_shifthold: setup -71.2 ps at SS, hold -67.4 ps func FF, -58.4 ps shift SS; 24 M4 routing violations | runs/top_shifthold.rst |
 | SLVT share of cells | at most 32% | slice 25.6% (routed), top 19.8% (tree of run top_shifthold), chip 24.6% | own check cell shares, runs/slice_route4.rst |
 | scan chains | 12, at most 2,400 flops, balanced within 2% | longest 2,288, spread 0.22%, 12 DLLx1 lockups at each level, chains traced through both levels | own check scan chains (slice 6_final, top tree of run top_shifthold) |
 | slice cells | planned 27,000 | 35,001 synthesized, 37,546 routed (not padded) | runs/slice_route3.rst |
@@ -51,10 +50,10 @@ and in signoff/pending.
 | shift arrival windows | at least 300 ps apart, SS and FF | tree of run top_shifthold: u_slice3 to top 375.9 ps at FF and 745.5 ps at SS (estimates); routed top of run top_ingress 258.6 ps at FF (miss) | own check shift windows, runs/top_shifthold.rst |
 | port registers | within 30 ps of their mean | routed top of run top_ingress: slice boundary +53.9 to +79.2 ps at SS, scan_in[10] flop +35.3 ps at FF (miss) | own check port registers |
 | flat timing, chip | 0 at sign-off | routed top of run top_ingress, extracted: func SS setup -130.0 ps, hold -32.4 ps; func FF hold -47.4 ps; shift SS hold -146.1 ps (miss); the slices' scan_out connections bounded in func | own check flat timing |
-| 12-chain shift simulation | every chain passes | final netlists of run top_ingress and run slice_route3: all 12 pass at FF (scan_out 5.952 ns after its edge); at SS scan_out changes 9.560 ns after its edge, so the former 8.0 ns strobe read one bit late (miss). The strobe is now 10.4 ns; no netlist has been simulated with it | doc/gate_simulation.rst, doc/integration.rst, runs/top_ingress.rst |
+| 12-chain shift simulation | every chain passes | final netlists of run top_shifthold and run slice_route4, 10.4 ns strobe: all 12 pass at SS and FF (2,596 cycles; scan_out 9.560 and 5.952 ns after its edge; the trim buffers get no delay in the simulation) | doc/gate_simulation.rst, runs/top_shifthold.rst |
 | four-state reset simulation | no control output unknown after reset | 13 of 13 known from the third core edge | doc/gate_simulation.rst |
-| static IR drop | 1.8% top, 0.6% slice, at workload and shift power | slice 0.509% at workload power (89.7 mW), 0.104% at shift power (18.7 mW); top not yet computed by sign-off (the feed points of run top_ingress missed the M9 grid, now fixed) | runs/slice_route4.rst, runs/top_ingress.rst |
-| sign-off, both levels, both modes | SIGNOFF PASS | slice: fourth full run, 24 passed, failed routing (1 marker), open clocks; shift variant passed power and IR; top: first run (top_ingress), 20 passed, failed structure, electrical, slack, crossings, routing, clocks, drc; IR and record stopped with errors. Open items in signoff/pending | runs/slice_route4.rst, runs/top_ingress.rst |
+| static IR drop | 1.8% top, 0.6% slice, at workload and shift power | slice 0.509% at workload power (89.7 mW), 0.104% at shift power; top: sign-off stopped on the trim buffers' unconnected supply pins; a probe with them connected gave 5.87% VDD and 7.05% VSS at workload power (miss) | runs/slice_route4.rst, runs/top_shifthold.rst |
+| sign-off, both levels, both modes | SIGNOFF PASS | slice: 24 passed, failed routing (1 marker), open clocks; top (run top_shifthold): 19 passed, failed grid, levels and the stale rows of structure and record; open crossings (stale row), routing, ir, drc, slack, clocks, electrical | runs/slice_route4.rst, runs/top_shifthold.rst |
 
 The slice and top cell counts are above the plan's estimates, and the
 outlines follow them: the slice is 90.8 x 136.1 um and the top 456 x 228 um
@@ -115,12 +114,21 @@ instead of 82 x 124 and 420 x 210. The top's flops were cut from 7,139 to
   Two write crossbar flops keep 63.5 ps of clock slew at TT (run
   slice_route4); a trial that centred every leaf buffer on its registers'
   box cured them but took setup to -7.4 ps, and was not taken.
-- At SS `scan_out` changed 9.56 ns after its `test_clk` edge and at FF
-  5.95 ns on the final netlists of run top_ingress, so the 8.0 ns strobe
-  read one bit late at SS. The integration notes now give 10.4 ns, inside
-  the window of both corners. The trim of the top's shift tap moves that
-  window by about 90 ps at FF and 180 ps at SS, and no netlist has been
-  simulated with the new strobe yet.
+- At SS `scan_out` changes 9.56 ns after its `test_clk` edge and at FF
+  5.95 ns, so the former 8.0 ns strobe read one bit late at SS. The
+  integration notes now give 10.4 ns, and all 12 chains pass with it at
+  both corners on the final netlists of run top_shifthold. The simulation
+  gives no delay to the trim buffers of the top's shift tap (about 90 ps at
+  FF and 180 ps at SS), so at SS a bit should change near 9.74 ns, about
+  0.66 ns before the strobe.
+- The shift delay line's falling edge runs slower than its rising edge,
+  so at SS the top's shift clock is low for only about 0.4 ns of its 5 ns
+  period, and sign-off finds the lockup latches, which open on that edge,
+  2.08 ns from their group's mean (run top_shifthold). Fixing it needs a
+  change of the delay line in the frozen RTL.
+- The top's power grid into the slices is too weak: a probe of run
+  top_shifthold gave 5.87% and 7.05% static drop (limit 1.8%), worst in the
+  middle of the slices.
 - Every input port register of the top misses hold at FF after the tree,
   because its input delay counts from an early reference arrival while the
   capture clock carries its full OCV (run top_route: reference 571.0 ps,
