@@ -127,6 +127,12 @@ from = ["scan_in"]
 to = ["u_slice0.scan_in"]
 reason = "scan_in reaches only the SI pins of the first flops of u_slice0's segments, and scan_en is held at 0 in func, so every scan flop takes its D pin and scan_in is never captured"
 
+[[crossing]]
+scheme = "other"
+from = ["u_ring_head.write_data[1]"]
+to = ["scan_lockup_4"]
+reason = "a segment that ends on a ring flop passes its last bit to a lockup latch on the core clock; the latch drives only scan_out, which nothing reads in func, and in shift both groups take the same tap of test_clk and are timed there"
+
 # The tester drives scan_in 2.5 ns after its test_clk edge, within 0.5 ns,
 # against u_slice0's group clock.
 [[timing.port]]

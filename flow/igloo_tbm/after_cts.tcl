@@ -406,7 +406,6 @@ if {$trim_count > 0} {
     [$buffer findITerm Y] connect $downstream
     $buffer setLocation $trim_x $trim_y
     $buffer setPlacementStatus PLACED
-    $buffer setDoNotTouch 1
     set upstream $downstream
   }
   foreach input $mux_inputs {
@@ -421,6 +420,14 @@ if {$parked ne "NULL" && [llength [$parked getITerms]] == 0} {
   odb::dbNet_destroy $parked
 }
 global_connect
+
+# The trim buffers are held against repair only now, since global_connect skips held cells, and
+# held before it they reached sign-off with their supply pins on no net (run top_shifthold).
+foreach inst [$block getInsts] {
+  if {[string match shift_trim_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 
 # Port budgets count from the mean arrival at the registers, which only the finished tree gives, so
 # the constraints are read again now. Read before the balance pass, they pinned every port to a
