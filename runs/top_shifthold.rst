@@ -147,6 +147,15 @@ netlists passed at SS and at FF (2,596 cycles, scan_out 9.560 and 5.952 ns
 after its edge). The simulation gives the delay line its corner's delay
 but no delay to the trim buffers, so it shows the same 9.560 ns as before.
 
+Own checks on the routed and extracted top with slice 6_final
+(``make -k checks``): cell shares pass (top hold buffers 6.96%, SLVT
+21.9%), scan chains pass. Flat timing fails: func SS setup -77.5 ps, func
+FF hold -72.3 ps, shift SS hold -58.4 ps. Shift windows fail at FF: the
+gap from ``u_slice3`` to the top is 271.2 ps (375.9 ps on the tree's
+estimates), since the top's first register arrives 127 ps earlier after
+routing; SS gives 559.0 ps. Port registers fail: the slices' boundary
+registers sit +57.1 to +85.1 ps from the top's at SS.
+
 The picture shows the routed top.
 
 .. image:: img/top_shifthold_final.png

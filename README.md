@@ -42,14 +42,14 @@ and in signoff/pending.
 | top placed timing, func, SS | as above | -2.07 ps (ideal clocks, routed slice views) | runs/top_final.rst |
 | top after its clock tree, SS setup and FF hold | 0 at sign-off | -65.1 ps and -65.6 ps after repair (placement parasitics); at global route after repair -50.6 ps and -81.6 ps, no overflow | runs/top_shifthold.rst |
 | top routed, sign-off slack | 0 | run top_shifthold: setup -71.2 ps at SS, hold -67.4 ps func FF, -58.4 ps shift SS; 24 M4 routing violations | runs/top_shifthold.rst |
-| SLVT share of cells | at most 32% | slice 25.6% (routed), top 19.8% (tree of run top_shifthold), chip 24.6% | own check cell shares, runs/slice_route4.rst |
+| SLVT share of cells | at most 32% | slice 25.6%, top 21.9% (both routed, run top_shifthold), chip 25.0% | own check cell shares |
 | scan chains | 12, at most 2,400 flops, balanced within 2% | longest 2,288, spread 0.22%, 12 DLLx1 lockups at each level, chains traced through both levels | own check scan chains (slice 6_final, top tree of run top_shifthold) |
 | slice cells | planned 27,000 | 35,001 synthesized, 37,546 routed (not padded) | runs/slice_route3.rst |
 | top cells | planned 15,000 | 23,075 placed (not padded) | runs/top_final.rst |
-| hold buffers | under 10% of cell area | slice 5.46% (routed); top 6.75% (tree of run top_shifthold; 10.58% routed in run top_ingress); chip 5.71% | own check cell shares |
-| shift arrival windows | at least 300 ps apart, SS and FF | tree of run top_shifthold: u_slice3 to top 375.9 ps at FF and 745.5 ps at SS (estimates); routed top of run top_ingress 258.6 ps at FF (miss) | own check shift windows, runs/top_shifthold.rst |
-| port registers | within 30 ps of their mean | routed top of run top_ingress: slice boundary +53.9 to +79.2 ps at SS, scan_in[10] flop +35.3 ps at FF (miss) | own check port registers |
-| flat timing, chip | 0 at sign-off | routed top of run top_ingress, extracted: func SS setup -130.0 ps, hold -32.4 ps; func FF hold -47.4 ps; shift SS hold -146.1 ps (miss); the slices' scan_out connections bounded in func | own check flat timing |
+| hold buffers | under 10% of cell area | slice 5.46% (routed); top 6.96% (routed top of run top_shifthold, 3,378 cells; 10.58% in run top_ingress); chip 5.75% | own check cell shares |
+| shift arrival windows | at least 300 ps apart, SS and FF | routed top of run top_shifthold: u_slice3 to top 271.2 ps at FF (miss; 375.9 ps on the tree's estimates), 559.0 ps at SS | own check shift windows, runs/top_shifthold.rst |
+| port registers | within 30 ps of their mean | routed top of run top_shifthold: slice boundary +57.1 to +85.1 ps at SS (miss) | own check port registers |
+| flat timing, chip | 0 at sign-off | routed top of run top_shifthold, extracted: func SS setup -77.5 ps, hold -24.7 ps; func FF hold -72.3 ps; shift SS hold -58.4 ps, FF -26.6 ps (miss) | own check flat timing |
 | 12-chain shift simulation | every chain passes | final netlists of run top_shifthold and run slice_route4, 10.4 ns strobe: all 12 pass at SS and FF (2,596 cycles; scan_out 9.560 and 5.952 ns after its edge; the trim buffers get no delay in the simulation) | doc/gate_simulation.rst, runs/top_shifthold.rst |
 | four-state reset simulation | no control output unknown after reset | 13 of 13 known from the third core edge | doc/gate_simulation.rst |
 | static IR drop | 1.8% top, 0.6% slice, at workload and shift power | slice 0.509% at workload power (89.7 mW), 0.104% at shift power; top: sign-off stopped on the trim buffers' unconnected supply pins; a probe with them connected gave 5.87% VDD and 7.05% VSS at workload power (miss) | runs/slice_route4.rst, runs/top_shifthold.rst |
