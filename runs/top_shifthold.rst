@@ -131,7 +131,9 @@ computed for the first time: 5.87% on VDD and 7.05% on VSS at workload
 power (417.1 mW; limit 1.8%), worst in the middle of ``u_slice1`` and
 ``u_slice2``. The slice alone drops 0.509%, so the top's M7 straps at
 10 um and the vias onto the slices' M6 straps carry too little. The
-feed points now lie on the straps.
+feed points now lie on the straps. The shift variant of the same probe
+gave 5.81% and 6.93%, hardly less, which suggests that the slices count
+with their functional power there too; that was not checked.
 
 The 12 lockup latches on ``scan_out`` are still 2.08 ns off the mean at SS
 (0.70 ns at FF), now on the free-running core clock. The check takes a
