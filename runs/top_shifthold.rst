@@ -158,6 +158,12 @@ estimates), since the top's first register arrives 127 ps earlier after
 routing; SS gives 559.0 ps. Port registers fail: the slices' boundary
 registers sit +57.1 to +85.1 ps from the top's at SS.
 
+The 1,030 M4.W.3 markers were placed against the slice's floorplan after
+the run: all lie over the eight bank macros inside ``u_slice0``'s outline
+(die x 29.6 to 78 um, y 86.4 to 153 um, on the windows that the deck
+sampled), where the bank macros have no layout of their own. The slice's
+own DRC check passes. The shapes behind the markers were not identified.
+
 The picture shows the routed top.
 
 .. image:: img/top_shifthold_final.png
