@@ -159,6 +159,13 @@ IR check found no M9 wire under the feed points. ``flow/igloo_tbm/after_pdn.tcl`
 now stops the flow when a bump misses an M8 or M9 strap of its net; on the
 old grid it reported all 162 bump and layer pairs.
 
+With the feed points on the straps, a probe of run top_shifthold computed
+the top's static drop for the first time: 5.87% on VDD and 7.05% on VSS at
+workload power, against 1.8%, worst in the middle of ``u_slice1`` and
+``u_slice2``. The slice alone drops 0.509%, so the grid between the bumps
+and the slices' M6 straps must carry several times more current than it
+does now.
+
 Routing
 -------
 

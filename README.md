@@ -128,7 +128,12 @@ instead of 82 x 124 and 420 x 210. The top's flops were cut from 7,139 to
   change of the delay line in the frozen RTL.
 - The top's power grid into the slices is too weak: a probe of run
   top_shifthold gave 5.87% and 7.05% static drop (limit 1.8%), worst in the
-  middle of the slices.
+  middle of the slices. The M7 to M9 mesh does run over the slices; whether
+  the drop sits in the M7 straps, in the vias onto the slices' M6 straps or
+  in how the slices draw their current has not been traced.
+- The top's 1,030 M4.W.3 DRC markers all lie over the bank macros inside
+  `u_slice0`, which have no layout of their own; the slice's own DRC check
+  passes there.
 - Every input port register of the top misses hold at FF after the tree,
   because its input delay counts from an early reference arrival while the
   capture clock carries its full OCV (run top_route: reference 571.0 ps,
