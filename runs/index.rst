@@ -168,3 +168,13 @@ cell area. Each run has its record beside this page.
      - 24 (M4 end of line)
      - see record
      - Top level, second build on the routed slice
+   * - slice_centre
+     - slice
+     - trial from the clock tree on: leaf buffers centred on their registers, repair margins 15/25 ps; routed, extracted, not signed off
+     - +6.9
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 5,286.8
+     - Slice, leaf buffers centred on their registers

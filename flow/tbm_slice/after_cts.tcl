@@ -172,8 +172,19 @@ global_connect
 
 # The tree builder moves a buffer that its topology puts on a macro out to
 # the nearest free spot, which beside a bank column can be 70 um from the
-# registers it drives, and their clock slew then breaks the limit. Such a
-# leaf buffer goes back to the middle of its registers.
+# registers it drives, and their clock slew then breaks the limit. A leaf
+# buffer whose farthest register lies over 20 um away goes to the centre of
+# its registers' box when that brings the farthest one 3 um nearer. With the
+# mean of the registers and a 20 um bound, one leaf kept its buffer 22.9 um
+# from a register whose routed clock pin reached 63.5 ps of slew at TT (run
+# slice_route4).
+proc farthest { x y xs ys } {
+  set far 0.0
+  foreach xi $xs yi $ys {
+    set far [expr { max($far, abs($xi - $x) + abs($yi - $y)) }]
+  }
+  return $far
+}
 set moved 0
 foreach net [$block getNets] {
   if { [$net getSigType] ne "CLOCK" } {
@@ -195,11 +206,12 @@ foreach net [$block getNets] {
   if { ![llength $xs] } {
     continue
   }
-  set x [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }]
-  set y [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]
+  set x [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 }]
+  set y [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 }]
   set buffer [$driver getInst]
   lassign [centre $buffer] buffer_x buffer_y
-  if { abs($buffer_x - $x) + abs($buffer_y - $y) > 20.0 } {
+  set far [farthest $buffer_x $buffer_y $xs $ys]
+  if { $far > 20.0 && [farthest $x $y $xs $ys] < $far - 3.0 } {
     $buffer setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
     incr moved
   }

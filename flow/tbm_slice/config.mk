@@ -70,10 +70,12 @@ export POST_CTS_TCL = $(TBM_FLOW)/tbm_slice/after_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TBM_FLOW_SDC = $(TBM_ROOT)/constraints/tbm_slice_flow.sdc
 # Hold inside the slice reads a few ps worse in flat timing at the top than
-# alone, so repair leaves that much to spare. Setup lost 4 ps on the blend
-# loop from global to detailed routing, so repair before routing keeps 20.
-export HOLD_SLACK_MARGIN = 10
-export TBM_SETUP_MARGIN = 20
+# alone, so repair leaves that much to spare. With the leaf buffers centred
+# on their registers, margins of 10 and 20 ps left setup -0.5 ps and hold
+# -3.2 ps after routing (run slice_route4, second trial), so repair keeps
+# 15 and 25.
+export HOLD_SLACK_MARGIN = 15
+export TBM_SETUP_MARGIN = 25
 
 # routing
 # Repair on global-route parasitics runs in our hook, so that hold repair

@@ -111,9 +111,12 @@ instead of 82 x 124 and 420 x 210. The top's flops were cut from 7,139 to
   (runs/slice_eco.rst) cured both slew misses, but its routing broke M2, M3
   and V1 rules, lost 12 shapes from the GDS and left four port registers
   52 ps from their mean. The `scan_en` slew miss is now cured in the flow.
-  Two write crossbar flops keep 63.5 ps of clock slew at TT (run
-  slice_route4); a trial that centred every leaf buffer on its registers'
-  box cured them but took setup to -7.4 ps, and was not taken.
+  Two write crossbar flops keep 63.5 ps of clock slew at TT in run
+  slice_route4. The flow now centres far leaf buffers on their registers
+  with wider repair margins; that trial (run slice_centre) left every
+  register clock pin under 52.6 ps, no routing violation, setup +6.9 ps
+  and hold +7.8 ps, but 7.47% hold buffers, and has not been signed off.
+  The top of run top_shifthold uses slice_route4's views.
 - At SS `scan_out` changes 9.56 ns after its `test_clk` edge and at FF
   5.95 ns, so the former 8.0 ns strobe read one bit late at SS. The
   integration notes now give 10.4 ns, and all 12 chains pass with it at
