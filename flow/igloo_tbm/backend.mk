@@ -25,9 +25,13 @@ export TOP_SLEW_MARGIN = 30
 # the tree to extraction.
 export TOP_SHIFT_SDC = $(TOP_ROOT)/constraints/igloo_tbm_shift.sdc
 export TOP_SHIFT_HOLD_MARGIN = 20
-# Buffers between the last tap of the shift delay line and the top's two muxes (BUFx2, about 11 ps
-# each at FF). Eight add about 88 ps to the 258.6 ps left at FF after routing (run top_ingress).
-export TOP_SHIFT_TRIM_BUFFERS = 8
+# Buffers between the last tap of the shift delay line and the top's two muxes (BUFx2). Eight were
+# meant to add about 88 ps to the 258.6 ps left at FF after routing (run top_ingress), but the gap
+# from u_slice3 to the top came out at 271.2 ps on the routed top of run top_shifthold (375.9 ps on
+# the tree's estimates: the whole top window moved 127 to 143 ps earlier with extraction). On that
+# extraction the eight buffers take 89 ps at FF (early rising arrival), so sixteen more add about
+# 180 ps.
+export TOP_SHIFT_TRIM_BUFFERS = 24
 
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/before_grt.tcl
