@@ -178,3 +178,23 @@ cell area. Each run has its record beside this page.
      - 0
      - 5,286.8
      - Slice, leaf buffers centred on their registers
+   * - top_grid_trials
+     - top
+     - power grid trials on copies of the routed top of run top_shifthold, judged by the sign-off IR check: 5.87%/7.05% to 1.17%/1.78% (VDD/VSS)
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - not run
+     - as top_shifthold
+     - Top power grid trials
+   * - slice_final
+     - slice
+     - committed flow of slice_centre from the clock tree on; GDS, full sign-off: SIGNOFF PASS, 27 passed
+     - +6.9
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 5,286.8
+     - Slice, fifth route: SIGNOFF PASS

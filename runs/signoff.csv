@@ -31,15 +31,15 @@ tbm_slice,bench_shift_end_ns,1517.5
 tbm_slice,bench_shift_start_ns,15
 tbm_slice,bench_workload_end_ns,1219
 tbm_slice,bench_workload_start_ns,310
-tbm_slice,cell_area_um2,5170.24
+tbm_slice,cell_area_um2,5286.8
 tbm_slice,core_area_um2,12108.7
 tbm_slice,die_area_um2,12352.5
 tbm_slice,excepted_endpoints,0
 tbm_slice,exceptions,2
-tbm_slice,hold_slack_ns,0.005274
+tbm_slice,hold_slack_ns,0.007838
 tbm_slice,period_ns,0.909
-tbm_slice,power_mw,89.7159
-tbm_slice,setup_slack_ns,0.006371
+tbm_slice,power_mw,89.9357
+tbm_slice,setup_slack_ns,0.006886
 tbm_slice,synth_cells,35001
 tbm_slice,timed_endpoints,24230
-tbm_slice,wire_length_um,249691
+tbm_slice,wire_length_um,253536

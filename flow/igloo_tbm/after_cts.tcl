@@ -28,8 +28,13 @@ foreach mux {u_mux_core u_mux_ring} {
     -buffer_name ${mux}_drive -net_name ${mux}_driven
 }
 
+# A lockup latch far from its leaf moves like a register, to a nearer leaf of the same root, which
+# for the lockups is the free-running core clock. Held, the first latch to move stopped the flow
+# (ODB-0370), so they are freed for the move and held again.
 source [file join $::env(TOP_ROOT) flow common clock_outliers.tcl]
+lockups_free
 move_clock_outliers 40.0
+lockups_hold
 estimate_parasitics -placement
 
 # Core tree balance
