@@ -331,7 +331,7 @@ Running
 
 ``SHIFT_SIM_STAGE`` and ``SHIFT_SIM_SLICE_STAGE`` name the netlist stage of
 each level (``6_final`` by default), and ``SHIFT_SIM_STROBE`` the strobe in
-ns after the launching edge (8.0 by default). Each result file starts with one verdict
+ns after the launching edge (10.4 by default). Each result file starts with one verdict
 line, PASS or FAIL, followed by the table of the run. A missing netlist,
 database or chain order file, a compile error, a time-out (90 minutes) or an
 unparsed report is a FAIL. A shift simulation of the top takes about 20

@@ -3,6 +3,8 @@
 .PHONY: signoff signoff-slice signoff-top signoff-own
 
 SIGNOFF_THREADS := 8
+# --record appends each level's figures to runs/signoff.csv (make signoff SIGNOFF_RECORD=--record)
+SIGNOFF_RECORD ?=
 comma := ,
 SIGNOFF_SUMMARY := $(BUILD)/signoff/summary.txt
 
@@ -22,13 +24,13 @@ signoff:
 
 signoff-slice:
 	mkdir -p $(BUILD)/signoff
-	$(call signoff_step,slice-func,signoff run signoff/tbm_slice.toml --out $(BUILD)/signoff/tbm_slice -j $(SIGNOFF_THREADS))
+	$(call signoff_step,slice-func,signoff run signoff/tbm_slice.toml --out $(BUILD)/signoff/tbm_slice -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD))
 	$(call signoff_step,slice-shift-power,signoff run signoff/tbm_slice.toml -D power=shift --only power$(comma)ir \
 	  --out $(BUILD)/signoff/tbm_slice-shift -j $(SIGNOFF_THREADS))
 
 signoff-top:
 	mkdir -p $(BUILD)/signoff
-	$(call signoff_step,top-func,signoff run signoff/igloo_tbm.toml --out $(BUILD)/signoff/igloo_tbm -j $(SIGNOFF_THREADS))
+	$(call signoff_step,top-func,signoff run signoff/igloo_tbm.toml --out $(BUILD)/signoff/igloo_tbm -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD))
 	$(call signoff_step,top-shift-power,signoff run signoff/igloo_tbm.toml -D power=shift --only power$(comma)ir \
 	  --out $(BUILD)/signoff/igloo_tbm-shift -j $(SIGNOFF_THREADS))
 
@@ -37,6 +39,7 @@ signoff-own:
 	$(call signoff_step,checks,$(MAKE) --no-print-directory checks)
 	$(call signoff_step,checks-bad,$(MAKE) --no-print-directory checks-bad)
 	$(call signoff_step,shift-sim,$(MAKE) --no-print-directory shift-sim)
+	$(call signoff_step,shift-sim-SS,$(MAKE) --no-print-directory shift-sim SHIFT_SIM_CORNER=SS)
 	$(call signoff_step,shift-sim-bad,$(MAKE) --no-print-directory shift-sim-bad)
 	$(call signoff_step,reset-sim,$(MAKE) --no-print-directory reset-sim)
 	$(call signoff_step,reset-sim-bad,$(MAKE) --no-print-directory reset-sim-bad)
