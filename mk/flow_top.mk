@@ -81,11 +81,16 @@ top-route: top-grt
 	  $(TOP_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 TOP_ORFS_FINAL = $(subst /flow/igloo_tbm/backend.mk,/flow/igloo_tbm/final.mk,$(TOP_ORFS_ROUTE))
+# The slice's GDS, copied with renamed via cells for the merge (flow/igloo_tbm/slice_gds.py)
+TOP_SLICE_GDS := $(CURDIR)/$(BUILD)/flow/tbm_slice/results/asap7/tbm_slice/base/6_final.gds
 top-final: top-route
 	$(TOP_STAGE) $(TOP_STAMPS)/final.hash $(TOP_RESULTS)/6_final.gds \
 	  $(TOP_STAMPS)/route.hash flow/igloo_tbm/backend.mk flow/igloo_tbm/final.mk \
-	  flow/igloo_tbm/final_report.tcl -- \
-	  $(TOP_ORFS_FINAL) do-finish do-gds
+	  flow/igloo_tbm/final_report.tcl flow/igloo_tbm/slice_gds.py $(TOP_SLICE_GDS) -- \
+	  bash -c 'mkdir -p $(TOP_WORK)/slice_gds && \
+	    klayout -zz -rd in_gds=$(TOP_SLICE_GDS) -rd out_gds=$(TOP_WORK)/slice_gds/tbm_slice.gds \
+	      -r $(CURDIR)/flow/igloo_tbm/slice_gds.py && \
+	    $(TOP_ORFS_FINAL) do-finish do-gds'
 
 # Shift clock windows of the five scan groups at SS and FF, on TOP_WINDOWS_STAGE with placement
 # parasitics

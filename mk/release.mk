@@ -18,7 +18,10 @@ signoff:
 	mkdir -p $(BUILD)/signoff && rm -f $(SIGNOFF_SUMMARY)
 	$(MAKE) --no-print-directory slice-abstract slice-routed-image
 	$(MAKE) --no-print-directory top-final TOP_SLICE_VIEWS=$(CURDIR)/$(BUILD)/flow/tbm_slice/abstract
-	-$(MAKE) --no-print-directory signoff-slice signoff-top signoff-own
+	# The top's power check takes each slice's power from the slice's sign-off report, and a run
+	# empties its folder first, so the slice's run ends before the top's begins, also under -j.
+	-$(MAKE) --no-print-directory signoff-slice
+	-$(MAKE) --no-print-directory signoff-top signoff-own
 	cat $(SIGNOFF_SUMMARY)
 	! grep -q FAILED $(SIGNOFF_SUMMARY)
 
@@ -36,7 +39,7 @@ signoff-top:
 
 signoff-own:
 	mkdir -p $(BUILD)/signoff
-	$(call signoff_step,checks,$(MAKE) --no-print-directory checks)
+	$(call signoff_step,checks,$(MAKE) --no-print-directory -k checks)
 	$(call signoff_step,checks-bad,$(MAKE) --no-print-directory checks-bad)
 	$(call signoff_step,shift-sim,$(MAKE) --no-print-directory shift-sim)
 	$(call signoff_step,shift-sim-SS,$(MAKE) --no-print-directory shift-sim SHIFT_SIM_CORNER=SS)
