@@ -198,3 +198,13 @@ cell area. Each run has its record beside this page.
      - 0
      - 5,286.8
      - Slice, fifth route: SIGNOFF PASS
+   * - top_grid
+     - top
+     - rebuilt on slice_final with the new grid and 24 trim buffers; routed to GDS (1 h 59 min), sign-off OPEN, 24 passed (IR, LVS, crossings pass)
+     - -92.5
+     - -24,520
+     - -87.4 (FF)
+     - 0
+     - 18 (M4 end of line)
+     - 5,000.3
+     - Top level, third build: new power grid, routed slice_final views

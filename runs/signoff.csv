@@ -9,19 +9,19 @@ igloo_tbm,bench_shift_start_ns,15
 igloo_tbm,bench_workload_end_ns,1219
 igloo_tbm,bench_workload_start_ns,310
 igloo_tbm,blended_fill_per_lane,4000
-igloo_tbm,cell_area_um2,4950.25
+igloo_tbm,cell_area_um2,5000.27
 igloo_tbm,core_area_um2,102435
 igloo_tbm,die_area_um2,103968
-igloo_tbm,excepted_endpoints,3881
+igloo_tbm,excepted_endpoints,3936
 igloo_tbm,exceptions,19
-igloo_tbm,hold_slack_ns,-0.075351
+igloo_tbm,hold_slack_ns,-0.087419
 igloo_tbm,max_delays_ns,0.9
 igloo_tbm,period_ns,0.909
-igloo_tbm,power_mw,417.098
-igloo_tbm,setup_slack_ns,-0.071224
+igloo_tbm,power_mw,418.645
+igloo_tbm,setup_slack_ns,-0.092546
 igloo_tbm,synth_cells,21035
-igloo_tbm,timed_endpoints,25836
-igloo_tbm,wire_length_um,557496
+igloo_tbm,timed_endpoints,25833
+igloo_tbm,wire_length_um,577042
 tbm_slice,bench_blend_lanes,2
 tbm_slice,bench_blended_samples_per_kcycle,8000
 tbm_slice,bench_cycles,5050

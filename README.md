@@ -14,18 +14,17 @@ staggered shift clocks.
 
 ![Placed top level with its four slices](runs/img/top_place_final.png)
 
-**Status: not signed off.** The slice has been routed to GDS four times.
-Its fourth full sign-off (run slice_route4) passed 24 checks, with setup
-+6.4 ps at SS, hold +5.3 ps at FF and static IR at 0.509%. Two clock pins
-at 63.5 ps of slew (limit 60) and one M4 spacing marker are left. The top
-has been routed to GDS twice. Its second build (run top_shifthold) routed
-in 1 h 28 min with 24 M4 end-of-line markers at the slices' scan_out pins,
-and its sign-off in func and shift gave SIGNOFF FAIL with 19 passed:
-structure and crossings now pass, setup -71.2 ps at SS, hold -67.4 ps at
-FF on input port paths, IR 5.87% and 7.05% on a probe (limit 1.8%), and
-the shift simulation of all 12 chains passes at SS and FF. The RTL is
-frozen. No level has a SIGNOFF PASS. Open items stand in the table below
-and in signoff/pending.
+**Status: the slice is signed off; the top is not.** The slice's fifth
+route (run slice_final) gave **SIGNOFF PASS, 27 passed**, with setup +6.9 ps
+at SS, hold +7.8 ps at FF, register clock slew at most 52.6 ps and static
+IR 0.509%. The top's third build (run top_grid), on those views and a new
+power grid, routed to GDS and gave SIGNOFF OPEN with 24 passed: IR (1.18% /
+1.79%, limit 1.8%), LVS, crossings and the slice level pass; routing
+(18 end-of-line markers), DRC (M4.W.3 over the slices' banks, and M7.W.2,
+since the new grid's M7 straps are wider than 0.64 um), slack (setup
+-92.5 ps at SS, hold -87.4 ps at FF, mostly input ports), clocks and
+electrical stay open under signoff/pending. The shift simulation of all
+12 chains passes at SS and FF. The RTL is frozen.
 
 ## Targets and results
 
@@ -38,22 +37,22 @@ and in signoff/pending.
 | mutants caught, slice (general, control) | 26 of 30, 14 of 20 | 28, 19 | CI, 5cce6fb |
 | coverage, lines and branches | 90% | top 100%, 99.7%; slice 100%, 100% | CI, 5cce6fb |
 | slice placed timing, func, SS | WNS no worse than -45 ps now, 0 at sign-off | +18.5 ps (ideal clocks) | runs/slice_place.rst, 8934c25 |
-| slice routed timing, func | 0 at sign-off | setup +6.4 ps at SS, hold +5.3 ps at FF | runs/slice_route4.rst |
+| slice routed timing, func | 0 at sign-off | setup +6.9 ps at SS, hold +7.8 ps at FF | runs/slice_final.rst |
 | top placed timing, func, SS | as above | -2.07 ps (ideal clocks, routed slice views) | runs/top_final.rst |
 | top after its clock tree, SS setup and FF hold | 0 at sign-off | -65.1 ps and -65.6 ps after repair (placement parasitics); at global route after repair -50.6 ps and -81.6 ps, no overflow | runs/top_shifthold.rst |
-| top routed, sign-off slack | 0 | run top_shifthold: setup -71.2 ps at SS, hold -67.4 ps func FF, -58.4 ps shift SS; 24 M4 routing violations | runs/top_shifthold.rst |
+| top routed, sign-off slack | 0 | run top_grid: setup -92.5 ps at SS, hold -87.4 ps func FF, -59.1 ps shift FF; 18 M4 routing violations | runs/top_grid.rst |
 | SLVT share of cells | at most 32% | slice 25.6%, top 21.9% (both routed, run top_shifthold), chip 25.0% | own check cell shares |
 | scan chains | 12, at most 2,400 flops, balanced within 2% | longest 2,288, spread 0.22%, 12 DLLx1 lockups at each level, chains traced through both levels | own check scan chains (slice 6_final, top tree of run top_shifthold) |
 | slice cells | planned 27,000 | 35,001 synthesized, 37,546 routed (not padded) | runs/slice_route3.rst |
 | top cells | planned 15,000 | 23,075 placed (not padded) | runs/top_final.rst |
-| hold buffers | under 10% of cell area | slice 5.46% (routed); top 6.96% (routed top of run top_shifthold, 3,378 cells; 10.58% in run top_ingress); chip 5.75% | own check cell shares |
-| shift arrival windows | at least 300 ps apart, SS and FF | routed top of run top_shifthold: u_slice3 to top 271.2 ps at FF (miss; 375.9 ps on the tree's estimates), 559.0 ps at SS | own check shift windows, runs/top_shifthold.rst |
-| port registers | within 30 ps of their mean | routed top of run top_shifthold: slice boundary +57.1 to +85.1 ps at SS (miss) | own check port registers |
-| flat timing, chip | 0 at sign-off | routed top of run top_shifthold, extracted: func SS setup -77.5 ps, hold -24.7 ps; func FF hold -72.3 ps; shift SS hold -58.4 ps, FF -26.6 ps (miss) | own check flat timing |
+| hold buffers | under 10% of cell area | slice 7.47% (run slice_final); top 6.73% (run top_grid, 3,301 cells); chip 7.33% | own check cell shares |
+| shift arrival windows | at least 300 ps apart, SS and FF | routed top of run top_grid: u_slice3 to top 384.9 ps at FF, 786.6 ps at SS (pass) | own check shift windows, runs/top_grid.rst |
+| port registers | within 30 ps of their mean | routed top of run top_grid: slice boundary +36.0 to +63.6 ps at SS, +15.3 to +38.5 ps at FF (miss) | own check port registers |
+| flat timing, chip | 0 at sign-off | routed top of run top_grid, extracted: func SS setup -109.3 ps, hold -9.9 ps; func FF hold -54.1 ps; shift SS hold -5.5 ps, FF -42.9 ps (miss) | own check flat timing |
 | 12-chain shift simulation | every chain passes | final netlists of run top_shifthold and run slice_route4, 10.4 ns strobe: all 12 pass at SS and FF (2,596 cycles; scan_out 9.560 and 5.952 ns after its edge; the trim buffers get no delay in the simulation) | doc/gate_simulation.rst, runs/top_shifthold.rst |
 | four-state reset simulation | no control output unknown after reset | 13 of 13 known from the third core edge | doc/gate_simulation.rst |
-| static IR drop | 1.8% top, 0.6% slice, at workload and shift power | slice 0.509% at workload power (89.7 mW), 0.104% at shift power; top: sign-off stopped on the trim buffers' unconnected supply pins; a probe with them connected gave 5.87% VDD and 7.05% VSS at workload power (miss) | runs/slice_route4.rst, runs/top_shifthold.rst |
-| sign-off, both levels, both modes | SIGNOFF PASS | slice: 24 passed, failed routing (1 marker), open clocks; top (run top_shifthold): 19 passed, failed grid, levels and the stale rows of structure and record; open crossings (stale row), routing, ir, drc, slack, clocks, electrical | runs/slice_route4.rst, runs/top_shifthold.rst |
+| static IR drop | 1.8% top, 0.6% slice, at workload and shift power | slice 0.509% at workload power (89.9 mW), 0.104% at shift power (run slice_final); top 1.18% VDD, 1.79% VSS at workload power (418.6 mW), 1.18% / 1.77% in the shift variant (run top_grid) | runs/slice_final.rst, runs/top_grid.rst |
+| sign-off, both levels, both modes | SIGNOFF PASS | slice: SIGNOFF PASS, 27 passed (run slice_final); top (run top_grid): SIGNOFF OPEN, 24 passed, open routing, drc, slack, clocks, electrical | runs/slice_final.rst, runs/top_grid.rst |
 
 The slice and top cell counts are above the plan's estimates, and the
 outlines follow them: the slice is 90.8 x 136.1 um and the top 456 x 228 um
@@ -98,10 +97,11 @@ instead of 82 x 124 and 420 x 210. The top's flops were cut from 7,139 to
 - On the top's input port paths, setup and hold overlap after the tree:
   the hold pass alone met hold with 271 buffers only by taking setup to
   -222 ps. The port registers' placement or clocking has to change.
-- `make signoff` has never run end to end from a clean checkout: every
-  stage of both levels has run only in the build folder, stage by stage.
-  The build folder of run top_ingress was lost; run top_shifthold builds
-  both levels again with the current flow.
+- `make signoff` ran once in the build folder (make -j3, with every stage
+  already built, so it rebuilt nothing) but never from a clean checkout.
+  That run found two faults, since mended: the top's power check ran while
+  the slice's run had emptied its folder (the slices then counted from
+  Liberty only), and the own checks stopped at the first failing one.
 - The top's first sign-off run (run top_ingress) failed structure,
   electrical, slack, crossings and routing, and its IR check stopped on
   feed points that miss the M9 grid (signoff/pending). The `[[allow]]`
@@ -127,16 +127,41 @@ instead of 82 x 124 and 420 x 210. The top's flops were cut from 7,139 to
 - The shift delay line's falling edge runs slower than its rising edge,
   so at SS the top's shift clock is low for only about 0.4 ns of its 5 ns
   period, and sign-off finds the lockup latches, which open on that edge,
-  2.08 ns from their group's mean (run top_shifthold). Fixing it needs a
-  change of the delay line in the frozen RTL.
-- The top's power grid into the slices is too weak: a probe of run
-  top_shifthold gave 5.87% and 7.05% static drop (limit 1.8%), worst in the
-  middle of the slices. The M7 to M9 mesh does run over the slices; whether
-  the drop sits in the M7 straps, in the vias onto the slices' M6 straps or
-  in how the slices draw their current has not been traced.
-- The top's 1,030 M4.W.3 DRC markers all lie over the bank macros inside
-  `u_slice0`, which have no layout of their own; the slice's own DRC check
-  passes there.
+  2.08 ns from their group's mean (run top_shifthold). On that run's
+  extraction at FF the falling edge reaches the output of the top's core
+  clock mux 598 to 663 ps after its rising edge plus half a period, so the
+  88 `HB4xp67` cells differ by about 7 ps each between their edges at FF and
+  about 24 ps at SS. Fixing it needs a change of the delay line in the
+  frozen RTL, with that sign-off report as its reason: delay cells that
+  invert (a `HB4xp67` and an inverter), so that each step of 22 cells passes
+  as many rising as falling edges and the taps keep their polarity. That
+  moves every tap's rising edge later by about half the present difference,
+  so the step of 22 cells and the tester's strobe would have to be derived
+  again at both corners. It has not been made.
+- The top's grid was sized with trials on copies of run top_shifthold
+  (runs/top_grid_trials.rst) against the sign-off IR check, which puts each
+  slice's whole current on the centre of each of its M6 supply pins. Run
+  top_grid meets the limit with no margin (VSS 1.79%), and its M7 straps
+  (1.0 um, and 0.8 um over the slices) break M7.W.2 (at most 0.64 um).
+- The top's 1,030 M4.W.3 DRC markers (run top_shifthold) all lie over the
+  bank macros inside `u_slice0`. The one read in the slice's GDS is the M4
+  landing pad (0.312 x 0.096 um, four times M4's minimum width) of a
+  `VIA45` stack that the slice's bank grid drops onto a bank's M4 supply
+  rail. The slice's own sign-off takes the banks, which have no layout, as
+  their LEF pins, and those break M4.W.3 themselves, so there the rule is
+  one that stock blocks break and is not judged; at the top the banks'
+  cells in the slice's GDS are empty, the pads stand alone, and the rule is
+  judged. A bank grid whose M4 pads are an odd multiple of the minimum
+  width would meet the rule at the top; it has not been tried.
+- The slices' boundary registers came out 57 to 85 ps after the top's port
+  registers at SS and 45 to 63 ps at FF (own check port registers, run
+  top_shifthold). The top sets each slice's clock pin early by the middle
+  of the slice's shortest and longest clock tree path in its Liberty view
+  (225.4 ps at SS and 159.6 ps at FF in the views of run slice_final),
+  while sign-off measures the mean clock arrival at the slice's port
+  registers as 290.9 ps at SS and 178.7 ps at FF (run slice_final). That
+  accounts for about 65 ps at SS and 19 ps at FF of the miss; the offset
+  should come from the port registers' mean. It has not been changed.
 - Every input port register of the top misses hold at FF after the tree,
   because its input delay counts from an early reference arrival while the
   capture clock carries its full OCV (run top_route: reference 571.0 ps,
