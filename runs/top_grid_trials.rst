@@ -101,3 +101,43 @@ Weaknesses
   decides.
 - The signal routes of the copies were not checked against the new
   straps; the next run routes with the new grid from the floorplan on.
+
+Second round: M7 within its maximum width
+-----------------------------------------
+
+Run top_grid showed that the grid of v6 breaks M7.W.2 (M7 at most
+0.64 um). The same method ran on copies of run top_grid's routed database.
+Rebuilt unchanged (g0), its grid gave the sign-off figures of that run
+exactly, 1.18% VDD and 1.79% VSS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change against the grid of run top_grid
+     - VDD
+     - VSS
+   * - g0
+     - none
+     - 1.18%
+     - 1.79%
+   * - g1
+     - top M7 and the slices' M7 pairs 0.64 um wide
+     - 1.26%
+     - 1.90%
+   * - g2
+     - as g1, the slices' M7 pairs every 1.8 um instead of 2.7 um
+     - 1.16%
+     - 1.77%
+   * - g3
+     - as g2, top M7 every 5 um instead of 10 um
+     - 1.16%
+     - 1.76%
+
+g2 is the committed grid (commit after fe39cee); no top has been built with
+it yet. Its VSS margin is still 0.03 points. On all four trial databases
+the bump check of after_pdn.tcl, run by hand, found no bump on an M9 strap,
+although the IR check fed the grid at those points and run top_grid's own
+database passes that check; the cause was not traced, so the check of the
+next floorplan decides. The trials did not run DRC, so whether the M7 and
+V7 markers are gone is not known.

@@ -61,14 +61,14 @@ proc strap_offset {centre origin pitch} {
 # bump row (run top_shifthold, on a copy with the trim buffers connected). Trial grids on copies of
 # that routed top, judged by the sign-off IR check, led to these widths and pitches: the M5 and M6
 # straps as wide and dense as the slice's, and the upper mesh as wide as the layers allow (M8 at
-# most 2 um). Routing used 3.9% of M5, 12.2% of M6 and 0.05% of M7 at global route there, and M8
+# most 2 um, M7 at most 0.64 um: the 1.0 um M7 of run top_grid broke M7.W.2). Routing used 3.9% of M5, 12.2% of M6 and 0.05% of M7 at global route there, and M8
 # and M9 carry no signals.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.312 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.576 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 1.0 -spacing [expr {$mesh_pitch / 2 - 1.0}] -pitch $mesh_pitch \
+add_pdn_stripe -grid top -layer M7 -width 0.64 -spacing [expr {$mesh_pitch / 2 - 0.64}] -pitch $mesh_pitch \
   -offset [strap_offset 25.0 $core_x0 $mesh_pitch]
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing [expr {$m8_pitch / 2 - 2.0}] -pitch $m8_pitch \
   -offset [strap_offset 25.0 $core_y0 $m8_pitch]
@@ -89,15 +89,15 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # slice's whole current on the centre of each of its supply pins (its current file for run
 # top_shifthold shows every slice's current entering its 16 VDD and 16 VSS straps at the slice's
 # centre line), and with the top's M7 straps 1 to 4 um away from that line the M6 between them took
-# most of a 49.4 mV drop. So the M7 straps over a slice come in VSS and VDD pairs every 2.7 um, with
-# one pair astride the slice's centre line, 0.48 um from it each, and these straps also drop vias
+# most of a 49.4 mV drop. So the M7 straps over a slice come in VSS and VDD pairs every 1.8 um, with
+# one pair astride the slice's centre line, 0.4 um from it each, and these straps also drop vias
 # onto the M8 mesh.
 define_pdn_grid -name slices -macro -cells tbm_slice -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
 set slice_master [[ord::get_db] findMaster tbm_slice]
 set slice_centre [expr {[$slice_master getWidth] / 2.0 / $dbu}]
-set slice_m7_width 0.8
+set slice_m7_width 0.64
 set slice_m7_spacing 0.16
-set slice_m7_pitch 2.7
+set slice_m7_pitch 1.8
 add_pdn_stripe -grid slices -layer M7 -width $slice_m7_width -spacing $slice_m7_spacing -pitch $slice_m7_pitch \
   -offset [expr {fmod($slice_centre - ($slice_m7_width + $slice_m7_spacing) / 2.0, $slice_m7_pitch)}]
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
