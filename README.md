@@ -143,6 +143,10 @@ instead of 82 x 124 and 420 x 210. The top's flops were cut from 7,139 to
   slice's whole current on the centre of each of its M6 supply pins. Run
   top_grid meets the limit with no margin (VSS 1.79%), and its M7 straps
   (1.0 um, and 0.8 um over the slices) break M7.W.2 (at most 0.64 um).
+  The committed grid keeps M7 at 0.64 um with the slices' pairs every
+  1.8 um (trial g2 on a copy of run top_grid: 1.16% / 1.77%); no top has
+  been built with it, so `make signoff` rebuilds the top from its
+  floorplan.
 - The top's 1,030 M4.W.3 DRC markers (run top_shifthold) all lie over the
   bank macros inside `u_slice0`. The one read in the slice's GDS is the M4
   landing pad (0.312 x 0.096 um, four times M4's minimum width) of a
