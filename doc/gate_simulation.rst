@@ -74,16 +74,17 @@ a race that no silicon has. We therefore use a delayed clock model:
      - delay in the simulation
    * - flop and latch outputs (``SDFH``, ``DFFHQN``, ``DLLx1``, ``DHLx1``)
      - 20 ps after the clock or the open latch's input
-   * - ``HB4xp67`` delay cells of the shift delay line
-     - 39 ps each with ``SHIFT_SIM_CORNER=FF``, 80 ps with ``SS``
+   * - delay cells of the shift delay line (an ``HB4xp67`` and an
+       ``INVx1`` each, the delay on the ``HB4xp67``)
+     - 48 ps each with ``SHIFT_SIM_CORNER=FF``, 104 ps with ``SS``
    * - every other cell, clock buffers and clock gates included, and wires
      - 0
 
-The delay cell figures are those that the top's first clock tree gave at FF
-and SS (run top_cts_first). With ``STEP_CELLS`` = 20 a step is 0.78 ns at FF
-and 1.6 ns at SS, and the top's clock rises 3.12 ns or 6.4 ns after
-``test_clk``. The testbench reports the modeled arrival of each group's clock
-at its lockup latch of chain 0.
+The delay cell figures come from 18 cells timed alone with the kit's
+Liberty at FF and SS (872 ps and 1,872 ps, see ``tbm_clock_ctrl``). With
+``STEP_CELLS`` = 18 a step is 0.87 ns at FF and 1.87 ns at SS, and the top's
+clock rises 3.48 ns or 7.49 ns after ``test_clk``. The testbench reports the
+modeled arrival of each group's clock at its lockup latch of chain 0.
 
 The simulation shows that the chains are connected in order through all five
 groups, that every flop shifts with ``scan_en`` and ``test_mode`` at 1 and

@@ -594,7 +594,8 @@ within one flop. Every segment ends in a lockup latch (``DLLx1``), open while
 its group's clock is low.
 
 The five groups shift on staggered clocks taken from one delay line of kit
-delay cells (``tbm_delay_cell``) on ``test_clk``, in chain order:
+delay cells (``tbm_delay_cell``, an ``HB4xp67`` and an inverter, so that both
+edges are delayed alike) on ``test_clk``, in chain order:
 ``u_slice0``, ``u_slice1``, ``u_slice2``, ``u_slice3``, top. The ring flops'
 shift clock is balanced to the top's core tree, which makes the top one group
 with one arrival window. Because the groups shift in chain order, every

@@ -70,7 +70,8 @@ Shift clocks
 ------------
 
 In ``shift`` the five groups take taps of one delay line of
-``HB4xp67`` cells, ``STEP_CELLS`` cells apart. A step must cover the
+inverting cells (an ``HB4xp67`` and an ``INVx1``), ``STEP_CELLS`` cells
+apart, so that rising and falling edges pass alike. A step must cover the
 300 ps gap, the width of the earlier group's window and the difference of
 the two groups' insertion delays, all at FF, where delays are shortest.
 OCV widens each later tap by 5% early and late, so a later pair gains less

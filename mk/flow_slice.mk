@@ -33,7 +33,7 @@ slice_synth_hash := $(call slice_digest, openroad -version; yosys -V; echo '$(SL
 slice_floorplan_hash := $(call slice_digest, echo $(slice_synth_hash); $(call slice_config,floorplan); \
   cat flow/tbm_slice/outline.tcl flow/tbm_slice/pins.tcl flow/common/scan_cells.tcl flow/common/scan_swap.tcl)
 slice_macros_hash := $(call slice_digest, echo $(slice_floorplan_hash); cat flow/tbm_slice/macros.tcl)
-slice_pdn_hash := $(call slice_digest, echo $(slice_macros_hash); cat flow/tbm_slice/pdn.tcl)
+slice_pdn_hash := $(call slice_digest, echo $(slice_macros_hash); cat flow/tbm_slice/pdn.tcl flow/tbm_slice/after_pdn.tcl)
 slice_global_hash := $(call slice_digest, echo $(slice_pdn_hash); $(call slice_config,placement); \
   cat flow/tbm_slice/after_global_place.tcl flow/common/scan_stitch.tcl flow/common/flow_checks.tcl)
 slice_place_hash := $(call slice_digest, echo $(slice_global_hash))
@@ -194,6 +194,8 @@ $(slice_abstract_stamp): $(slice_final_stamp)
 	test -s $(SLICE_WORK)/abstract/tbm_slice_slow.lib
 	test -s $(SLICE_WORK)/abstract/tbm_slice_typical.lib
 	test -s $(SLICE_WORK)/abstract/tbm_slice_fast.lib
+	test -s $(SLICE_WORK)/abstract/tbm_slice_slow.insertion
+	test -s $(SLICE_WORK)/abstract/tbm_slice_fast.insertion
 	$(slice_done)
 
 # Early views of the placed slice, for the top before the slice is routed

@@ -17,7 +17,8 @@ TOP_SDC := constraints/igloo_tbm_flow.sdc constraints/igloo_tbm_func.sdc constra
 TOP_HOOKS := flow/igloo_tbm/config.mk $(addprefix flow/igloo_tbm/,floorplan.tcl post_floorplan.tcl pdn.tcl after_pdn.tcl after_global_place.tcl) \
   $(sort $(wildcard flow/common/*.tcl))
 TOP_SLICE_VIEWS ?= $(CURDIR)/$(BUILD)/flow/tbm_slice/abstract
-TOP_VIEWS := $(sort $(wildcard $(TOP_SLICE_VIEWS)/tbm_slice*.lef $(TOP_SLICE_VIEWS)/tbm_slice*.lib))
+TOP_VIEWS := $(sort $(wildcard $(TOP_SLICE_VIEWS)/tbm_slice*.lef $(TOP_SLICE_VIEWS)/tbm_slice*.lib \
+  $(TOP_SLICE_VIEWS)/tbm_slice*.insertion))
 
 # Yosys would map flops to DFFHQx4, which has no scan twin. The platform sets this list, so it goes
 # on the command line.
@@ -48,14 +49,15 @@ top-place: top-floorplan
 # Clock tree, routing and layout
 # These stages read backend.mk, which adds their settings to config.mk.
 TOP_BACKEND_HOOKS := flow/igloo_tbm/backend.mk $(addprefix flow/igloo_tbm/,before_cts.tcl after_cts.tcl \
-  clock_offsets.tcl balance_clock.tcl shift_hold.tcl lockups.tcl)
+  clock_offsets.tcl slice_chains.tcl balance_clock.tcl shift_hold.tcl lockups.tcl)
 TOP_ORFS_BACKEND = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/igloo_tbm/backend.mk WORK_HOME=$(TOP_WORK) TOP_DESIGN=$(abspath $(TOP_DESIGN)) \
   SLICE_VIEWS=$(TOP_SLICE_VIEWS) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)"
 # Pin access and detailed routing take most of the top's time and scale with threads, so these
-# stages run at a fixed 14 threads, whatever NUM_CORES the caller passes (a run repeats exactly only
-# at one thread count). Detailed routing of the top peaked at 25.9 GB at 12 threads.
-TOP_ROUTE_THREADS := 14
+# stages run at a fixed thread count, whatever NUM_CORES the caller passes (a run repeats exactly
+# only at one thread count). Detailed routing of the top peaked at 25.9 GB at 12 threads, and at
+# 46.4 GiB of the machine's 47 at 14 threads in run top_grid, so it now takes 10.
+TOP_ROUTE_THREADS := 10
 TOP_ORFS_ROUTE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/igloo_tbm/backend.mk WORK_HOME=$(TOP_WORK) TOP_DESIGN=$(abspath $(TOP_DESIGN)) \
   SLICE_VIEWS=$(TOP_SLICE_VIEWS) NUM_CORES=$(TOP_ROUTE_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)"

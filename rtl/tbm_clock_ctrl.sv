@@ -8,8 +8,12 @@ module tbm_clock_ctrl #(
   // of 313 to 337, 1,078 to 1,237, 1,861 to 2,158 and 2,635 to 3,069 ps for u_slice0 to u_slice3
   // and from 3,440 ps for the top, with the slice's insertion taken as 144 ps. The routed slice's
   // view gives 92 to 211 ps instead, which leaves about 304 ps before the top and 358 ps before
-  // u_slice3, so we take 22 cells for about 350 ps on every gap at FF.
-  parameter int STEP_CELLS = 22
+  // u_slice3, so a step took 22 buffer cells for about 350 ps on every gap at FF.
+  // Each cell now inverts (tbm_delay_cell), so a step must be even. Timed alone with the kit's
+  // Liberty (input slew 20 ps), 22 HB4xp67 pass a rising edge in 883 ps at FF and 1,804 ps at SS,
+  // and 18 inverting cells pass either edge in 872 ps at FF and 1,872 ps at SS: 18 keeps the
+  // step at FF within 11 ps, and the gaps at SS grow by about 70 ps a step.
+  parameter int STEP_CELLS = 18
 ) (
   input  logic       core_clk,
   input  logic       ring_clk,
@@ -21,6 +25,11 @@ module tbm_clock_ctrl #(
 );
 
   localparam int LINE_CELLS = 4 * STEP_CELLS;
+
+  // an odd step would invert every other tap
+  if (STEP_CELLS % 2 != 0) begin : g_step_check
+    $error("tbm_clock_ctrl: STEP_CELLS must be even, since every delay cell inverts");
+  end
 
   logic [LINE_CELLS:0] line;
   logic [4:0]          tap;

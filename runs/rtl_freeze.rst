@@ -17,3 +17,30 @@ failing test. Its commit names the reason, and this page lists it.
 Open at the freeze, and possibly needing an RTL change later: the tester's
 strobe window for ``scan_out`` at SS (see the gate-level simulation page)
 and the hold budget of the top's input port registers (runs/top_final.rst).
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+     - checks run on it
+   * - Each cell of the shift delay line (``tbm_delay_cell``) is an
+       ``HB4xp67`` followed by an ``INVx1``, and ``STEP_CELLS`` is 18 (it
+       must be even, so every tap keeps the polarity of ``test_clk``).
+     - Sign-off of run top_grid, clocks check: the 12 lockup latches on
+       ``scan_out`` open 2.17 ns from their group's mean at SS (0.76 ns at
+       FF), because the ``HB4xp67`` passes a falling edge about 20% slower
+       than a rising one. Timed alone with the kit's Liberty, 88 of them
+       bring the falling edge 2.03 ns after the rising one at SS. 18
+       inverting cells pass either edge in 872 ps at FF, against 883 ps for
+       22 buffer cells.
+     - ``signoff run signoff/igloo_tbm.toml --only
+       lock,design,bench,coverage,mutants``: 5 passed (17 of 17 bench items);
+       the mutant that inverts one delay cell survived, as the earlier
+       stuck-at mutant of that cell had.
+
+After this change the SHA-256 of the RTL files in name order begins
+5c4178dfabbe52ed.

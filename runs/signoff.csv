@@ -36,10 +36,10 @@ tbm_slice,core_area_um2,12108.7
 tbm_slice,die_area_um2,12352.5
 tbm_slice,excepted_endpoints,0
 tbm_slice,exceptions,2
-tbm_slice,hold_slack_ns,0.007838
+tbm_slice,hold_slack_ns,0.007837
 tbm_slice,period_ns,0.909
-tbm_slice,power_mw,89.9357
-tbm_slice,setup_slack_ns,0.006886
+tbm_slice,power_mw,89.936
+tbm_slice,setup_slack_ns,0.005103
 tbm_slice,synth_cells,35001
 tbm_slice,timed_endpoints,24230
-tbm_slice,wire_length_um,253536
+tbm_slice,wire_length_um,253542

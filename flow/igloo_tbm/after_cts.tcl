@@ -217,99 +217,9 @@ proc chain_search {evaluate limit} {
   return $best
 }
 
-# Slice clocks
-# The tree builder leaves each slice's clock net, one pin behind its clock mux, as a bare wire. We
-# lay a chain of buffers along the north strip, above the distributor's output bands, and choose its
-# length so that the slice's pin leads the top's registers by the slice's own insertion delay,
-# splitting the miss between SS and FF.
-# ORFS sources this file inside a procedure, so what lay_chain needs is global.
-set ::chain_master [$db findMaster BUFx24_ASAP7_75t_L]
-set ::corridor_y [expr {[[[$block findInst u_slice0] getBBox] yMax] / double($dbu) + 13.0}]
-
-proc lay_chain {sink count} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set corridor_y $::corridor_y
-  set net [$sink getNet]
-  lassign [[$net getFirstOutput] getAvgXY] found x0 y0
-  lassign [$sink getAvgXY] found x1 y1
-  set x0 [expr {$x0 / double($dbu)}]
-  set y0 [expr {$y0 / double($dbu)}]
-  set x1 [expr {$x1 / double($dbu)}]
-  set rise [expr {abs($corridor_y - $y0)}]
-  set length [expr {$rise + abs($x1 - $x0)}]
-  set name [[$sink getInst] getName]
-  set upstream $net
-  set chain {}
-  for {set index 1} {$index <= $count} {incr index} {
-    set along [expr {$length * $index / double($count)}]
-    if {$along <= $rise} {
-      set x $x0
-      set y [expr {$y0 + ($corridor_y > $y0 ? $along : -$along)}]
-    } else {
-      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - $rise)}]
-      set y $corridor_y
-    }
-    set buffer [odb::dbInst_create $block $::chain_master ${name}_clock_chain_$index]
-    # named apart from the buffer, or its SPEF nodes read as the buffer's pins
-    set downstream [odb::dbNet_create $block ${name}_clock_chain_net_$index]
-    $downstream setSigType CLOCK
-    [$buffer findITerm A] connect $upstream
-    [$buffer findITerm Y] connect $downstream
-    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $buffer setPlacementStatus PLACED
-    lappend chain $buffer $downstream
-    set upstream $downstream
-  }
-  $sink disconnect
-  $sink connect $upstream
-  return $chain
-}
-
-proc remove_chain {sink original chain} {
-  $sink disconnect
-  $sink connect $original
-  foreach {buffer net} $chain {
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
-  }
-}
-
-proc slice_misses {sink original pin registers count} {
-  set chain [lay_chain $sink $count]
-  estimate_parasitics -placement
-  set arrival [mean_arrival_ps [list $pin]]
-  set misses {}
-  foreach corner {slow fast} {
-    lappend misses [expr {[dict get $registers $corner] - [dict get $arrival $corner] - [slice_insertion_ps $corner]}]
-  }
-  remove_chain $sink $original $chain
-  return $misses
-}
-
-set registers [mean_arrival_ps [register_clock_pins core_clk]]
-foreach slice {0 1 2 3} {
-  set inst [$block findInst u_slice$slice]
-  set sink [$inst findITerm clk]
-  set original [$sink getNet]
-  set pin [get_pins u_slice$slice/clk]
-  set best {}
-  set worse 0
-  for {set count 0} {$count <= 24 && $worse < 3} {incr count} {
-    set misses [slice_misses $sink $original $pin $registers $count]
-    set miss [tcl::mathfunc::max {*}[lmap value $misses {expr {abs($value)}}]]
-    if {![llength $best] || $miss < [lindex $best 1]} {
-      set best [list $count $miss $misses]
-      set worse 0
-    } else {
-      incr worse
-    }
-  }
-  lassign $best count miss misses
-  lay_chain $sink $count
-  utl::info FLW 915 [format "u_slice%d clock chain of %d buffers, offset less insertion %+.1f ps at SS, %+.1f ps at FF" \
-    $slice $count {*}$misses]
-}
+# Slice clocks (slice_chains.tcl)
+source [file join $::env(TOP_ROOT) flow igloo_tbm slice_chains.tcl]
+balance_slice_clocks
 estimate_parasitics -placement
 
 # Ring flops in shift
@@ -462,6 +372,8 @@ unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 set_dont_use $delay_cells
 lockups_hold
+estimate_parasitics -placement
+balance_slice_clocks
 
 detailed_placement
 check_placement -verbose

@@ -1,4 +1,31 @@
-# igloo_tbm repair on global-route parasitics
+# igloo_tbm slice clock chains and repair on global-route parasitics
+
+# Slice clock chains again, on the global routes (slice_chains.tcl)
+source [file join $::env(TOP_ROOT) flow igloo_tbm clock_offsets.tcl]
+source /opt/signoff/sdc.tcl
+set ::chain_pass 10
+source [file join $::env(TOP_ROOT) flow igloo_tbm slice_chains.tcl]
+estimate_parasitics -global_routing
+report_clock_offsets
+
+# Global-route parasitics still time the top's clock nets slow. In run top_grid the top's registers'
+# mean arrival fell from 1,049 ps at SS and 656 ps at FF on global routes to 885 ps and 541 ps after
+# extraction, and the slices' offsets from their port registers fell by 56 ps at SS and 46 ps at FF
+# on average (47 to 64 and 38 to 53). The chains are therefore sized for offsets that much above the
+# slices' insertion delays here.
+set ::route_allowance {slow 56.0 fast 46.0}
+rename slice_insertion_ps slice_insertion_extracted_ps
+proc slice_insertion_ps {corner} {
+  return [expr {[slice_insertion_extracted_ps $corner] + [dict get $::route_allowance $corner]}]
+}
+global_route -start_incremental
+balance_slice_clocks 1
+rename slice_insertion_ps {}
+rename slice_insertion_extracted_ps slice_insertion_ps
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_slice_chains.rpt
+estimate_parasitics -global_routing
+report_clock_offsets
 
 # Setup lost 54 ps from the tree's placement estimates to extraction when this repair was skipped
 # (run top_ingress), and the scan_en tree and one ingress output broke the slew and load limits.

@@ -47,17 +47,57 @@ proc sram_launch_pins {} {
   return $launch
 }
 
-# A slice's own insertion delay is the middle of its clock pin's two clock tree path arcs (rise)
-proc slice_insertion_ps {corner} {
-  set file [open [file join $::env(SLICE_VIEWS) tbm_slice_$corner.lib]]
-  set text [read $file]
-  close $file
-  set values {}
-  foreach type {min_clock_tree_path max_clock_tree_path} {
-    regexp "timing_type : $type;\\s*cell_rise\\(scalar\\)\\s*.\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> value
-    lappend values $value
+# Clock pins of the top's registers next to a slice's functional pins: those that launch into its
+# inputs and those that capture from its outputs, as the port register check takes them. The slice's
+# abstract writes the mean arrival at its own registers on the other side of those pins.
+proc slice_port_register_pins {slice} {
+  set functional {quad_valid quad_data[*] quad_ready ctl_valid ctl_op[*] ctl_data[*] ctl_ready sts_busy
+    res_valid res_ready res_data[*] ld_valid ld_ready ld_data[*] rst_n}
+  set inputs {}
+  set outputs {}
+  foreach pattern $functional {
+    foreach pin [get_pins $slice/$pattern] {
+      if {[get_property $pin direction] eq "input"} {
+        lappend inputs $pin
+      } else {
+        lappend outputs $pin
+      }
+    }
   }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
+  set names {}
+  foreach cell [concat [get_fanin -to $inputs -flat -startpoints_only -only_cells] \
+    [get_fanout -from $outputs -flat -endpoints_only -only_cells]] {
+    dict set names [get_full_name $cell] 1
+  }
+  set pins {}
+  foreach pin [register_clock_pins core_clk] {
+    if {[dict exists $names [get_full_name [$pin instance]]]} {
+      lappend pins $pin
+    }
+  }
+  if {![llength $pins]} {
+    utl::error FLW 965 "no top register next to the functional pins of $slice"
+  }
+  return $pins
+}
+
+# A slice's own insertion delay is the mean clock arrival at its port registers from its clock pin,
+# which the slice's abstract step writes for each corner (tbm_slice_CORNER.insertion, in ps). Run
+# top_grid took the middle of the Liberty's two clock tree path arcs instead, against the mean of all
+# the top's registers, and the flat port register check then found the slices' port registers 36 to
+# 64 ps behind the top's at SS: the top's registers next to the slices arrive ahead of its mean.
+proc slice_insertion_ps {corner} {
+  set path [file join $::env(SLICE_VIEWS) tbm_slice_$corner.insertion]
+  if {![file exists $path]} {
+    utl::error FLW 962 "no slice insertion delay for $corner: $path is missing"
+  }
+  set file [open $path]
+  set value [string trim [read $file]]
+  close $file
+  if {![string is double -strict $value] || $value <= 0} {
+    utl::error FLW 963 "slice insertion delay for $corner unreadable in $path: '$value'"
+  }
+  return $value
 }
 
 # Offsets are reported as the registers' mean arrival less the arrival at the pins.
@@ -66,9 +106,10 @@ proc report_clock_offsets {} {
   foreach slice {0 1 2 3} {
     set pin [get_pins u_slice$slice/clk]
     set arrival [mean_arrival_ps [list $pin]]
-    set line "u_slice$slice clock offset:"
+    set ports [mean_arrival_ps [slice_port_register_pins u_slice$slice]]
+    set line "u_slice$slice clock offset from its port registers:"
     dict for {corner time} $arrival {
-      set offset [expr {[dict get $registers $corner] - $time}]
+      set offset [expr {[dict get $ports $corner] - $time}]
       append line [format " %s %.1f ps (insertion %.1f ps)" $corner $offset [slice_insertion_ps $corner]]
     }
     utl::report $line

@@ -20,9 +20,10 @@ proc insts_of {master_name} {
 }
 
 # Shift clock delay line
-# Its cells are kit buffers placed by hand in the RTL, which repair would otherwise remove.
+# Its cells are kit buffers and inverters placed by hand in the RTL, which repair would otherwise
+# remove or resize.
 foreach inst [$block getInsts] {
-  if {[regexp {/u_delay$} [$inst getName]]} {
+  if {[regexp {/u_(delay|invert)$} [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }

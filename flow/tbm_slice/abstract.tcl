@@ -28,6 +28,58 @@ if { $stage eq "6_final" } {
 
 # the model carries the slice's own latency, not the source's
 set_clock_latency -source 0 [all_clocks]
+
+# The mean clock arrival at the slice's port registers, the registers next to its functional ports,
+# for the top: it brings each slice's clock pin that much ahead of the mean arrival at its own
+# registers on the other side of those ports. The Liberty's clock tree path arcs give only the
+# fastest and slowest register, and the mean over all the slice's registers is not the boundary's.
+# The ports and the latency are taken as the top's port register check takes them.
+set functional {quad_valid quad_data[*] quad_ready ctl_valid ctl_op[*] ctl_data[*] ctl_ready sts_busy
+  res_valid res_ready res_data[*] ld_valid ld_ready ld_data[*] rst_n}
+set inputs {}
+set outputs {}
+foreach pattern $functional {
+  foreach port [get_ports $pattern] {
+    if {[get_property $port direction] eq "input"} {
+      lappend inputs $port
+    } else {
+      lappend outputs $port
+    }
+  }
+}
+set boundary {}
+foreach cell [concat [get_fanout -from $inputs -flat -endpoints_only -only_cells] \
+  [get_fanin -to $outputs -flat -startpoints_only -only_cells]] {
+  dict set boundary [get_full_name $cell] 1
+}
+sta::worst_slack_cmd max
+set latencies {}
+foreach pin [sta::all_registers -clock_pins] {
+  if {![dict exists $boundary [get_full_name [$pin instance]]]} {
+    continue
+  }
+  set vertex [lindex [$pin vertices] 0]
+  set edge [::clock_arrival::active_edge $vertex]
+  if {$edge eq ""} {
+    continue
+  }
+  set times [::clock_arrival::at_vertex $vertex $edge]
+  if {[dict exists $times core_clk]} {
+    lappend latencies [expr {[lindex [dict get $times core_clk] 1] * 1e12}]
+  }
+}
+if {![llength $latencies]} {
+  utl::error FLW 961 "abstract: no clocked port register found"
+}
+set insertion [expr {[tcl::mathop::+ {*}$latencies] / double([llength $latencies])}]
+if { $stage eq "6_final" && $insertion <= 0 } {
+  utl::error FLW 964 "abstract: no clock arrival at the slice's port registers"
+}
+set file [open $::env(TBM_ABSTRACT)/tbm_slice_$::env(TBM_CORNER).insertion w]
+puts $file [format "%.1f" $insertion]
+close $file
+utl::report [format "abstract: mean clock arrival at %d port registers %.1f ps, at all registers %.1f ps (%s)" \
+  [llength $latencies] $insertion [mean_clock_arrival core_clk] $::env(TBM_CORNER)]
 write_timing_model -library_name tbm_slice_$::env(TBM_CORNER) -cell_name tbm_slice \
   $::env(TBM_ABSTRACT)/tbm_slice_$::env(TBM_CORNER).lib
 

@@ -48,6 +48,8 @@ export MACRO_PLACEMENT_TCL = $(TBM_FLOW)/tbm_slice/macros.tcl
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(TBM_FLOW)/tbm_slice/pdn.tcl
+# Trims the bank grid vias' M4 pads to an odd multiple of the minimum width
+export POST_PDN_TCL = $(TBM_FLOW)/tbm_slice/after_pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 

@@ -32,11 +32,15 @@ fail() {
   exit 1
 }
 
-# Delay of one HB4xp67 of the shift delay line, as the top's first clock
-# tree measured it at each corner (run top_cts_first)
+# Delay of one cell of the shift delay line (an HB4xp67 and an INVx1), carried
+# by the HB4xp67's model while the inverter's is 0: 18 cells pass either edge
+# in 872 ps at FF and 1,872 ps at SS, timed alone with the kit's Liberty at an
+# input slew of 20 ps and the next cell as load (see tbm_clock_ctrl). The
+# HB4xp67 alone took 39 ps at FF and 80 ps at SS in the top's first clock tree
+# (run top_cts_first), and 40 and 82 ps timed alone.
 case "$corner" in
-  FF) delay_cell=0.039 ;;
-  SS) delay_cell=0.080 ;;
+  FF) delay_cell=0.048 ;;
+  SS) delay_cell=0.104 ;;
   *) fail "unknown corner $corner, FF or SS" ;;
 esac
 

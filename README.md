@@ -124,20 +124,14 @@ instead of 82 x 124 and 420 x 210. The top's flops were cut from 7,139 to
   gives no delay to the trim buffers of the top's shift tap (about 90 ps at
   FF and 180 ps at SS), so at SS a bit should change near 9.74 ns, about
   0.66 ns before the strobe.
-- The shift delay line's falling edge runs slower than its rising edge,
-  so at SS the top's shift clock is low for only about 0.4 ns of its 5 ns
-  period, and sign-off finds the lockup latches, which open on that edge,
-  2.08 ns from their group's mean (run top_shifthold). On that run's
-  extraction at FF the falling edge reaches the output of the top's core
-  clock mux 598 to 663 ps after its rising edge plus half a period, so the
-  88 `HB4xp67` cells differ by about 7 ps each between their edges at FF and
-  about 24 ps at SS. Fixing it needs a change of the delay line in the
-  frozen RTL, with that sign-off report as its reason: delay cells that
-  invert (a `HB4xp67` and an inverter), so that each step of 22 cells passes
-  as many rising as falling edges and the taps keep their polarity. That
-  moves every tap's rising edge later by about half the present difference,
-  so the step of 22 cells and the tester's strobe would have to be derived
-  again at both corners. It has not been made.
+- The shift delay line's falling edge ran slower than its rising edge, so
+  sign-off found the lockup latches, which open on that edge, 2.17 ns from
+  their group's mean at SS (run top_grid). Each delay cell now inverts (an
+  `HB4xp67` and an `INVx1`), so both edges pass alike, and a step is 18
+  cells, which keeps the step at FF within 11 ps of the 22 buffer cells
+  before. This RTL change came after the freeze, with that report as its
+  reason (runs/rtl_freeze.rst). The tester's strobe has to be derived again
+  from the shift simulation of the rebuilt top.
 - The top's grid was sized with trials on copies of run top_shifthold
   (runs/top_grid_trials.rst) against the sign-off IR check, which puts each
   slice's whole current on the centre of each of its M6 supply pins. Run
@@ -201,7 +195,9 @@ last change before the freeze set the shift delay line's step
 (`STEP_CELLS` in `tbm_clock_ctrl`) to 22 cells, from the shift windows that
 the top's clock tree gave with the routed slice's views. From then on an RTL
 change needs a reason from a report, a review or a failing test, and its
-commit message names it.
+commit message names it. One change has been made since: inverting delay
+cells and a step of 18, for the lockup latch offset that sign-off reported
+in run top_grid.
 
 ## Using the repository
 
