@@ -26,12 +26,13 @@ Test
 1 while shifting. The tester drives ``scan_in`` 2.5 ns after its
 ``test_clk`` edge, within 0.5 ns. Because the five groups shift on staggered
 clocks and the last segment ends in a lockup latch that opens on the top's
-falling edge, ``scan_out`` changes well into the next cycle: 5.95 ns after
-the launching ``test_clk`` edge at FF and 9.56 ns at SS in the shift
-simulation of the final netlists of run top_ingress. A bit therefore stays
-valid from 9.56 to 10.95 ns after its edge across the two corners. The top's
-shift clock now passes a trim chain of about 90 ps at FF and 180 ps at SS
-behind its tap, which moves that window to about 9.74 to 11.04 ns. The
+falling edge, ``scan_out`` changes well into the next cycle: 5.98 ns after
+the launching ``test_clk`` edge at FF and 10.01 ns at SS in the shift
+simulation of run top_chains (the netlist after its clock tree, with the
+inverting delay line of 18 cells a step). A bit therefore stays valid from
+10.01 to 10.98 ns after its edge across the two corners. The simulation
+gives no delay to the clock trees or to the trim chain behind the top's tap
+(about 90 ps at FF and 180 ps at SS), which move that window later. The
 tester strobes ``scan_out`` 10.4 ns after the launching ``test_clk`` edge,
 0.4 ns into the second cycle after it. The earlier strobe of 8.0 ns, taken
 from estimates, read each bit one cycle late at SS.

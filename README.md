@@ -117,13 +117,13 @@ instead of 82 x 124 and 420 x 210. The top's flops were cut from 7,139 to
   register clock pin under 52.6 ps, no routing violation, setup +6.9 ps
   and hold +7.8 ps, but 7.47% hold buffers, and has not been signed off.
   The top of run top_shifthold uses slice_route4's views.
-- At SS `scan_out` changes 9.56 ns after its `test_clk` edge and at FF
-  5.95 ns, so the former 8.0 ns strobe read one bit late at SS. The
-  integration notes now give 10.4 ns, and all 12 chains pass with it at
-  both corners on the final netlists of run top_shifthold. The simulation
-  gives no delay to the trim buffers of the top's shift tap (about 90 ps at
-  FF and 180 ps at SS), so at SS a bit should change near 9.74 ns, about
-  0.66 ns before the strobe.
+- With the inverting delay line, `scan_out` changes 10.01 ns after its
+  `test_clk` edge at SS and 5.98 ns at FF in the shift simulation of run
+  top_chains (netlist after the clock tree), so the 10.4 ns strobe of the
+  integration notes sits 0.39 ns after the latest change and 0.58 ns before
+  the next edge's earliest. All 12 chains pass at both corners. The
+  simulation gives the clock trees and the trim buffers of the top's shift
+  tap (about 90 ps at FF and 180 ps at SS) no delay.
 - The shift delay line's falling edge ran slower than its rising edge, so
   sign-off found the lockup latches, which open on that edge, 2.17 ns from
   their group's mean at SS (run top_grid). Each delay cell now inverts (an
