@@ -416,6 +416,29 @@ module igloo_tbm_tb;
       fail($sformatf("quad or command ready changed between core_clk edges (quad 0x%0h, cmd %0d)", quad_ready, cmd_ready));
   end
 
+  // Scan outputs change only while test_clk is low: every chain ends in a
+  // lockup latch that opens after the shift clock falls
+  realtime test_rise_time = -1.0;
+
+  always @(posedge test_clk)
+    test_rise_time = $realtime;
+
+  always @(scan_out) begin
+    if (shifting && (test_clk === 1'b1 || $realtime == test_rise_time))
+      fail($sformatf("scan_out changed to 0x%03h while test_clk is high (%0.3f ns after its rise)",
+                     scan_out, $realtime - test_rise_time));
+  end
+
+  // Readies change only at test_clk rises in test mode. The clock mux switch
+  // as test_mode rises can make an edge of its own, so the check starts at
+  // the first test_clk rise after it.
+  bit test_clocked = 1'b0;
+
+  always @(quad_ready or cmd_ready) begin
+    if (test_clocked && $realtime != test_rise_time)
+      fail($sformatf("ready changed in test mode away from a rising test_clk edge (quad 0x%0h, cmd %0d)", quad_ready, cmd_ready));
+  end
+
   // AXI valid and ready outputs are low while core_rst_n is low
   function automatic void check_axi_quiet(string when);
     if (axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0 || axi_arvalid !== 1'b0 || axi_bready !== 1'b0 || axi_rready !== 1'b0)
@@ -1653,6 +1676,13 @@ module igloo_tbm_tb;
     shifting = 1'b1;
     test_mode = 1'b1;
     scan_en = 1'b1;
+    // ready check from the first test_clk rise
+    fork
+      begin
+        @(posedge test_clk);
+        test_clocked = 1'b1;
+      end
+    join_none
     $display("FIGURE shift_start_ns %0.1f", $realtime);
     repeat (300) begin
       @(negedge test_clk);
@@ -1660,10 +1690,17 @@ module igloo_tbm_tb;
     end
     scan_en = 1'b0;
     @(negedge test_clk);
+    #0.3;
+    core_rst_n = 1'b0;
+    repeat (6) @(negedge test_clk);
+    #0.3;
+    core_rst_n = 1'b1;
+    repeat (8) @(negedge test_clk);
     $display("FIGURE shift_end_ns %0.1f", $realtime);
 
     // back to function
     shifting = 1'b1;
+    test_clocked = 1'b0;
     test_mode = 1'b0;
     test_clock_on = 1'b0;
     ready_checks = 1'b0;
