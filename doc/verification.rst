@@ -73,7 +73,7 @@ modules and 20 more in control logic at each level.
      - lines
      - branches
    * - top
-     - 26 of 30
+     - 27 of 30
      - 19 of 20
      - 100%
      - 99.7%
@@ -86,8 +86,6 @@ modules and 20 more in control logic at each level.
 These survivors were examined, and none can be seen at the ports in
 function:
 
-* a delay cell of the shift clock line stuck at 1, which changes only
-  test-mode clocks;
 * a reset synchronizer stage stuck at 1, so the readies rise at the fourth
   edge after the reset instead of the fifth, which the interface allows;
 * address bit 6 of a load buffer SRAM, which matters only while two slots

@@ -65,10 +65,12 @@ instead of 82 x 124 and 420 x 210. The top's flops were cut from 7,139 to
   beats a cycle, not one: a beat that waits in the single-port staging SRAMs
   costs two accesses. One slice alone resolves at the full two pixels a
   cycle.
-- Four mutants of the top survive the bench: a delay cell of the shift
-  clock line, a reset synchronizer stage whose change the specification
-  allows, a load buffer address bit that only a one-or-two-cycle window could
-  show, and a bank read enable whose extra reads are never used. Each was
+- Three mutants of the top survive the bench: a reset synchronizer stage
+  whose change the specification allows, a load buffer address bit that only
+  a one-or-two-cycle window could show, and a bank read enable whose extra
+  reads are never used. The shift test now catches an inverted delay cell of
+  the shift clock line, since the readies may then change away from a
+  `test_clk` rise. Each was
   examined, and the verification page lists it with its reason; none is
   visible at the ports in function.
 - The top's detailed route takes most of a session: its first pass took
