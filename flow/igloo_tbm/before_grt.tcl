@@ -29,3 +29,28 @@ utl::info FLW 920 "$count routing obstructions over the slices"
 set_global_routing_layer_adjustment M2 0.15
 set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M6 0.15
+
+# Slice clock chains, once more before routing
+# Placement estimates time the top's clock nets slow. In run top_chains the slices' offsets from
+# their port registers fell by about 28 ps at SS and 29 ps at FF from the tree's estimates to the
+# global routes, and in run top_grid by 56 and 46 ps more from the global routes to extraction. The
+# chains are therefore sized here for offsets that much above the slices' insertion delays. Chains
+# resized after global routing broke the parasitics state (EST-0104) in repair.
+source [file join $::env(TOP_ROOT) flow igloo_tbm clock_offsets.tcl]
+source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
+set ::chain_pass 10
+source [file join $::env(TOP_ROOT) flow igloo_tbm slice_chains.tcl]
+set ::route_allowance {slow 84.0 fast 75.0}
+rename slice_insertion_ps slice_insertion_extracted_ps
+proc slice_insertion_ps {corner} {
+  return [expr {[slice_insertion_extracted_ps $corner] + [dict get $::route_allowance $corner]}]
+}
+estimate_parasitics -placement
+balance_slice_clocks
+rename slice_insertion_ps {}
+rename slice_insertion_extracted_ps slice_insertion_ps
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_offsets
