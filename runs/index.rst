@@ -208,3 +208,23 @@ cell area. Each run has its record beside this page.
      - 18 (M4 end of line)
      - 5,000.3
      - Top level, third build: new power grid, routed slice_final views
+   * - slice_vias
+     - slice
+     - rebuilt from the floorplan with the bank grid's M4 via pads trimmed to 72 nm; abstract writes the port registers' mean clock arrival; SIGNOFF PASS, 27 passed
+     - +5.1
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 5,286.8
+     - Slice, sixth route: bank vias trimmed
+   * - top_chains
+     - top
+     - rebuilt on slice_vias with resized slice clock chains, the inverting delay line and the narrower M7; in progress at the time of writing
+     - -103.3 (after the tree)
+     - -12,540 (after the tree)
+     - -61.7 (after the tree)
+     - not yet routed
+     - not yet routed
+     - not yet
+     - Top level, fourth build: slice clock chains, inverting delay line

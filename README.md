@@ -14,17 +14,21 @@ staggered shift clocks.
 
 ![Placed top level with its four slices](runs/img/top_place_final.png)
 
-**Status: the slice is signed off; the top is not.** The slice's fifth
-route (run slice_final) gave **SIGNOFF PASS, 27 passed**, with setup +6.9 ps
-at SS, hold +7.8 ps at FF, register clock slew at most 52.6 ps and static
-IR 0.509%. The top's third build (run top_grid), on those views and a new
-power grid, routed to GDS and gave SIGNOFF OPEN with 24 passed: IR (1.18% /
-1.79%, limit 1.8%), LVS, crossings and the slice level pass; routing
-(18 end-of-line markers), DRC (M4.W.3 over the slices' banks, and M7.W.2,
-since the new grid's M7 straps are wider than 0.64 um), slack (setup
--92.5 ps at SS, hold -87.4 ps at FF, mostly input ports), clocks and
-electrical stay open under signoff/pending. The shift simulation of all
-12 chains passes at SS and FF. The RTL is frozen.
+**Status: the slice is signed off; the top is not.** The slice's sixth
+route (run slice_vias, with the bank grid's M4 via pads trimmed for the
+top's DRC) gave **SIGNOFF PASS, 27 passed**, with setup +5.1 ps at SS, hold
++7.8 ps at FF, register clock slew at most 52.6 ps and static IR 0.509%.
+The top's last sign-off is that of its third build (run top_grid): SIGNOFF
+OPEN with 24 passed. IR (1.18% / 1.79%, limit 1.8%), LVS, crossings and
+the slice level pass; routing (18 end-of-line markers), DRC (M4.W.3 over
+the slices' banks, and M7.W.2, since that grid's M7 straps are wider than
+0.64 um), slack (setup -92.5 ps at SS, hold -87.4 ps at FF, mostly input
+ports), clocks and electrical stay open under signoff/pending. A fourth
+build (run top_chains) with the trimmed vias, the narrower M7, resized
+slice clock chains and an inverting shift delay line is under way; its
+netlist after the tree passes the shift simulation of all 12 chains at SS
+and FF. The RTL is frozen, with one change since, listed in
+runs/rtl_freeze.rst.
 
 ## Targets and results
 
@@ -37,7 +41,7 @@ electrical stay open under signoff/pending. The shift simulation of all
 | mutants caught, slice (general, control) | 26 of 30, 14 of 20 | 28, 19 | CI, 5cce6fb |
 | coverage, lines and branches | 90% | top 100%, 99.7%; slice 100%, 100% | CI, 5cce6fb |
 | slice placed timing, func, SS | WNS no worse than -45 ps now, 0 at sign-off | +18.5 ps (ideal clocks) | runs/slice_place.rst, 8934c25 |
-| slice routed timing, func | 0 at sign-off | setup +6.9 ps at SS, hold +7.8 ps at FF | runs/slice_final.rst |
+| slice routed timing, func | 0 at sign-off | setup +5.1 ps at SS, hold +7.8 ps at FF (run slice_vias) | runs/slice_vias.rst |
 | top placed timing, func, SS | as above | -2.07 ps (ideal clocks, routed slice views) | runs/top_final.rst |
 | top after its clock tree, SS setup and FF hold | 0 at sign-off | -65.1 ps and -65.6 ps after repair (placement parasitics); at global route after repair -50.6 ps and -81.6 ps, no overflow | runs/top_shifthold.rst |
 | top routed, sign-off slack | 0 | run top_grid: setup -92.5 ps at SS, hold -87.4 ps func FF, -59.1 ps shift FF; 18 M4 routing violations | runs/top_grid.rst |
@@ -51,8 +55,8 @@ electrical stay open under signoff/pending. The shift simulation of all
 | flat timing, chip | 0 at sign-off | routed top of run top_grid, extracted: func SS setup -109.3 ps, hold -9.9 ps; func FF hold -54.1 ps; shift SS hold -5.5 ps, FF -42.9 ps (miss) | own check flat timing |
 | 12-chain shift simulation | every chain passes | final netlists of run top_shifthold and run slice_route4, 10.4 ns strobe: all 12 pass at SS and FF (2,596 cycles; scan_out 9.560 and 5.952 ns after its edge; the trim buffers get no delay in the simulation) | doc/gate_simulation.rst, runs/top_shifthold.rst |
 | four-state reset simulation | no control output unknown after reset | 13 of 13 known from the third core edge | doc/gate_simulation.rst |
-| static IR drop | 1.8% top, 0.6% slice, at workload and shift power | slice 0.509% at workload power (89.9 mW), 0.104% at shift power (run slice_final); top 1.18% VDD, 1.79% VSS at workload power (418.6 mW), 1.18% / 1.77% in the shift variant (run top_grid) | runs/slice_final.rst, runs/top_grid.rst |
-| sign-off, both levels, both modes | SIGNOFF PASS | slice: SIGNOFF PASS, 27 passed (run slice_final); top (run top_grid): SIGNOFF OPEN, 24 passed, open routing, drc, slack, clocks, electrical | runs/slice_final.rst, runs/top_grid.rst |
+| static IR drop | 1.8% top, 0.6% slice, at workload and shift power | slice 0.509% at workload power (89.9 mW), 0.104% at shift power (run slice_vias); top 1.18% VDD, 1.79% VSS at workload power (418.6 mW), 1.18% / 1.77% in the shift variant (run top_grid) | runs/slice_vias.rst, runs/top_grid.rst |
+| sign-off, both levels, both modes | SIGNOFF PASS | slice: SIGNOFF PASS, 27 passed (run slice_vias); top (run top_grid): SIGNOFF OPEN, 24 passed, open routing, drc, slack, clocks, electrical | runs/slice_vias.rst, runs/top_grid.rst |
 
 The slice and top cell counts are above the plan's estimates, and the
 outlines follow them: the slice is 90.8 x 136.1 um and the top 456 x 228 um
@@ -151,17 +155,19 @@ instead of 82 x 124 and 420 x 210. The top's flops were cut from 7,139 to
   their LEF pins, and those break M4.W.3 themselves, so there the rule is
   one that stock blocks break and is not judged; at the top the banks'
   cells in the slice's GDS are empty, the pads stand alone, and the rule is
-  judged. A bank grid whose M4 pads are an odd multiple of the minimum
-  width would meet the rule at the top; it has not been tried.
-- The slices' boundary registers came out 57 to 85 ps after the top's port
-  registers at SS and 45 to 63 ps at FF (own check port registers, run
-  top_shifthold). The top sets each slice's clock pin early by the middle
-  of the slice's shortest and longest clock tree path in its Liberty view
-  (225.4 ps at SS and 159.6 ps at FF in the views of run slice_final),
-  while sign-off measures the mean clock arrival at the slice's port
-  registers as 290.9 ps at SS and 178.7 ps at FF (run slice_final). That
-  accounts for about 65 ps at SS and 19 ps at FF of the miss; the offset
-  should come from the port registers' mean. It has not been changed.
+  judged. Run slice_vias trims those pads to 72 nm (an odd multiple of the
+  24 nm minimum) after the grid is built; the top's next sign-off will show
+  whether the markers are gone.
+- The slices' port registers came out 36 to 64 ps after the top's
+  registers next to them at SS (own check port registers, run top_grid).
+  The cause is the top's clock estimates: placement and global-route
+  parasitics time the top's clock nets slower than extraction, so chains
+  sized on them leave the slices late. The sign-off figure of the slice's
+  mean arrival (290.9 ps at SS) includes the port's driving cell; without
+  it the slice's port registers average 226.0 ps at SS and 149.7 ps at FF.
+  Run top_chains sizes the chains for that, plus an allowance for the
+  drift measured in runs top_chains and top_grid (84 ps at SS, 75 ps at
+  FF). The allowance is an estimate from one routed run.
 - Every input port register of the top misses hold at FF after the tree,
   because its input delay counts from an early reference arrival while the
   capture clock carries its full OCV (run top_route: reference 571.0 ps,
