@@ -56,10 +56,34 @@ Progress
    * - ring clock chain
      - 21 buffers
      - 28 buffers (core less ring -30.0 ps SS, +25.4 ps FF)
+   * - setup / hold at global route (after repair)
+     - -53.9 / -92.2 ps
+     - -104.6 / -110.9 ps (TNS -3.95 ns), no overflow left
    * - shift simulation on the netlist after the tree, 10.4 ns strobe
      - not run on that stage
      - all 12 chains pass at SS and FF; ``scan_out`` changes 10.01 ns (SS)
        and 5.98 ns (FF) after its ``test_clk`` edge
 
-Global routing, detailed routing, the final stage and sign-off had not
+Detailed routing (10 threads), the final stage and sign-off had not
 finished when this record was written.
+
+The worst paths on the globally routed database, timed on placement
+estimates in a session of their own:
+
+- Setup, SS: ``axi_wready`` to the enables of the W skid buffer's clock
+  gates (``u_stage/u_w_skid_gate``), -82.0 ps. The input's 500 ps budget
+  counts from the registers' mean arrival (1,118.7 ps), while the clock
+  gates' own clock pins arrive at 884.9 ps, so the gate's setup check
+  leaves the input about 80 ps of logic. Registering ``axi_wready`` before
+  it gates a clock, or a later gate, would cure it; the RTL is frozen and
+  neither has been tried.
+- Hold, FF: the quad ports' input registers in ``g_ingress[0]`` and
+  ``g_ingress[1]``, -114.0 ps, whose clock arrives late against the mean
+  that their input delays count from.
+- Run top_grid's port register outlier ``u_cmd/cmd_ready`` hangs on a leaf
+  buffer that CTS placed at x = 5.5 um, 17 to 20 um west of its sinks,
+  next to a dummy load, behind a 115 um wire from the tree's centre.
+
+Compared with run top_grid, the earlier slice clocks help the paths out of
+the slices and cost the paths into them; which of those now limits the
+slices' boundary was not looked at.
