@@ -57,6 +57,10 @@ passed power and IR.
      - 38,692, 5,286.8 um2
      - 38,692, 5,286.8 um2
 
-Whether the M4.W.3 markers are gone at the top is for the top's next
-sign-off. The two hazard-table clock gates whose clock pins reach 80.5 ps of
+As a probe, the kit's DRC deck as sign-off wrote it for run top_grid ran
+on a 12 x 12 um window over ``u_bank0`` (x 0 to 12 um, y 34 to 46 um),
+clipped from the slice's GDS and flattened: run slice_final's GDS gave 180
+M4.W.3 markers there and this run's none, with every other rule's count
+the same (1,034 markers of rules that stock blocks also break). Whether the
+markers are gone at the top is for the top's next sign-off. The two hazard-table clock gates whose clock pins reach 80.5 ps of
 slew at TT (run slice_final) were not looked at again.
