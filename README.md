@@ -168,6 +168,16 @@ instead of 82 x 124 and 420 x 210. The top's flops were cut from 7,139 to
   Run top_chains sizes the chains for that, plus an allowance for the
   drift measured in runs top_chains and top_grid (84 ps at SS, 75 ps at
   FF). The allowance is an estimate from one routed run.
+- On the global routes of run top_chains the worst setup path runs from
+  `axi_wready` to the enables of the W skid buffer's clock gates
+  (`u_stage/u_w_skid_gate`), -82 ps at SS on placement estimates. The
+  input's 500 ps budget counts from the registers' mean arrival, but the
+  gates' clock pins arrive about 234 ps before it. Curing it needs the
+  input registered before it gates a clock, or the gates moved down the
+  tree; neither has been tried.
+- In run top_grid the port register `u_cmd/cmd_ready` arrived 85 ps late
+  at FF because CTS placed its leaf buffer 17 to 20 um west of its sinks,
+  beside a dummy load, at the end of a 115 um wire from the tree's centre.
 - Every input port register of the top misses hold at FF after the tree,
   because its input delay counts from an early reference arrival while the
   capture clock carries its full OCV (run top_route: reference 571.0 ps,
