@@ -77,6 +77,12 @@ estimates in a session of their own:
   leaves the input about 80 ps of logic. Registering ``axi_wready`` before
   it gates a clock, or a later gate, would cure it; the RTL is frozen and
   neither has been tried.
+  Traced on the same database, the gate copy's own registers clock at
+  about 966 ps, 82 ps after the gate, while the registers on the separate
+  port register tree (``top_clk_regs``, behind ten delay buffers that add
+  about 230 ps at its root) clock at about 1,120 ps and pull the mean up.
+  The two trees stand about 150 ps apart, so the gate's enable pays for
+  that difference.
 - Hold, FF: the quad ports' input registers in ``g_ingress[0]`` and
   ``g_ingress[1]``, -114.0 ps, whose clock arrives late against the mean
   that their input delays count from.
