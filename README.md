@@ -168,6 +168,14 @@ instead of 82 x 124 and 420 x 210. The top's flops were cut from 7,139 to
   Run top_chains sizes the chains for that, plus an allowance for the
   drift measured in runs top_chains and top_grid (84 ps at SS, 75 ps at
   FF). The allowance is an estimate from one routed run.
+- The 18 end-of-line markers of run top_grid's detailed route sit where
+  the slices' own M4 wire leaves five of the east `scan_out` pins. The
+  abstract joins to each pin the part of that wire inside a 0.6 um window
+  (flow/tbm_slice/lef_clear_pins.py) and leaves the rest of the same wire
+  an obstruction that abuts the pin's end (the pin at y = 17.424 um ends at
+  x = 90.078 um, and the obstruction runs on from 89.865 um), so the router
+  judges the pin's end against an obstruction of another net. Joining the
+  whole wire up to its via is the likely cure; it has not been tried.
 - On the global routes of run top_chains the worst setup path runs from
   `axi_wready` to the enables of the W skid buffer's clock gates
   (`u_stage/u_w_skid_gate`), -82 ps at SS on placement estimates. The
