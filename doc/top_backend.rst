@@ -4,7 +4,7 @@ Top level clock tree and routing
 The top's core clock enters on the west edge and the tree builder first
 fans it out to the five clock muxes of ``tbm_clock_ctrl``: one for each
 slice and one for the top's own flops. Behind ``u_mux_core`` it builds two
-trees, one for the 32 clock gates, which it treats like macros, and one for
+trees, one for the clock gates, which it treats like macros, and one for
 the 1,185 free-running flops. Each gate then gets a small tree of its own.
 Before the tree is built, each gate is cloned so that every copy clocks at
 most 24 registers within 40 um (the registers split at the median of their
@@ -13,7 +13,12 @@ of 257 registers and a tree of two or three levels below it, the gate's
 clock pin ran some 230 ps ahead of its registers at SS, and the enable,
 which comes from a quad port with 410 ps of its budget gone, missed the
 gate's setup by 101 ps (run top_final). With 262 copies of the 32 gates the
-worst enable missed by 65.8 ps after repair (run top_route).
+worst enable missed by 65.8 ps after repair (run top_route). On the global
+routes of run top_chains the gates' clock pins still ran about 234 ps ahead
+of the mean register arrival at SS, and the enables of the W output and
+skid registers, which depend on ``axi_wready``, missed by 82 ps. Those two
+registers now load through enables instead of gates, so the top has 30
+gates.
 
 The core and ring clock muxes are ``AO22x2`` cells, and the tree builder
 starts each tree at the centre of its sinks, so the muxes drove a long wire

@@ -109,10 +109,8 @@ module tbm_stage (
   logic              w_in_last;
   logic [127:0]      w_in_data;
   logic              w_out_load;
-  logic              w_out_clk;
   logic              w_skid_valid;
   logic              w_skid_load;
-  logic              w_skid_clk;
   logic              w_skid_last;
   logic [127:0]      w_skid_data;
   logic [127:0]      store_read_data;
@@ -370,26 +368,19 @@ module tbm_stage (
     end
   end
 
-  tbm_clock_gate u_w_out_gate (
-    .clk         (clk),
-    .enable      (w_out_load),
-    .test_enable (test_mode),
-    .gated_clk   (w_out_clk)
-  );
-
-  tbm_clock_gate u_w_skid_gate (
-    .clk         (clk),
-    .enable      (w_skid_load),
-    .test_enable (test_mode),
-    .gated_clk   (w_skid_clk)
-  );
-
-  always_ff @(posedge w_out_clk) begin
-    w_data <= w_skid_valid ? w_skid_data : w_in_data;
+  // The W data registers load through enables, not clock gates. Their loads
+  // depend on axi_wready, and a gate's enable must settle before the gate's
+  // own clock pin, which sits well ahead of the registers in the tree.
+  always_ff @(posedge clk) begin
+    if (w_out_load) begin
+      w_data <= w_skid_valid ? w_skid_data : w_in_data;
+    end
   end
 
-  always_ff @(posedge w_skid_clk) begin
-    w_skid_data <= w_in_data;
+  always_ff @(posedge clk) begin
+    if (w_skid_load) begin
+      w_skid_data <= w_in_data;
+    end
   end
 
   // load side

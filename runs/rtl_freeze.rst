@@ -40,7 +40,21 @@ Changes after the freeze
      - ``signoff run signoff/igloo_tbm.toml --only
        lock,design,bench,coverage,mutants``: 5 passed (17 of 17 bench items);
        the mutant that inverts one delay cell survived, as the earlier
-       stuck-at mutant of that cell had.
+       stuck-at mutant of that cell had, until the shift test gained a
+       check on the readies in test mode, which catches it.
 
-After this change the SHA-256 of the RTL files in name order begins
-5c4178dfabbe52ed.
+   * - The W output and skid data registers of ``tbm_stage`` load through
+       enables, and their two clock gates (``u_w_out_gate``,
+       ``u_w_skid_gate``) are gone.
+     - Timing of run top_chains on its global routes (placement estimates,
+       in a session of its own): ``axi_wready`` to the gates' enables,
+       -82.0 ps at SS, the worst setup path. The gates' clock pins arrive
+       about 234 ps ahead of the registers' mean, from which the input's
+       500 ps budget counts.
+     - ``signoff run --only lock,design,bench,coverage,mutants`` at both
+       levels, 5 passed each: top 17 of 17 bench items, 100% of lines,
+       99.7% of branches, 27 of 30 and 19 of 20 mutants caught; slice 15 of
+       15, 100% and 100%, 28 of 30 and 19 of 20.
+
+After these changes the SHA-256 of the RTL files in name order begins
+1d1d8c18af9f2afc.
