@@ -220,7 +220,7 @@ cell area. Each run has its record beside this page.
      - Slice, sixth route: bank vias trimmed
    * - top_chains
      - top
-     - rebuilt on slice_vias with resized slice clock chains, the inverting delay line and the narrower M7; in progress at the time of writing
+     - rebuilt on slice_vias with resized slice clock chains, the inverting delay line and the narrower M7; stopped in detailed routing
      - -103.3 (after the tree)
      - -12,540 (after the tree)
      - -61.7 (after the tree)
@@ -228,3 +228,13 @@ cell area. Each run has its record beside this page.
      - not yet routed
      - not yet
      - Top level, fourth build: slice clock chains, inverting delay line
+   * - top_wenable
+     - top
+     - top_chains with the W registers on enables, to global route
+     - -85.4 (global route)
+     - -12,960 (global route)
+     - -90.1 (global route)
+     - 0
+     - not routed
+     - not yet
+     - Top level, fifth build to global route: W registers on enables

@@ -25,9 +25,10 @@ the slices' banks, and M7.W.2, since that grid's M7 straps are wider than
 0.64 um), slack (setup -92.5 ps at SS, hold -87.4 ps at FF, mostly input
 ports), clocks and electrical stay open under signoff/pending. A fourth
 build (run top_chains) with the trimmed vias, the narrower M7, resized
-slice clock chains and an inverting shift delay line is under way; its
-netlist after the tree passes the shift simulation of all 12 chains at SS
-and FF. The RTL is frozen, with one change since, listed in
+slice clock chains and an inverting shift delay line passed the shift
+simulation of all 12 chains after its tree and was stopped in detailed
+routing; a fifth (run top_wenable), with the W registers on enables, has
+reached global route (setup -85.4 ps, hold -90.1 ps). The RTL is frozen, with one change since, listed in
 runs/rtl_freeze.rst.
 
 ## Targets and results
@@ -176,13 +177,14 @@ instead of 82 x 124 and 420 x 210. The top's flops were cut from 7,139 to
   x = 90.078 um, and the obstruction runs on from 89.865 um), so the router
   judges the pin's end against an obstruction of another net. Joining the
   whole wire up to its via is the likely cure; it has not been tried.
-- On the global routes of run top_chains the worst setup path runs from
-  `axi_wready` to the enables of the W skid buffer's clock gates
-  (`u_stage/u_w_skid_gate`), -82 ps at SS on placement estimates. The
-  input's 500 ps budget counts from the registers' mean arrival, but the
-  gates' clock pins arrive about 234 ps before it. Curing it needs the
-  input registered before it gates a clock, or the gates moved down the
-  tree; neither has been tried.
+- The top's clock gates clock ahead of the registers' mean, from which the
+  input budgets count: on the global routes of run top_chains the W skid
+  gates' clock pins arrived 234 ps early and `axi_wready` missed their
+  enables by 82 ps at SS. The W registers now load through enables (run
+  top_wenable), and the worst path at its global route moved to the quad
+  ingress gates (`quad2_valid`, -46.7 ps on placement estimates, -85.4 ps
+  reported by the flow). The tree builder puts the gates on its macro tree,
+  ahead of the register tree; a flow fix for all gates has not been tried.
 - In run top_grid the port register `u_cmd/cmd_ready` arrived 85 ps late
   at FF because CTS placed its leaf buffer 17 to 20 um west of its sinks,
   beside a dummy load, at the end of a 115 um wire from the tree's centre.
