@@ -20,6 +20,22 @@ skid registers, which depend on ``axi_wready``, missed by 82 ps. Those two
 registers now load through enables instead of gates, so the top has 30
 gates.
 
+On the global routes of run top_wenable each gate copy's clock pin still
+ran 92 ps at SS ahead of its registers, since the tree builder gave every
+copy a tree of two ``BUFx24`` levels of its own, and the quad valid inputs
+missed the entry gates' enables by 46.7 ps. The whole tree was late as
+well: the tree builder had put about ten delay buffers at the root of its
+register tree to meet the insertion delay that it counts for its macro
+sinks, the balance pass below padded the rest to match, and the registers
+came out at 936 ps at SS. With 5% of derate on each side, each port path
+pays about a tenth of that. The tree is now built with
+``-no_insertion_delay`` (``CTS_ARGS``), and after it each gate copy drives
+its 16 to 24 registers itself as an ``ICGx3``, its tree buffers removed, so
+that the balance pass moves the gate's clock pin, not its registers,
+later. On the tree's estimates the balance target fell from 999.3 to
+812.2 ps at SS (690.2 to 549.8 ps at FF), and the worst setup slack after
+repair from -104.1 to -6.3 ps, in a trial from run top_wenable's placement.
+
 The core and ring clock muxes are ``AO22x2`` cells, and the tree builder
 starts each tree at the centre of its sinks, so the muxes drove a long wire
 themselves: 321 ps of slew and 160 ps of delay at SS on the core clock, and
@@ -65,11 +81,18 @@ keeps the SRAMs' 50 ps input hold requirement from being met by buffers.
 
 Each slice's ``clk`` is a bare net behind its clock mux. A chain of
 ``BUFx24`` buffers along the north strip is sized so that the pin leads
-the top's register mean by the slice's own insertion delay, read from the
-slice's Liberty view as the middle of its two clock tree path arcs. The
-chain length is the one with the smallest miss over SS and FF. Its buffers
-are spread along the wire, so its delay is not linear in its length, and
-the lengths are tried one by one from none upwards.
+the top's registers next to that slice by the slice's own insertion delay:
+the mean clock arrival at the slice's port registers from its clock pin,
+which the slice's abstract writes for each corner. The chain length is the
+one with the smallest miss over SS and FF. Its buffers are spread along the
+wire, so its delay is not linear in its length, and the lengths are tried
+one by one from none upwards. The chains are laid after the tree, again
+after repair, and once more before global routing, there for offsets 84 ps
+(SS) and 75 ps (FF) above the insertion delays, since placement estimates
+time the top's clock nets slow: the offsets fell by that much from the
+tree's estimates to extraction in runs top_chains and top_grid. That
+allowance comes from the deeper tree of those runs and has not been
+measured on the present one.
 
 Shift clocks
 ------------

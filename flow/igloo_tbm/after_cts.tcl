@@ -37,6 +37,71 @@ move_clock_outliers 40.0
 lockups_hold
 estimate_parasitics -placement
 
+# Clock gate leaves
+# The tree builder gives each gate copy a small tree of its own, two BUFx24 levels for its 16 to 24
+# registers, so the gate's clock pin ran 92 ps at SS ahead of its registers on the global routes of
+# run top_wenable. The quad valid inputs reach the entry gates' enables with the 410 ps input budget
+# gone, and missed their setup by 46.7 ps there. Each copy now drives its registers itself, as a
+# stronger gate: the balance below then moves the gate's clock pin, not its registers, later.
+proc collapse_gate_trees {master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set gates 0
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+      continue
+    }
+    set sinks {}
+    set buffers {}
+    set queue [list $gated]
+    while {[llength $queue]} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set child [$iterm getInst]
+        if {[string match BUF* [[$child getMaster] getName]]} {
+          lappend buffers $child
+          set output [[$child findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend queue $output
+          }
+        } else {
+          lappend sinks $iterm
+        }
+      }
+    }
+    foreach sink $sinks {
+      if {[$sink getNet] ne $gated} {
+        $sink disconnect
+        $sink connect $gated
+      }
+    }
+    foreach buffer $buffers {
+      set output [[$buffer findITerm Y] getNet]
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm Y] disconnect
+      odb::dbInst_destroy $buffer
+      if {$output ne "NULL" && [llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+    }
+    $inst swapMaster $master
+    incr gates
+  }
+  utl::info FLW 966 "$gates clock gates drive their registers as $master_name, $removed tree buffers below them removed"
+}
+collapse_gate_trees ICGx3_ASAP7_75t_R
+estimate_parasitics -placement
+
 # Core tree balance
 # Two passes, because each buffer's delay is only estimated and the second pass pads what the
 # first left short.

@@ -15,7 +15,13 @@ export POST_CTS_TCL = $(TOP_FLOW)/after_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # Smaller leaf clusters than the default cut the latency spread of the top's registers a little and
 # its hold misses by a quarter (trial trees at 10/25, 16/40 and 30/60 sinks and um).
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 10 -sink_clustering_max_diameter 25
+# The tree builder delayed the register tree behind about ten buffers (some 230 ps at SS) to meet
+# the insertion delay of its macro sinks, and our own balance and the slices' chains then padded
+# the rest to match: the registers came out at 936 ps at SS on the global routes of run top_wenable,
+# and 5% of derate on each side of that costs the port paths about 95 ps. With -no_insertion_delay
+# the tree builder leaves that to our balance (balance_clock.tcl) and chains (slice_chains.tcl).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 10 -sink_clustering_max_diameter 25 \
+  -no_insertion_delay
 export TOP_FLOW_SDC = $(TOP_ROOT)/constraints/igloo_tbm_flow.sdc
 export TOP_SETUP_MARGIN = 20
 export HOLD_SLACK_MARGIN = 10

@@ -13,12 +13,16 @@ while [ $# -gt 0 ] && [ "$1" != "--" ]; do
 done
 shift
 
-# the command line is hashed too, so a changed setting reruns the stage
+# The command line is hashed too, so a changed setting reruns the stage. The checkout's own path is
+# left out of the hash (as .), so that a build folder kept from an earlier checkout at another path
+# is reused.
+root=$PWD
+command_line="$*"
 hash=$(
   {
-    printf '%s\n' "$*"
+    printf '%s\n' "${command_line//$root/.}"
     for file in "${inputs[@]}"; do
-      printf '%s ' "$file"
+      printf '%s ' "${file//$root/.}"
       if [ -f "$file" ]; then sha256sum <"$file"; else echo missing; fi
     done
   } | sha256sum | cut -d ' ' -f 1

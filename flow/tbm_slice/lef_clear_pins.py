@@ -19,8 +19,8 @@ Supply pins, straps across the whole slice, get no window.
 Usage: lef_clear_pins.py MERGED.lef EXACT.lef OUT.lef [WINDOW_UM]
 MERGED.lef supplies everything but the obstructions inside the windows,
 EXACT.lef (-bloat_factor 0) the shapes inside them. WINDOW_UM (default 0.6)
-is how far a window reaches from its pin; windows cover metal and cut
-layers only. Fails if either LEF has no pins or
+is how far a window reaches past its pin and the wire that leaves the pin
+on its layer; windows cover metal and cut layers only. Fails if either LEF has no pins or
 no obstructions, or if their pins differ.
 """
 import re
@@ -136,8 +136,35 @@ def main(merged_path, exact_path, target, reach):
         sys.exit("lef_clear_pins: the two LEFs have different pins")
 
     outline = (0.0, 0.0, size[0], size[1])
-    windows = [clip((r[0] - reach, r[1] - reach, r[2] + reach, r[3] + reach), outline)
-               for _, _, r, _ in pins]
+    # A window reaches past the whole wire that leaves its pin on the pin's layer. Cut at a fixed
+    # distance, the rest of a longer wire stayed a merged obstruction that abutted the pin's
+    # joined end, and the top's router marked an end-of-line spacing against it at the slices'
+    # scan_out pins (Lef58EolKeepOut on M4).
+    exact_index = defaultdict(list)
+    exact_shapes = [item for item in exact.values() if ROUTING.match(item[0])]
+    for number, (layer, rect) in enumerate(exact_shapes):
+        for bucket in buckets(rect):
+            exact_index[(layer, *bucket)].append(number)
+    windows = []
+    longest = 0.0
+    for _, layer, rect, _ in pins:
+        extent = list(rect)
+        reached = set()
+        front = [rect]
+        while front:
+            shape = front.pop()
+            for bucket in buckets(shape):
+                for other in exact_index.get((layer, *bucket), ()):
+                    if other in reached or not touches(shape, exact_shapes[other][1]):
+                        continue
+                    reached.add(other)
+                    wire = exact_shapes[other][1]
+                    front.append(wire)
+                    extent = [min(extent[0], wire[0]), min(extent[1], wire[1]),
+                              max(extent[2], wire[2]), max(extent[3], wire[3])]
+        longest = max(longest, extent[2] - extent[0], extent[3] - extent[1])
+        windows.append(clip((extent[0] - reach, extent[1] - reach, extent[2] + reach, extent[3] + reach),
+                            outline))
     # Windows of neighbouring pins on one edge overlap and span the same depth: each such run
     # becomes one window, so that no shape is written twice.
     merged_windows = []
@@ -240,7 +267,7 @@ def main(merged_path, exact_path, target, reach):
     open(target, "w").write("\n".join(output))
     print(f"lef_clear_pins: {len(pins)} pin shapes, windows of {reach} um; {cut} of {len(merged)} "
           f"merged obstructions cut back, {len(inside)} exact shapes inside the windows, "
-          f"{len(taken)} of them joined to {len(joined_pins)} pins; "
+          f"{len(taken)} of them joined to {len(joined_pins)} pins, the longest pin wire {fmt(longest)} um; "
           f"{sum(len(v) for v in kept.values())} obstruction rectangles written")
 
 
