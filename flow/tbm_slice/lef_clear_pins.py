@@ -32,6 +32,7 @@ LAYER = re.compile(r"^\s*LAYER\s+(\S+)")
 PIN = re.compile(r"^\s*PIN\s+(\S+)")
 SIZE = re.compile(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;")
 GRID = 2.0  # um, bucket size of the spatial indexes
+SLIVER = 0.0005  # um: narrower pieces are float errors of a clip, and are dropped
 # the router's layers; the implant layers keep their merged shapes
 ROUTING = re.compile(r"^[MV]\d+$")
 
@@ -163,8 +164,10 @@ def main(merged_path, exact_path, target, reach):
                     extent = [min(extent[0], wire[0]), min(extent[1], wire[1]),
                               max(extent[2], wire[2]), max(extent[3], wire[3])]
         longest = max(longest, extent[2] - extent[0], extent[3] - extent[1])
-        windows.append(clip((extent[0] - reach, extent[1] - reach, extent[2] + reach, extent[3] + reach),
-                            outline))
+        # on the LEF's grid: a window edge off by a float error cut slivers of no width from the
+        # shapes next to it, and a pin that carried one crashed the top's antenna checker
+        windows.append(tuple(round(v, 4) for v in clip(
+            (extent[0] - reach, extent[1] - reach, extent[2] + reach, extent[3] + reach), outline)))
     # Windows of neighbouring pins on one edge overlap and span the same depth: each such run
     # becomes one window, so that no shape is written twice.
     merged_windows = []
@@ -206,7 +209,7 @@ def main(merged_path, exact_path, target, reach):
             next_pieces = []
             for piece in pieces:
                 next_pieces += subtract(piece, window) if overlaps(piece, window) else [piece]
-            pieces = next_pieces
+            pieces = [piece for piece in next_pieces if min(piece[2] - piece[0], piece[3] - piece[1]) >= SLIVER]
         kept[layer] += pieces
 
     # exact shapes inside the windows
@@ -217,6 +220,8 @@ def main(merged_path, exact_path, target, reach):
             continue
         for window in near_windows(rect):
             piece = clip(rect, window)
+            if min(piece[2] - piece[0], piece[3] - piece[1]) < SLIVER:
+                continue
             key = (layer, piece)
             if key not in seen:
                 seen.add(key)
