@@ -35,6 +35,8 @@ that the balance pass moves the gate's clock pin, not its registers,
 later. On the tree's estimates the balance target fell from 999.3 to
 812.2 ps at SS (690.2 to 549.8 ps at FF), and the worst setup slack after
 repair from -104.1 to -6.3 ps, in a trial from run top_wenable's placement.
+Run top_shallow, on its own placement, gave a target of 847.6 ps at SS and
+563.9 ps at FF and setup of -14.3 ps after repair.
 
 The core and ring clock muxes are ``AO22x2`` cells, and the tree builder
 starts each tree at the centre of its sinks, so the muxes drove a long wire

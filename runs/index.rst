@@ -230,11 +230,21 @@ cell area. Each run has its record beside this page.
      - Top level, fourth build: slice clock chains, inverting delay line
    * - top_wenable
      - top
-     - top_chains with the W registers on enables, to global route
-     - -85.4 (global route)
-     - -12,960 (global route)
-     - -90.1 (global route)
+     - top_chains with the W registers on enables; routed to GDS and signed off (SIGNOFF FAIL, 22 passed)
+     - -134.6 (sign-off)
+     - -13,590 (sign-off)
+     - -65.5 (SS), -69.0 (FF)
      - 0
-     - not routed
+     - 14 Lef58EolKeepOut (M4); 16 V7.AUX.1
+     - 5,051.6
+     - Top level, fifth build: W registers on enables
+   * - top_shallow
+     - top
+     - tree without macro insertion delay, gates driving their registers, slice pins with their whole wires
+     - -69.2 (global route)
+     - -4,000 (global route)
+     - -53.7 (global route)
+     - 0
+     - not yet routed
      - not yet
-     - Top level, fifth build to global route: W registers on enables
+     - Top level, sixth build: a shallower clock tree, gates driving their registers

@@ -127,13 +127,11 @@ from = ["scan_in"]
 to = ["u_slice0.scan_in"]
 reason = "scan_in reaches only the SI pins of the first flops of u_slice0's segments, and scan_en is held at 0 in func, so every scan flop takes its D pin and scan_in is never captured"
 
-# The ring flop that ends the top's segment 4 follows from the scan order of each build
-# (u_ring_head.write_data[1] in run top_shifthold, write_data[5] in run top_grid).
-[[crossing]]
-scheme = "other"
-from = ["u_ring_head.write_data[5]"]
-to = ["scan_lockup_4"]
-reason = "a segment that ends on a ring flop passes its last bit to a lockup latch on the core clock; the latch drives only scan_out, which nothing reads in func, and in shift both groups take the same tap of test_clk and are timed there"
+# No entry for a ring flop ahead of a lockup latch: in runs top_grid and top_shifthold segment 4
+# ended on a ring flop (u_ring_head.write_data[5], write_data[1]), whose latch is on the core clock,
+# but in runs top_wenable and top_shallow every top segment ends on a core flop, and an entry that
+# matches nothing fails. The order comes from each build's placement, so a build whose segment ends
+# on a ring flop again shows here as an unlisted crossing.
 
 # The tester drives scan_in 2.5 ns after its test_clk edge, within 0.5 ns,
 # against u_slice0's group clock.

@@ -18,17 +18,21 @@ staggered shift clocks.
 route (run slice_vias, with the bank grid's M4 via pads trimmed for the
 top's DRC) gave **SIGNOFF PASS, 27 passed**, with setup +5.1 ps at SS, hold
 +7.8 ps at FF, register clock slew at most 52.6 ps and static IR 0.509%.
-The top's last sign-off is that of its third build (run top_grid): SIGNOFF
-OPEN with 24 passed. IR (1.18% / 1.79%, limit 1.8%), LVS, crossings and
-the slice level pass; routing (18 end-of-line markers), DRC (M4.W.3 over
-the slices' banks, and M7.W.2, since that grid's M7 straps are wider than
-0.64 um), slack (setup -92.5 ps at SS, hold -87.4 ps at FF, mostly input
-ports), clocks and electrical stay open under signoff/pending. A fourth
-build (run top_chains) with the trimmed vias, the narrower M7, resized
-slice clock chains and an inverting shift delay line passed the shift
-simulation of all 12 chains after its tree and was stopped in detailed
-routing; a fifth (run top_wenable), with the W registers on enables, has
-reached global route (setup -85.4 ps, hold -90.1 ps). The RTL is frozen, with one change since, listed in
+The top's last sign-off is that of its fifth build (run top_wenable):
+SIGNOFF FAIL with 22 passed. IR (1.773%), power, LVS, equivalence and the
+gate simulation pass, and the M4.W.3 and M7.W.2 markers of run top_grid are
+gone. Crossings failed on an entry for a ring flop that ended a scan segment
+in earlier builds and no longer does (removed since), and levels on the
+slice's report, which predated a top RTL change (the slice is signed off
+again: SIGNOFF PASS, 27 passed). Routing (14 end-of-line markers at the
+slices' `scan_out` pins), DRC (16 V7.AUX.1), slack (setup -134.6 ps at SS
+at a clock gate's enable, hold -69.0 ps at FF on AXI inputs), clocks and
+electrical stay open under signoff/pending. Its shift simulation passes all
+12 chains at SS and FF on the final netlists. A sixth build (run
+top_shallow), with a shallower clock tree, clock gates that drive their
+registers and slice pins that carry their whole wire, reached global route
+at setup -69.2 ps and hold -53.7 ps with no overflow, and is in detailed
+routing. The RTL is frozen, with two changes since, listed in
 runs/rtl_freeze.rst.
 
 ## Targets and results
@@ -45,19 +49,19 @@ runs/rtl_freeze.rst.
 | slice routed timing, func | 0 at sign-off | setup +5.1 ps at SS, hold +7.8 ps at FF (run slice_vias) | runs/slice_vias.rst |
 | top placed timing, func, SS | as above | -2.07 ps (ideal clocks, routed slice views) | runs/top_final.rst |
 | top after its clock tree, SS setup and FF hold | 0 at sign-off | -65.1 ps and -65.6 ps after repair (placement parasitics); at global route after repair -50.6 ps and -81.6 ps, no overflow | runs/top_shifthold.rst |
-| top routed, sign-off slack | 0 | run top_grid: setup -92.5 ps at SS, hold -87.4 ps func FF, -59.1 ps shift FF; 18 M4 routing violations | runs/top_grid.rst |
-| SLVT share of cells | at most 32% | slice 25.6%, top 21.9% (both routed, run top_shifthold), chip 25.0% | own check cell shares |
+| top routed, sign-off slack | 0 | run top_wenable: setup -134.6 ps at SS, hold -69.0 ps func FF, -77.1 ps shift SS; 14 M4 routing violations | runs/top_wenable.rst |
+| SLVT share of cells | at most 32% | slice 25.0%, top 22.8%, chip 24.7% (routed, run top_wenable) | own check cell shares |
 | scan chains | 12, at most 2,400 flops, balanced within 2% | longest 2,288, spread 0.22%, 12 DLLx1 lockups at each level, chains traced through both levels | own check scan chains (slice 6_final, top tree of run top_shifthold) |
 | slice cells | planned 27,000 | 35,001 synthesized, 37,546 routed (not padded) | runs/slice_route3.rst |
 | top cells | planned 15,000 | 23,075 placed (not padded) | runs/top_final.rst |
-| hold buffers | under 10% of cell area | slice 7.47% (run slice_final); top 6.73% (run top_grid, 3,301 cells); chip 7.33% | own check cell shares |
-| shift arrival windows | at least 300 ps apart, SS and FF | routed top of run top_grid: u_slice3 to top 384.9 ps at FF, 786.6 ps at SS (pass) | own check shift windows, runs/top_grid.rst |
-| port registers | within 30 ps of their mean | routed top of run top_grid: slice boundary +36.0 to +63.6 ps at SS, +15.3 to +38.5 ps at FF (miss) | own check port registers |
-| flat timing, chip | 0 at sign-off | routed top of run top_grid, extracted: func SS setup -109.3 ps, hold -9.9 ps; func FF hold -54.1 ps; shift SS hold -5.5 ps, FF -42.9 ps (miss) | own check flat timing |
-| 12-chain shift simulation | every chain passes | final netlists of run top_shifthold and run slice_route4, 10.4 ns strobe: all 12 pass at SS and FF (2,596 cycles; scan_out 9.560 and 5.952 ns after its edge; the trim buffers get no delay in the simulation) | doc/gate_simulation.rst, runs/top_shifthold.rst |
+| hold buffers | under 10% of cell area | slice 7.47% (run slice_vias); top 6.65% (run top_wenable, 3,294 cells); chip 7.31% | own check cell shares |
+| shift arrival windows | at least 300 ps apart, SS and FF | routed top of run top_wenable: smallest gap 406.1 ps at FF (u_slice2 to u_slice3), u_slice3 to top 445.2 ps at FF, 953.3 ps at SS (pass) | own check shift windows, runs/top_wenable.rst |
+| port registers | within 30 ps of their mean | routed top of run top_wenable: slice boundary +47.4 to +75.7 ps at SS (miss), +6.0 to +28.1 ps at FF | own check port registers |
+| flat timing, chip | 0 at sign-off | routed top of run top_wenable, extracted: func SS setup -155.0 ps, hold -16.1 ps; func FF hold -47.8 ps; shift SS hold -77.1 ps, FF -38.2 ps (miss) | own check flat timing |
+| 12-chain shift simulation | every chain passes | final netlists of run top_wenable and run slice_vias, 10.4 ns strobe: all 12 pass at SS and FF (2,596 cycles; scan_out 10.008 and 5.976 ns after its edge; the clock trees get no delay in the simulation) | doc/gate_simulation.rst, runs/top_wenable.rst |
 | four-state reset simulation | no control output unknown after reset | 13 of 13 known from the third core edge | doc/gate_simulation.rst |
-| static IR drop | 1.8% top, 0.6% slice, at workload and shift power | slice 0.509% at workload power (89.9 mW), 0.104% at shift power (run slice_vias); top 1.18% VDD, 1.79% VSS at workload power (418.6 mW), 1.18% / 1.77% in the shift variant (run top_grid) | runs/slice_vias.rst, runs/top_grid.rst |
-| sign-off, both levels, both modes | SIGNOFF PASS | slice: SIGNOFF PASS, 27 passed (run slice_vias); top (run top_grid): SIGNOFF OPEN, 24 passed, open routing, drc, slack, clocks, electrical | runs/slice_vias.rst, runs/top_grid.rst |
+| static IR drop | 1.8% top, 0.6% slice, at workload and shift power | slice 0.509% at workload power (89.9 mW), 0.104% at shift power (run slice_vias); top 1.165% VDD, 1.773% VSS at workload power (419.4 mW), 1.164% / 1.745% in the shift variant (377.1 mW) (run top_wenable) | runs/slice_vias.rst, runs/top_wenable.rst |
+| sign-off, both levels, both modes | SIGNOFF PASS | slice: SIGNOFF PASS, 27 passed (run slice_vias); top (run top_wenable): SIGNOFF FAIL, 22 passed, failed crossings and levels, open routing, drc, slack, clocks, electrical | runs/slice_vias.rst, runs/top_wenable.rst |
 
 The slice and top cell counts are above the plan's estimates, and the
 outlines follow them: the slice is 90.8 x 136.1 um and the top 456 x 228 um
@@ -159,32 +163,46 @@ instead of 82 x 124 and 420 x 210. The top's flops were cut from 7,139 to
   judged. Run slice_vias trims those pads to 72 nm (an odd multiple of the
   24 nm minimum) after the grid is built; the top's next sign-off will show
   whether the markers are gone.
-- The slices' port registers came out 36 to 64 ps after the top's
-  registers next to them at SS (own check port registers, run top_grid).
-  The cause is the top's clock estimates: placement and global-route
-  parasitics time the top's clock nets slower than extraction, so chains
-  sized on them leave the slices late. The sign-off figure of the slice's
-  mean arrival (290.9 ps at SS) includes the port's driving cell; without
-  it the slice's port registers average 226.0 ps at SS and 149.7 ps at FF.
-  Run top_chains sizes the chains for that, plus an allowance for the
-  drift measured in runs top_chains and top_grid (84 ps at SS, 75 ps at
-  FF). The allowance is an estimate from one routed run.
-- The 18 end-of-line markers of run top_grid's detailed route sit where
-  the slices' own M4 wire leaves five of the east `scan_out` pins. The
-  abstract joins to each pin the part of that wire inside a 0.6 um window
-  (flow/tbm_slice/lef_clear_pins.py) and leaves the rest of the same wire
-  an obstruction that abuts the pin's end (the pin at y = 17.424 um ends at
-  x = 90.078 um, and the obstruction runs on from 89.865 um), so the router
-  judges the pin's end against an obstruction of another net. Joining the
-  whole wire up to its via is the likely cure; it has not been tried.
-- The top's clock gates clock ahead of the registers' mean, from which the
-  input budgets count: on the global routes of run top_chains the W skid
-  gates' clock pins arrived 234 ps early and `axi_wready` missed their
-  enables by 82 ps at SS. The W registers now load through enables (run
-  top_wenable), and the worst path at its global route moved to the quad
-  ingress gates (`quad2_valid`, -46.7 ps on placement estimates, -85.4 ps
-  reported by the flow). The tree builder puts the gates on its macro tree,
-  ahead of the register tree; a flow fix for all gates has not been tried.
+- The slices' port registers came out after the top's registers next to
+  them at SS: by 36 to 64 ps in run top_grid and by 47.4 to 75.7 ps in run
+  top_wenable (own check port registers; at FF +6.0 to +28.1 ps, which
+  passes). The cause is the top's clock estimates: placement and
+  global-route parasitics time the top's clock nets slower than extraction,
+  so chains sized on them leave the slices late. The sign-off figure of the
+  slice's mean arrival (290.9 ps at SS) includes the port's driving cell;
+  without it the slice's port registers average 226.0 ps at SS and
+  149.7 ps at FF. The chains are sized before global routing with an
+  allowance of 84 ps at SS and 75 ps at FF, but in run top_wenable the
+  offsets fell by about 133 ps at SS and 80 to 100 ps at FF from those
+  estimates to extraction. An allowance from one run does not carry to the
+  next; sizing the chains on the routed database, by a scripted ECO on
+  extracted parasitics, has not been written.
+- The end-of-line markers at the slices' `scan_out` pins (18 in run
+  top_grid, 14 in run top_wenable) came from the abstract: it joined to
+  each pin only the part of the slice's own M4 wire inside a 0.6 um window
+  and left the rest of that wire an obstruction abutting the pin's end.
+  The abstract now joins the whole wire (run top_shallow; the pin at
+  y = 6.144 um ends at x = 90.025 um instead of 90.078 um). Whether the
+  markers are gone is known only once that build is routed.
+- The top's clock gates clocked ahead of the registers' mean, from which
+  the input budgets count: the W skid gates' clock pins by 234 ps on run
+  top_chains' global routes, the quad ingress gates by about 250 ps in run
+  top_wenable, whose sign-off setup miss (-134.6 ps) is `u_slice3/ld_ready`
+  at a `u_ld_gate` copy's enable. The tree builder had put a tree of two
+  levels below each gate copy and delayed its register tree by about ten
+  buffers to meet its macro sinks' insertion delay. Run top_shallow builds
+  the tree with `-no_insertion_delay` and lets each copy drive its
+  registers as an `ICGx3`; its setup after the tree went from -104.1 to
+  -14.3 ps, and -69.2 ps at global route.
+- The top's registers still spread over about 70 ps at FF on the tree's
+  estimates of run top_shallow (gated registers late, free-running ones on
+  both sides of them), and input paths then meet hold and setup only
+  narrowly: on its global routes `axi_rdata` to `u_stage/r_seen_data`
+  misses hold by 44.9 ps at FF while the same paths are short of setup at
+  SS, and `axi_wready` to the W skid registers, which clock 58 ps early,
+  misses setup by 31.2 ps. The balance pass only adds delay, branch by
+  branch, and cannot pull late registers in or split a leaf whose
+  registers differ.
 - In run top_grid the port register `u_cmd/cmd_ready` arrived 85 ps late
   at FF because CTS placed its leaf buffer 17 to 20 um west of its sinks,
   beside a dummy load, at the end of a 115 um wire from the tree's centre.
@@ -223,9 +241,11 @@ last change before the freeze set the shift delay line's step
 (`STEP_CELLS` in `tbm_clock_ctrl`) to 22 cells, from the shift windows that
 the top's clock tree gave with the routed slice's views. From then on an RTL
 change needs a reason from a report, a review or a failing test, and its
-commit message names it. One change has been made since: inverting delay
+commit message names it. Two changes have been made since: inverting delay
 cells and a step of 18, for the lockup latch offset that sign-off reported
-in run top_grid.
+in run top_grid, and the W output and skid registers of `tbm_stage` loading
+through enables instead of clock gates, for the `axi_wready` setup miss at
+those gates' enables on run top_chains' global routes.
 
 ## Using the repository
 
