@@ -190,6 +190,15 @@ IR check found no M9 wire under the feed points. ``flow/igloo_tbm/after_pdn.tcl`
 now stops the flow when a bump misses an M8 or M9 strap of its net; on the
 old grid it reported all 162 bump and layer pairs.
 
+Where a slice grid's M7 strap ends a few nm inside an M8 strap, pdngen
+makes a via of one cut row with metal only as tall as the overlap. In run
+top_wenable the slices' M7 straps ended at 187.928 um, 24 nm into an M8
+strap from 187.904 um, and the via's 32 nm cuts reached 8 nm below the M8:
+16 V7.AUX.1 markers on the sampled windows. ``flow/igloo_tbm/pdn_vias.tcl``
+now removes every supply via whose cuts leave its metal on either layer; on
+run top_wenable's floorplan that was one via definition and 56 vias. The
+straps keep their other crossings. No top has been built with it yet.
+
 With the feed points on the straps, a probe of run top_shifthold computed
 the top's static drop for the first time: 5.87% on VDD and 7.05% on VSS at
 workload power, against 1.8%, worst in the middle of ``u_slice1`` and
@@ -204,6 +213,25 @@ Repair of slew, load, setup and hold on global-route parasitics runs in
 ``flow/igloo_tbm/after_global_route.tcl``, as in the slice. Without it, setup
 at SS went from -56.2 ps on the tree's estimates to -110.0 ps at sign-off
 (run top_ingress).
+
+On run top_shallow's global routes the resizer's hold repair stopped with
+914 end points short and inserted no buffer there, with or without the
+kit's delay cells (RSZ-0064). Most are input port paths, whose budgets count
+from a register near the mean arrival while the capture clock carries 5%
+of late derate on about 560 ps of insertion at FF: ``axi_rdata[84]`` to
+``u_stage/r_seen_data[84]`` had 111.7 ps of setup slack at SS and missed hold
+by 51.7 ps at FF. The delay cells take 2.9 times as long at SS as at FF
+(``HB4xp67``: 104 and 35.5 ps on one input path), a ``BUFx2`` in SLVT about
+twice (two of them on ``r_seen_data[91]``: +17 ps of hold, -34 ps of setup).
+``flow/igloo_tbm/hold_fix.tcl`` therefore follows the resizer's repair at the
+end of that hook: every end point still short of the hold margin gets a
+chain of SLVT ``BUFx2`` cells at its pin, as many as its shortfall needs
+(8 ps each at FF) and its setup slack less 10 ps allows (18 ps each at SS).
+In a session of its own on run top_shallow's global routes (placement
+estimates) it put 2,086 buffers on 878 of 880 short end points and took the
+worst hold slack from -45.9 to -11.5 ps, with setup unchanged at -31.2 ps;
+25 end points lacked the setup slack for all they needed. No top has been
+routed with it yet.
 
 The top routes on M2 to M7. Over each slice, M1 to M5 are blocked
 0.5 um inside its outline, so that the top's nets do not thread through

@@ -14,7 +14,7 @@ TOP_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(s
 # func ones, the func scan bound and the budget procedures; the shift constraints are hashed as well.
 TOP_SDC := constraints/igloo_tbm_flow.sdc constraints/igloo_tbm_func.sdc constraints/igloo_tbm_func_scan.sdc \
   constraints/igloo_tbm_shift.sdc /opt/signoff/sdc.tcl
-TOP_HOOKS := flow/igloo_tbm/config.mk $(addprefix flow/igloo_tbm/,floorplan.tcl post_floorplan.tcl pdn.tcl after_pdn.tcl after_global_place.tcl) \
+TOP_HOOKS := flow/igloo_tbm/config.mk $(addprefix flow/igloo_tbm/,floorplan.tcl post_floorplan.tcl pdn.tcl after_pdn.tcl pdn_vias.tcl after_global_place.tcl) \
   $(sort $(wildcard flow/common/*.tcl))
 TOP_SLICE_VIEWS ?= $(CURDIR)/$(BUILD)/flow/tbm_slice/abstract
 TOP_VIEWS := $(sort $(wildcard $(TOP_SLICE_VIEWS)/tbm_slice*.lef $(TOP_SLICE_VIEWS)/tbm_slice*.lib \
@@ -74,7 +74,7 @@ top-cts: top-place
 top-grt: top-cts
 	$(TOP_STAGE) $(TOP_STAMPS)/grt.hash $(TOP_RESULTS)/5_1_grt.odb \
 	  $(TOP_STAMPS)/cts.hash flow/igloo_tbm/backend.mk flow/igloo_tbm/before_grt.tcl \
-	  flow/igloo_tbm/after_global_route.tcl flow/igloo_tbm/lockups.tcl -- \
+	  flow/igloo_tbm/after_global_route.tcl flow/igloo_tbm/hold_fix.tcl flow/igloo_tbm/lockups.tcl -- \
 	  $(TOP_ORFS_ROUTE) do-grt
 
 top-route: top-grt

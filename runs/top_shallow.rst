@@ -73,4 +73,15 @@ to 610 ps on the tree's estimates, with the gated registers at the late end
 and free-running ones, such as those in ``u_stage``, on either side), which
 the balance pass, which only adds delay branch by branch, does not close.
 
+A hold repair run again on these global routes in a session of its own
+(``repair_timing -hold -hold_margin 10``, placement estimates) found 914
+end points short and inserted no buffer, with or without the kit's delay
+cells: it resized 22 cells and left hold at -33.3 ps (RSZ-0064). The
+repair adds a hold buffer only where setup keeps its slack. On the trial
+tree, ``axi_rdata[84]`` to ``u_stage/r_seen_data[84]`` had 111.7 ps of setup
+slack at SS and missed hold by 51.7 ps at FF, and the kit's cells take 2.5
+(``BUFx2``) to 2.9 (``HB4xp67``) times as long at SS as at FF, so a delay
+that mends hold costs about 130 to 150 ps of setup. That this holds for
+each of the 914 end points was not traced.
+
 Detailed routing started from these global routes.

@@ -40,6 +40,15 @@ for {set round 1} {$round <= 2} {incr round} {
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_round.rpt
 }
+# Hold on the final global routes, by SLVT buffer chains where the resizer left end points short
+# (hold_fix.tcl)
+source [file join $::env(TOP_ROOT) flow igloo_tbm hold_fix.tcl]
+estimate_parasitics -global_routing
+global_route -start_incremental
+fix_hold_with_buffers $::env(HOLD_SLACK_MARGIN) $::env(TOP_HOLD_FIX_SETUP_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold_chains.rpt
+
 check_placement -verbose
 estimate_parasitics -global_routing
 report_tns

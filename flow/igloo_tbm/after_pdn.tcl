@@ -35,3 +35,6 @@ if {$missed} {
   utl::error FLW 944 "$missed bump and layer pairs without a strap of their net"
 }
 utl::info FLW 945 "[llength $::bumps] bumps, each on an M8 and an M9 strap of its net"
+
+source [file join $::env(TOP_ROOT) flow igloo_tbm pdn_vias.tcl]
+remove_open_cut_vias

@@ -25,6 +25,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 export TOP_FLOW_SDC = $(TOP_ROOT)/constraints/igloo_tbm_flow.sdc
 export TOP_SETUP_MARGIN = 20
 export HOLD_SLACK_MARGIN = 10
+# Setup slack, in ps, that the hold chains after global routing leave each end point (hold_fix.tcl)
+export TOP_HOLD_FIX_SETUP_MARGIN = 10
 # Slew and load margin of the repairs after the tree and global routing, in percent, as the slice's
 export TOP_SLEW_MARGIN = 30
 # Hold repair in shift (shift_hold.tcl) keeps more in hand than in func, since its misses grew from

@@ -1,0 +1,63 @@
+# Hold repair with SLVT buffers where the resizer's own repair stops
+#
+# On run top_shallow's global routes repair_timing -hold inserted no buffer on 914 short end points
+# (RSZ-0064), mostly input port paths such as axi_rdata to u_stage/r_seen_data, which have about
+# 100 ps of setup slack at SS and miss hold by about 30 ps at FF. The kit's delay cells take 2.9
+# times as long at SS as at FF; a BUFx2 in SLVT takes about twice as long (two of them on
+# r_seen_data[91]: +17 ps of hold at FF for 34 ps of setup at SS, on the tree's estimates). Each end
+# point still short of hold_margin at the fast corner gets a chain of such buffers at its pin, as
+# many as its hold shortfall needs and its setup slack, less setup_margin, allows, by the step
+# estimates below. The buffers are named holdN, as the resizer names its own, so that the cell
+# share check counts them as hold buffers. Returns the number of buffers.
+proc fix_hold_with_buffers {hold_margin setup_margin {limit 5000}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master BUFx2_ASAP7_75t_SL
+  set gain_fast 8.0
+  set cost_slow 18.0
+  set inserted 0
+  set mended 0
+  set short 0
+  # The paths' objects do not outlive the next timing query, so the end points are read out first,
+  # and their setup slack after.
+  set found {}
+  foreach path [find_timing_paths -path_delay min -group_path_count $limit -endpoint_path_count 1 \
+    -slack_max [expr {$hold_margin - 0.5}]] {
+    lappend found [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  set ends {}
+  foreach end $found {
+    lassign $end pin_name hold
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin]} {
+      lappend ends [list $pin_name $hold [get_property $pin slack_max]]
+    }
+  }
+  foreach end $ends {
+    lassign $end pin_name hold setup
+    set pin [get_pins $pin_name]
+    set need [expr {int(ceil(($hold_margin - $hold) / $gain_fast))}]
+    set room [expr {int(floor(($setup - $setup_margin) / $cost_slow))}]
+    set count [expr {min($need, $room)}]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {$count < $need} {
+      incr short
+    }
+    if {$count <= 0} {
+      continue
+    }
+    set location [lmap value [$inst getLocation] {expr {$value / double($dbu)}}]
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -load_pins $pin -buffer_cell $master -location $location \
+        -buffer_name hold -net_name hold_chain_net
+    }
+    incr inserted $count
+    incr mended
+  }
+  utl::info FLW 968 [format "hold chains: %d buffers on %d of %d end points short of %.0f ps; %d lacked the setup slack for all they needed" \
+    $inserted $mended [llength $ends] $hold_margin $short]
+  return $inserted
+}
