@@ -56,8 +56,9 @@ TOP_ORFS_BACKEND = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # Pin access and detailed routing take most of the top's time and scale with threads, so these
 # stages run at a fixed thread count, whatever NUM_CORES the caller passes (a run repeats exactly
 # only at one thread count). Detailed routing of the top peaked at 25.9 GB at 12 threads, and at
-# 46.4 GiB of the machine's 47 at 14 threads in run top_grid, so it now takes 10.
-TOP_ROUTE_THREADS := 10
+# 46.4 GiB of the machine's 47 at 14 threads in run top_grid. At 10 threads it peaked at 35.7 GB in
+# run top_wenable and at 46.9 GB in run top_shallow, so it now takes 8.
+TOP_ROUTE_THREADS := 8
 TOP_ORFS_ROUTE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/igloo_tbm/backend.mk WORK_HOME=$(TOP_WORK) TOP_DESIGN=$(abspath $(TOP_DESIGN)) \
   SLICE_VIEWS=$(TOP_SLICE_VIEWS) NUM_CORES=$(TOP_ROUTE_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)"
