@@ -34,17 +34,27 @@ set_global_routing_layer_adjustment M6 0.15
 # Placement estimates time the top's clock nets slow. In run top_chains the slices' offsets from
 # their port registers fell by about 28 ps at SS and 29 ps at FF from the tree's estimates to the
 # global routes, and in run top_grid by 56 and 46 ps more from the global routes to extraction. The
-# chains are therefore sized here for offsets that much above the slices' insertion delays. Chains
-# resized after global routing broke the parasitics state (EST-0104) in repair.
+# chains were therefore sized here for offsets 84 ps (SS) and 75 ps (FF) above the slices' insertion
+# delays, and run top_wenable's slices still came out 47 to 76 ps late at SS. On run top_shallow's
+# tree the offsets fell from these estimates to extraction by 148.5, 154.7, 169.9 and 198.5 ps at SS
+# and 95.7, 99.2, 106.7 and 124.4 ps at FF for u_slice0 to u_slice3 (own check port registers:
+# the slices 58 to 115 ps late at SS, 17 to 65 ps at FF), the more the further east, so each slice
+# now has its own allowance, from that run. Chains resized after global routing broke the parasitics
+# state (EST-0104) in repair.
 source [file join $::env(TOP_ROOT) flow igloo_tbm clock_offsets.tcl]
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 set ::chain_pass 10
 source [file join $::env(TOP_ROOT) flow igloo_tbm slice_chains.tcl]
-set ::route_allowance {slow 84.0 fast 75.0}
+set ::route_allowance {
+  0 {slow 148.5 fast 95.7}
+  1 {slow 154.7 fast 99.2}
+  2 {slow 169.9 fast 106.7}
+  3 {slow 198.5 fast 124.4}
+}
 rename slice_insertion_ps slice_insertion_extracted_ps
 proc slice_insertion_ps {corner} {
-  return [expr {[slice_insertion_extracted_ps $corner] + [dict get $::route_allowance $corner]}]
+  return [expr {[slice_insertion_extracted_ps $corner] + [dict get $::route_allowance $::chain_slice $corner]}]
 }
 estimate_parasitics -placement
 balance_slice_clocks

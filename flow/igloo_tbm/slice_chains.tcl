@@ -96,6 +96,8 @@ proc balance_slice_clocks {{calibrate 0}} {
   }
   estimate_parasitics -placement
   foreach slice {0 1 2 3} {
+    # for a caller whose insertion delay differs by slice (before_grt.tcl)
+    set ::chain_slice $slice
     set pin [get_pins u_slice$slice/clk]
     set correction {slow 0.0 fast 0.0}
     if {$calibrate} {
