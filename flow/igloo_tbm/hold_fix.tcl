@@ -9,10 +9,30 @@
 # many as its hold shortfall needs and its setup slack, less setup_margin, allows, by the step
 # estimates below. The buffers are named holdN, as the resizer names its own, so that the cell
 # share check counts them as hold buffers. Returns the number of buffers.
-proc fix_hold_with_buffers {hold_margin setup_margin {limit 5000}} {
+# The specification keeps hold buffers under 10% of each level's cell area, and those on run
+# top_shallow's global routes would have taken the top from 7.3% to about 10.8%, so the chains stop
+# where hold buffers would reach `share` percent of the cell area; the worst end points come first.
+proc fix_hold_with_buffers {hold_margin setup_margin {share 9.5} {limit 5000}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set master BUFx2_ASAP7_75t_SL
+  set square [expr {double($dbu) ** 2}]
+  set cell_area 0.0
+  set hold_area 0.0
+  foreach inst [$block getInsts] {
+    set cell [$inst getMaster]
+    if {[$cell isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$cell getName]]} {
+      continue
+    }
+    set area [expr {[$cell getWidth] * [$cell getHeight] / $square}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[regexp {^hold\d+$} [$inst getName]]} {
+      set hold_area [expr {$hold_area + $area}]
+    }
+  }
+  set db_master [[ord::get_db] findMaster $master]
+  set buffer_area [expr {[$db_master getWidth] * [$db_master getHeight] / $square}]
+  set budget [expr {int(floor(($share / 100.0 * $cell_area - $hold_area) / ((1.0 - $share / 100.0) * $buffer_area)))}]
   set gain_fast 8.0
   set cost_slow 18.0
   set inserted 0
@@ -43,6 +63,7 @@ proc fix_hold_with_buffers {hold_margin setup_margin {limit 5000}} {
     if {[[$inst getMaster] isBlock]} {
       continue
     }
+    set count [expr {min($count, $budget - $inserted)}]
     if {$count < $need} {
       incr short
     }
@@ -57,7 +78,7 @@ proc fix_hold_with_buffers {hold_margin setup_margin {limit 5000}} {
     incr inserted $count
     incr mended
   }
-  utl::info FLW 968 [format "hold chains: %d buffers on %d of %d end points short of %.0f ps; %d lacked the setup slack for all they needed" \
-    $inserted $mended [llength $ends] $hold_margin $short]
+  utl::info FLW 968 [format "hold chains: %d buffers (budget %d, hold buffers to %.1f%% of cell area) on %d of %d end points short of %.0f ps; %d lacked the setup slack or budget for all they needed" \
+    $inserted $budget $share $mended [llength $ends] $hold_margin $short]
   return $inserted
 }
