@@ -230,8 +230,13 @@ chain of SLVT ``BUFx2`` cells at its pin, as many as its shortfall needs
 In a session of its own on run top_shallow's global routes (placement
 estimates) it put 2,086 buffers on 878 of 880 short end points and took the
 worst hold slack from -45.9 to -11.5 ps, with setup unchanged at -31.2 ps;
-25 end points lacked the setup slack for all they needed. No top has been
-routed with it yet.
+25 end points lacked the setup slack for all they needed. Those 2,086
+buffers would have taken the top's hold buffers from 7.3% to about 10.8%
+of its cell area, over the specification's 10%, so the chains stop where
+hold buffers would reach 9.5%, the worst end points first. With a 9.0%
+budget the same trial placed 1,178 buffers on the worst 301 end points,
+with the worst hold slack again -11.5 ps and 599 end points still short.
+No top has been routed with it yet.
 
 The top routes on M2 to M7. Over each slice, M1 to M5 are blocked
 0.5 um inside its outline, so that the top's nets do not thread through
