@@ -42,7 +42,9 @@ estimate_parasitics -placement
 # registers, so the gate's clock pin ran 92 ps at SS ahead of its registers on the global routes of
 # run top_wenable. The quad valid inputs reach the entry gates' enables with the 410 ps input budget
 # gone, and missed their setup by 46.7 ps there. Each copy now drives its registers itself, as a
-# stronger gate: the balance below then moves the gate's clock pin, not its registers, later.
+# stronger gate: the balance below then moves the gate's clock pin, not its registers, later. As
+# ICGx3 (run top_shallow) 26 register clock pins came out over the 60 ps clock slew limit at TT,
+# up to 66.7 ps, so the copies are ICGx4.
 proc collapse_gate_trees {master_name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
@@ -99,7 +101,7 @@ proc collapse_gate_trees {master_name} {
   }
   utl::info FLW 966 "$gates clock gates drive their registers as $master_name, $removed tree buffers below them removed"
 }
-collapse_gate_trees ICGx3_ASAP7_75t_R
+collapse_gate_trees ICGx4_ASAP7_75t_R
 estimate_parasitics -placement
 
 # Core tree balance
