@@ -30,7 +30,9 @@ sinks, the balance pass below padded the rest to match, and the registers
 came out at 936 ps at SS. With 5% of derate on each side, each port path
 pays about a tenth of that. The tree is now built with
 ``-no_insertion_delay`` (``CTS_ARGS``), and after it each gate copy drives
-its 16 to 24 registers itself as an ``ICGx3``, its tree buffers removed, so
+its 16 to 24 registers itself as an ``ICGx3`` (``ICGx4`` since run top_shallow
+put 26 register clock pins over the 60 ps clock slew limit at TT, up to
+66.7 ps), its tree buffers removed, so
 that the balance pass moves the gate's clock pin, not its registers,
 later. On the tree's estimates the balance target fell from 999.3 to
 812.2 ps at SS (690.2 to 549.8 ps at FF), and the worst setup slack after

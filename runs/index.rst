@@ -240,11 +240,11 @@ cell area. Each run has its record beside this page.
      - Top level, fifth build: W registers on enables
    * - top_shallow
      - top
-     - tree without macro insertion delay, gates driving their registers, slice pins with their whole wires
-     - -69.2 (global route)
-     - -4,000 (global route)
-     - -53.7 (global route)
+     - tree without macro insertion delay, gates driving their registers, slice pins with their whole wires; routed to GDS and signed off (SIGNOFF FAIL, 24 passed, routing failed on a stale pending row)
+     - -124.3 (sign-off)
+     - -21,500 (sign-off)
+     - -53.5 (SS), -45.8 (FF)
      - 0
-     - not yet routed
-     - not yet
+     - none in routing; 16 V7.AUX.1
+     - 4,704.5
      - Top level, sixth build: a shallower clock tree, gates driving their registers

@@ -84,4 +84,104 @@ slack at SS and missed hold by 51.7 ps at FF, and the kit's cells take 2.5
 that mends hold costs about 130 to 150 ps of setup. That this holds for
 each of the 914 end points was not traced.
 
-Detailed routing started from these global routes.
+Routed and signed off
+---------------------
+
+``make top-final`` continued from these global routes. Detailed routing
+took 1 h 47 min at 10 threads and ended with **no violation**; its peak
+memory was 46.9 GB of the machine's 47, against 35.7 GB in run top_wenable,
+so the top now routes at 8 threads. No end-of-line marker is left at the
+slices' ``scan_out`` pins.
+
+.. image:: img/top_shallow_final.png
+
+``signoff run signoff/igloo_tbm.toml -j 8 --record``: **SIGNOFF FAIL**, 24
+passed; failed: routing; open: drc, slack, clocks, electrical. Routing
+failed only on its pending row, which no longer had a miss under it; the
+row is removed, and ``--only routing`` run again afterwards (see below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - top_wenable
+     - this run
+   * - setup, func SS
+     - -134.6 ps (546 end points, -13.59 ns)
+     - -124.3 ps (522 end points, -21.5 ns); ``u_slice3/ld_ready`` to a
+       ``u_stage/u_ld_gate`` copy's enable
+   * - hold, func SS / TT / FF
+     - -65.5 / -58.8 / -69.0 ps (842 at FF)
+     - -53.5 / -43.4 / -45.8 ps (684 at FF), ``axi_rid[0]`` to
+       ``u_stage/r_beat_slot[0]``
+   * - hold, shift SS / TT / FF
+     - -77.1 / -34.1 / -45.6 ps
+     - -69.4 / -33.6 / -26.2 ps
+   * - port register skew, func SS / TT / FF (at most 45.45)
+     - 60.4 / 50.1 / 53.9 ps
+     - 86.3 / 66.5 / 55.2 ps (17 of 2,583 over at SS;
+       ``u_stage/w_skid_data[27]`` early)
+   * - clock slew, TT (at most 60)
+     - 84.0 ps, 1 pin (``scan_lockup_7``)
+     - 66.7 ps, 26 register pins behind ``ICGx3`` gate copies
+   * - data slew, SS (at most 0.32 ns)
+     - 8 pins, worst 0.371 ns
+     - 8 pins, worst ``u_cmd/_334_/Y`` 0.392 ns
+   * - routing
+     - 14 ``Lef58EolKeepOut``
+     - none
+   * - drc (212 of 1,058 windows)
+     - 16 V7.AUX.1
+     - 16 V7.AUX.1, the same vias
+   * - crossings, levels
+     - failed (stale entry, old slice report)
+     - pass
+   * - IR, func (at most 1.8%)
+     - 1.165% / 1.773%
+     - 1.165% / 1.771%
+   * - power, func
+     - 419.4 mW
+     - 416.0 mW
+   * - top cell area
+     - 5,051.6 um2
+     - 4,704.5 um2
+
+bench, coverage, mutants, gatesim, lvs, equiv, power and IR pass.
+
+Own checks (``make -k checks``)
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing, func
+     - FAIL: setup -109.7 ps at SS (TNS -39.56 ns), hold -33.5 ps at SS,
+       -52.0 ps at FF; setup at FF +113.9 ps
+   * - flat timing, shift
+     - FAIL: hold -69.4 ps at SS, -21.9 ps at FF
+   * - port registers, func
+     - FAIL: the slices' port registers +58.1, +74.3, +76.1 and +114.5 ps
+       after the top's next to them at SS, +16.6 to +65.3 ps at FF. The top's
+       port registers came out at 733 to 744 ps at SS against about 873 ps on
+       the estimates before global routing: the offsets fell by 148.5 to
+       198.5 ps at SS and 95.7 to 124.4 ps at FF, twice the allowance.
+   * - port registers, shift
+     - FAIL: ``scan_in[10]``'s first flop +33.5 ps at SS, +36.2 ps at FF
+   * - shift windows
+     - PASS: smallest gap 402.2 ps at FF (u_slice2 to u_slice3), u_slice3 to
+       the top 448.1 ps at FF, 981.4 ps at SS
+   * - cell shares
+     - PASS: top 29,843 cells, 9.4% utilization, SLVT 23.7%, hold buffers
+       7.34%; chip SLVT 24.8%, hold buffers 7.45%
+   * - scan chains
+     - PASS
+
+Shift simulation of all 12 chains on the final netlists: all pass at SS and
+FF, ``scan_out`` 10.008 ns (SS) and 5.976 ns (FF) after its edge.
+
+What follows from this run, in the flow since (not yet built): an
+allowance per slice for the chains, measured here; ``ICGx4`` gate copies for
+the clock slew; removal of the sliver V7 vias; and hold chains after global
+routing.

@@ -18,21 +18,20 @@ staggered shift clocks.
 route (run slice_vias, with the bank grid's M4 via pads trimmed for the
 top's DRC) gave **SIGNOFF PASS, 27 passed**, with setup +5.1 ps at SS, hold
 +7.8 ps at FF, register clock slew at most 52.6 ps and static IR 0.509%.
-The top's last sign-off is that of its fifth build (run top_wenable):
-SIGNOFF FAIL with 22 passed. IR (1.773%), power, LVS, equivalence and the
-gate simulation pass, and the M4.W.3 and M7.W.2 markers of run top_grid are
-gone. Crossings failed on an entry for a ring flop that ended a scan segment
-in earlier builds and no longer does (removed since), and levels on the
-slice's report, which predated a top RTL change (the slice is signed off
-again: SIGNOFF PASS, 27 passed). Routing (14 end-of-line markers at the
-slices' `scan_out` pins), DRC (16 V7.AUX.1), slack (setup -134.6 ps at SS
-at a clock gate's enable, hold -69.0 ps at FF on AXI inputs), clocks and
-electrical stay open under signoff/pending. Its shift simulation passes all
-12 chains at SS and FF on the final netlists. A sixth build (run
-top_shallow), with a shallower clock tree, clock gates that drive their
-registers and slice pins that carry their whole wire, reached global route
-at setup -69.2 ps and hold -53.7 ps with no overflow, and is in detailed
-routing. The RTL is frozen, with two changes since, listed in
+The top's last sign-off is that of its sixth build (run top_shallow, with
+a shallower clock tree, clock gates that drive their registers and slice
+pins that carry their whole wire): SIGNOFF FAIL with 24 passed. Detailed
+routing left no violation, and routing failed only on its pending row,
+which had no miss left under it (the row is removed). IR (1.771%), power,
+LVS, equivalence, crossings, levels and the gate simulation pass. DRC
+(16 V7.AUX.1), slack (setup -124.3 ps at SS at a clock gate's enable, hold
+-45.8 ps at FF on AXI inputs), clocks (port register skew, clock slew
+behind the gate copies) and electrical stay open under signoff/pending, and
+the own checks fail on flat timing and port registers. Its shift
+simulation passes all 12 chains at SS and FF on the final netlists. The
+flow has since taken a per-slice allowance for the slice clock chains,
+stronger gate copies, removal of the sliver V7 vias and hold chains after
+global routing; a seventh build with them has not finished. The RTL is frozen, with two changes since, listed in
 runs/rtl_freeze.rst.
 
 ## Targets and results
@@ -49,19 +48,19 @@ runs/rtl_freeze.rst.
 | slice routed timing, func | 0 at sign-off | setup +5.1 ps at SS, hold +7.8 ps at FF (run slice_vias) | runs/slice_vias.rst |
 | top placed timing, func, SS | as above | -2.07 ps (ideal clocks, routed slice views) | runs/top_final.rst |
 | top after its clock tree, SS setup and FF hold | 0 at sign-off | -65.1 ps and -65.6 ps after repair (placement parasitics); at global route after repair -50.6 ps and -81.6 ps, no overflow | runs/top_shifthold.rst |
-| top routed, sign-off slack | 0 | run top_wenable: setup -134.6 ps at SS, hold -69.0 ps func FF, -77.1 ps shift SS; 14 M4 routing violations | runs/top_wenable.rst |
-| SLVT share of cells | at most 32% | slice 25.0%, top 22.8%, chip 24.7% (routed, run top_wenable) | own check cell shares |
+| top routed, sign-off slack | 0 | run top_shallow: setup -124.3 ps at SS, hold -45.8 ps func FF, -69.4 ps shift SS; no routing violation | runs/top_shallow.rst |
+| SLVT share of cells | at most 32% | slice 25.0%, top 23.7%, chip 24.8% (routed, run top_shallow) | own check cell shares |
 | scan chains | 12, at most 2,400 flops, balanced within 2% | longest 2,288, spread 0.22%, 12 DLLx1 lockups at each level, chains traced through both levels | own check scan chains (slice 6_final, top tree of run top_shifthold) |
 | slice cells | planned 27,000 | 35,001 synthesized, 37,546 routed (not padded) | runs/slice_route3.rst |
 | top cells | planned 15,000 | 23,075 placed (not padded) | runs/top_final.rst |
-| hold buffers | under 10% of cell area | slice 7.47% (run slice_vias); top 6.65% (run top_wenable, 3,294 cells); chip 7.31% | own check cell shares |
-| shift arrival windows | at least 300 ps apart, SS and FF | routed top of run top_wenable: smallest gap 406.1 ps at FF (u_slice2 to u_slice3), u_slice3 to top 445.2 ps at FF, 953.3 ps at SS (pass) | own check shift windows, runs/top_wenable.rst |
-| port registers | within 30 ps of their mean | routed top of run top_wenable: slice boundary +47.4 to +75.7 ps at SS (miss), +6.0 to +28.1 ps at FF | own check port registers |
-| flat timing, chip | 0 at sign-off | routed top of run top_wenable, extracted: func SS setup -155.0 ps, hold -16.1 ps; func FF hold -47.8 ps; shift SS hold -77.1 ps, FF -38.2 ps (miss) | own check flat timing |
-| 12-chain shift simulation | every chain passes | final netlists of run top_wenable and run slice_vias, 10.4 ns strobe: all 12 pass at SS and FF (2,596 cycles; scan_out 10.008 and 5.976 ns after its edge; the clock trees get no delay in the simulation) | doc/gate_simulation.rst, runs/top_wenable.rst |
+| hold buffers | under 10% of cell area | slice 7.47% (run slice_vias); top 7.34% (run top_shallow, 3,384 cells); chip 7.45% | own check cell shares |
+| shift arrival windows | at least 300 ps apart, SS and FF | routed top of run top_shallow: smallest gap 402.2 ps at FF (u_slice2 to u_slice3), u_slice3 to top 448.1 ps at FF, 981.4 ps at SS (pass) | own check shift windows, runs/top_shallow.rst |
+| port registers | within 30 ps of their mean | routed top of run top_shallow: slice boundary +58.1 to +114.5 ps at SS, +16.6 to +65.3 ps at FF (miss) | own check port registers |
+| flat timing, chip | 0 at sign-off | routed top of run top_shallow, extracted: func SS setup -109.7 ps, hold -33.5 ps; func FF hold -52.0 ps; shift SS hold -69.4 ps, FF -21.9 ps (miss) | own check flat timing |
+| 12-chain shift simulation | every chain passes | final netlists of runs top_wenable and top_shallow with slice_vias, 10.4 ns strobe: all 12 pass at SS and FF (2,596 cycles; scan_out 10.008 and 5.976 ns after its edge; the clock trees get no delay in the simulation) | doc/gate_simulation.rst, runs/top_shallow.rst |
 | four-state reset simulation | no control output unknown after reset | 13 of 13 known from the third core edge | doc/gate_simulation.rst |
 | static IR drop | 1.8% top, 0.6% slice, at workload and shift power | slice 0.509% at workload power (89.9 mW), 0.104% at shift power (run slice_vias); top 1.165% VDD, 1.773% VSS at workload power (419.4 mW), 1.164% / 1.745% in the shift variant (377.1 mW) (run top_wenable) | runs/slice_vias.rst, runs/top_wenable.rst |
-| sign-off, both levels, both modes | SIGNOFF PASS | slice: SIGNOFF PASS, 27 passed (run slice_vias); top (run top_wenable): SIGNOFF FAIL, 22 passed, failed crossings and levels, open routing, drc, slack, clocks, electrical | runs/slice_vias.rst, runs/top_wenable.rst |
+| sign-off, both levels, both modes | SIGNOFF PASS | slice: SIGNOFF PASS, 27 passed (run slice_vias); top (run top_shallow): SIGNOFF FAIL, 24 passed, failed routing (a stale pending row only), open drc, slack, clocks, electrical | runs/slice_vias.rst, runs/top_shallow.rst |
 
 The slice and top cell counts are above the plan's estimates, and the
 outlines follow them: the slice is 90.8 x 136.1 um and the top 456 x 228 um
@@ -174,16 +173,18 @@ instead of 82 x 124 and 420 x 210. The top's flops were cut from 7,139 to
   149.7 ps at FF. The chains are sized before global routing with an
   allowance of 84 ps at SS and 75 ps at FF, but in run top_wenable the
   offsets fell by about 133 ps at SS and 80 to 100 ps at FF from those
-  estimates to extraction. An allowance from one run does not carry to the
-  next; sizing the chains on the routed database, by a scripted ECO on
-  extracted parasitics, has not been written.
+  estimates to extraction, and in run top_shallow, with its shallower tree,
+  by 148.5 to 198.5 ps at SS and 95.7 to 124.4 ps at FF, which left the
+  slices 58 to 115 ps late at SS and 17 to 65 ps at FF. The flow now takes
+  an allowance per slice from run top_shallow; an allowance from one run
+  may not carry to the next, and sizing the chains on the routed database,
+  by a scripted ECO on extracted parasitics, has not been written.
 - The end-of-line markers at the slices' `scan_out` pins (18 in run
   top_grid, 14 in run top_wenable) came from the abstract: it joined to
   each pin only the part of the slice's own M4 wire inside a 0.6 um window
   and left the rest of that wire an obstruction abutting the pin's end.
-  The abstract now joins the whole wire (run top_shallow; the pin at
-  y = 6.144 um ends at x = 90.025 um instead of 90.078 um). Whether the
-  markers are gone is known only once that build is routed.
+  The abstract now joins the whole wire, and run top_shallow routed with no
+  violation.
 - The top's clock gates clocked ahead of the registers' mean, from which
   the input budgets count: the W skid gates' clock pins by 234 ps on run
   top_chains' global routes, the quad ingress gates by about 250 ps in run
