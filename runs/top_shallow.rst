@@ -98,7 +98,7 @@ slices' ``scan_out`` pins.
 ``signoff run signoff/igloo_tbm.toml -j 8 --record``: **SIGNOFF FAIL**, 24
 passed; failed: routing; open: drc, slack, clocks, electrical. Routing
 failed only on its pending row, which no longer had a miss under it; the
-row is removed, and ``--only routing`` run again afterwards (see below).
+row is removed, and ``signoff run --only routing`` then passed (1 of 1).
 
 .. list-table::
    :header-rows: 1
@@ -146,7 +146,19 @@ row is removed, and ``--only routing`` run again afterwards (see below).
      - 5,051.6 um2
      - 4,704.5 um2
 
-bench, coverage, mutants, gatesim, lvs, equiv, power and IR pass.
+bench, coverage, mutants, gatesim, lvs, equiv, power and IR pass. In the
+shift variant (``-D power=shift --only power,ir``, 374.9 mW) IR is 1.164% on
+VDD and 1.744% on VSS.
+
+The worst setup path, read from sign-off's SS report: ``u_slice3``'s clock
+pin arrives at 654.7 ps, its ``ld_ready`` leaves 541.4 ps later, and 425 ps
+of ``u_stage`` logic and wire buffers bring it to the enable of a
+``u_ld_gate`` copy, whose clock pin arrives at 644.8 ps (early) against a
+register mean of 739.5 ps. The slice's clock comes late by its chain, which
+the port register check shows too (``u_slice3`` +114.5 ps at SS), and the
+gate's clock pin leads its registers. ``u_slice3``'s clock mux (``AO22x2``)
+drives its long wire itself, 136.8 ps at 151.7 ps of slew, as the core mux
+did before it got a ``BUFx24``.
 
 Own checks (``make -k checks``)
 -------------------------------

@@ -59,7 +59,7 @@ runs/rtl_freeze.rst.
 | flat timing, chip | 0 at sign-off | routed top of run top_shallow, extracted: func SS setup -109.7 ps, hold -33.5 ps; func FF hold -52.0 ps; shift SS hold -69.4 ps, FF -21.9 ps (miss) | own check flat timing |
 | 12-chain shift simulation | every chain passes | final netlists of runs top_wenable and top_shallow with slice_vias, 10.4 ns strobe: all 12 pass at SS and FF (2,596 cycles; scan_out 10.008 and 5.976 ns after its edge; the clock trees get no delay in the simulation) | doc/gate_simulation.rst, runs/top_shallow.rst |
 | four-state reset simulation | no control output unknown after reset | 13 of 13 known from the third core edge | doc/gate_simulation.rst |
-| static IR drop | 1.8% top, 0.6% slice, at workload and shift power | slice 0.509% at workload power (89.9 mW), 0.104% at shift power (run slice_vias); top 1.165% VDD, 1.773% VSS at workload power (419.4 mW), 1.164% / 1.745% in the shift variant (377.1 mW) (run top_wenable) | runs/slice_vias.rst, runs/top_wenable.rst |
+| static IR drop | 1.8% top, 0.6% slice, at workload and shift power | slice 0.509% at workload power (89.9 mW), 0.104% at shift power (run slice_vias); top 1.165% VDD, 1.771% VSS at workload power (416.0 mW), 1.164% / 1.744% in the shift variant (374.9 mW) (run top_shallow) | runs/slice_vias.rst, runs/top_shallow.rst |
 | sign-off, both levels, both modes | SIGNOFF PASS | slice: SIGNOFF PASS, 27 passed (run slice_vias); top (run top_shallow): SIGNOFF FAIL, 24 passed, failed routing (a stale pending row only), open drc, slack, clocks, electrical | runs/slice_vias.rst, runs/top_shallow.rst |
 
 The slice and top cell counts are above the plan's estimates, and the
