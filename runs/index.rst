@@ -248,3 +248,13 @@ cell area. Each run has its record beside this page.
      - none in routing; 16 V7.AUX.1
      - 4,704.5
      - Top level, sixth build: a shallower clock tree, gates driving their registers
+   * - top_holdchains
+     - top
+     - top_shallow with per-slice chain allowances, ICGx4 gate copies, sliver V7 vias removed and hold chains; to global route
+     - -52.7 (global route)
+     - -440 (global route)
+     - -50.9 (global route)
+     - 0
+     - not yet routed
+     - not yet
+     - Top level, seventh build to global route: slice allowances, hold chains

@@ -31,7 +31,9 @@ the own checks fail on flat timing and port registers. Its shift
 simulation passes all 12 chains at SS and FF on the final netlists. The
 flow has since taken a per-slice allowance for the slice clock chains,
 stronger gate copies, removal of the sliver V7 vias and hold chains after
-global routing; a seventh build with them has not finished. The RTL is frozen, with two changes since, listed in
+global routing; a seventh build with them (run top_holdchains) reached
+global route at setup -52.7 ps and hold -50.9 ps with no overflow, and has
+not been routed. The RTL is frozen, with two changes since, listed in
 runs/rtl_freeze.rst.
 
 ## Targets and results
