@@ -45,7 +45,11 @@ starts each tree at the centre of its sinks, so the muxes drove a long wire
 themselves: 321 ps of slew and 160 ps of delay at SS on the core clock, and
 the first buffer on that wire took another 110 ps (run top_final). A
 ``BUFx24`` beside each of the two muxes drives that wire after the tree is
-built, ahead of every other clock edit.
+built, ahead of every other clock edit. The four slice muxes drove their
+wires themselves too: ``u_mux_slice3`` took 136.8 ps at 151.7 ps of slew at
+SS in run top_shallow's sign-off, and in run top_holdchains ``u_slice3``'s
+chain came out empty and its clock pin still 75 ps later than its
+allowance asked. They get the same ``BUFx24`` since.
 
 The tree builder clusters the registers behind one gate by its own
 topology, and it left single registers and gates on a leaf 40 to 130 um

@@ -197,6 +197,17 @@ instead of 82 x 124 and 420 x 210. The top's flops were cut from 7,139 to
   the tree with `-no_insertion_delay` and lets each copy drive its
   registers as an `ICGx3`; its setup after the tree went from -104.1 to
   -14.3 ps, and -69.2 ps at global route.
+- The worst setup path of run top_shallow's sign-off runs from
+  `u_slice3`'s `ld_ready` (541 ps after the slice's clock pin) through
+  425 ps of `u_stage` logic to the enable of a `u_ld_gate` copy, whose
+  clock pin leads the register mean by about 95 ps at SS, with the slice's
+  clock 114.5 ps late. The per-slice chain allowance and the slice mux
+  drivers address the late slice clock; the gate's lead and the logic depth
+  have not been worked on.
+- Hold chains after global routing are bound by the specification's
+  hold-buffer share: in run top_holdchains 1,465 buffers brought the top's
+  hold buffers to 9.5% of its cell area and covered 372 of 1,383 short end
+  points, and the worst hold slack stayed at -50.9 ps.
 - The top's registers still spread over about 70 ps at FF on the tree's
   estimates of run top_shallow (gated registers late, free-running ones on
   both sides of them), and input paths then meet hold and setup only
