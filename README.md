@@ -283,8 +283,10 @@ the project's own checks below cover what the command does not measure.
 | `make shift-sim`, `make reset-sim` | the 12-chain shift simulation on the netlists and the four-state reset simulation, with `-bad` targets (doc/gate_simulation.rst) |
 | `make check-floorplan` | holds the placed slice to the floorplan and scan targets |
 
-A stage reruns when the content of its inputs changes. `build/` may be a
-link to a cache folder; it is never committed. Hand-off views are written
+A stage reruns when the content of its inputs changes; the checkout's own
+path is left out of the top's stage stamps, so a build folder kept from a
+checkout at another path is reused. `build/` may be a link to a cache
+folder; it is never committed. Hand-off views are written
 under build/flow: the slice's abstract (LEF and Liberty per corner) and GDS,
 the top's GDS, and each level's scan-inserted netlist (`6_final.v`) with its
 chain order (`scan_chains.txt`).
