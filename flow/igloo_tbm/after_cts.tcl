@@ -19,11 +19,8 @@ set dbu [$block getDbUnitsPerMicron]
 # The tree builder starts each tree at the centre of its sinks, so the core and ring clock muxes
 # (AO22x2) drove a long wire themselves: on the core clock 321 ps of slew and 160 ps of delay at SS
 # (run top_final), and the first buffer on that wire took another 110 ps. A BUFx24 beside each of
-# the two muxes now drives that wire. The slices' muxes drove their wires themselves as well:
-# u_mux_slice3 took 136.8 ps at 151.7 ps of slew at SS in run top_shallow's sign-off, and
-# u_slice3's chain came out empty and still 75 ps later than its allowance in run top_holdchains,
-# so they get one too.
-foreach mux {u_mux_core u_mux_ring u_mux_slice0 u_mux_slice1 u_mux_slice2 u_mux_slice3} {
+# the two muxes now drives that wire.
+foreach mux {u_mux_core u_mux_ring} {
   set pin [get_pins u_clock_ctrl/$mux/u_mux/Y]
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   set location [lmap value [$inst getLocation] {expr {$value / double($dbu)}}]
