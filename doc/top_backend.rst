@@ -49,7 +49,10 @@ built, ahead of every other clock edit. The four slice muxes drove their
 wires themselves too: ``u_mux_slice3`` took 136.8 ps at 151.7 ps of slew at
 SS in run top_shallow's sign-off, and in run top_holdchains ``u_slice3``'s
 chain came out empty and its clock pin still 75 ps later than its
-allowance asked. They get the same ``BUFx24`` since.
+allowance asked. A trial that gave them the same ``BUFx24`` (run
+top_slicedrive) brought ``u_slice3``'s pin 17 ps nearer its allowance but
+took setup at global route from -52.7 to -122.2 ps and hold from -50.9 to
+-71.0 ps, and was reverted.
 
 The tree builder clusters the registers behind one gate by its own
 topology, and it left single registers and gates on a leaf 40 to 130 um

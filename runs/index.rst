@@ -258,3 +258,13 @@ cell area. Each run has its record beside this page.
      - not yet routed
      - not yet
      - Top level, seventh build to global route: slice allowances, hold chains
+   * - top_slicedrive
+     - top
+     - top_holdchains with a BUFx24 beside each slice clock mux; to global route, then reverted
+     - -122.2 (global route)
+     - -358 (global route)
+     - -71.0 (global route)
+     - 0
+     - not routed
+     - not yet
+     - Top level, trial to global route: slice clock mux drivers (reverted)

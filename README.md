@@ -201,9 +201,12 @@ instead of 82 x 124 and 420 x 210. The top's flops were cut from 7,139 to
   `u_slice3`'s `ld_ready` (541 ps after the slice's clock pin) through
   425 ps of `u_stage` logic to the enable of a `u_ld_gate` copy, whose
   clock pin leads the register mean by about 95 ps at SS, with the slice's
-  clock 114.5 ps late. The per-slice chain allowance and the slice mux
-  drivers address the late slice clock; the gate's lead and the logic depth
-  have not been worked on.
+  clock 114.5 ps late. The per-slice chain allowance addresses the late
+  slice clock, though `u_slice3`'s chain comes out empty and its pin still
+  75 ps later than its allowance (run top_holdchains); a driver beside the
+  slice clock muxes made global-route timing worse (run top_slicedrive)
+  and was reverted. The gate's lead and the logic depth have not been
+  worked on.
 - Hold chains after global routing are bound by the specification's
   hold-buffer share: in run top_holdchains 1,465 buffers brought the top's
   hold buffers to 9.5% of its cell area and covered 372 of 1,383 short end
