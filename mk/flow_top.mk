@@ -1,6 +1,6 @@
 # Top level (igloo_tbm) flow: synthesis, floorplan and placement in OpenROAD-flow-scripts
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-shift-windows top-stage-picture top-early top-picture top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-shift-windows top-stage-picture top-early top-picture top-clean
 
 FLOW_HOME ?= /opt/orfs/flow
 TOP_WORK := $(CURDIR)/$(BUILD)/flow/igloo_tbm
@@ -83,12 +83,32 @@ top-route: top-grt
 	  $(TOP_STAMPS)/grt.hash flow/igloo_tbm/backend.mk -- \
 	  $(TOP_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# ECO on the routed top (eco.tcl) when TOP_ECO is 1: repair on its extracted wires and a second
+# detailed route of the whole top, then the flow's fill cells. The detailed routes are kept aside as
+# 5_2_route_drt.odb when they are new (their stage's stamp differs from the one kept with the copy),
+# so that a changed ECO starts again from them. With TOP_ECO=0 (the default) the stage passes the
+# detailed routes on unchanged: the ECO has not yet finished a run (see the README's known limits).
+TOP_ECO ?= 0
+TOP_ORFS_ECO = $(subst /flow/igloo_tbm/backend.mk,/flow/igloo_tbm/eco.mk,$(TOP_ORFS_ROUTE))
+top-eco: top-route
+	$(TOP_STAGE) $(TOP_STAMPS)/eco.hash $(TOP_RESULTS)/5_route.odb \
+	  $(TOP_STAMPS)/route.hash flow/igloo_tbm/eco.mk flow/igloo_tbm/eco.tcl flow/igloo_tbm/hold_fix.tcl \
+	  flow/igloo_tbm/lockups.tcl flow/igloo_tbm/clock_offsets.tcl $(TOP_SDC) $(TOP_VIEWS) -- \
+	  bash -c 'echo TOP_ECO=$(TOP_ECO) && \
+	    if ! cmp -s $(TOP_STAMPS)/route.hash $(TOP_STAMPS)/eco_source.hash; then \
+	      cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_drt.odb && \
+	      cp $(TOP_STAMPS)/route.hash $(TOP_STAMPS)/eco_source.hash; fi && \
+	    if [ "$(TOP_ECO)" = 1 ]; then \
+	      $(TOP_ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/igloo_tbm/eco.tcl RUN_LOG_NAME_STEM=5_2_eco; \
+	    else cp $(TOP_RESULTS)/5_2_route_drt.odb $(TOP_RESULTS)/5_2_route.odb; fi && \
+	    $(TOP_ORFS_ECO) do-5_3_fillcell do-5_route do-5_route.sdc'
+
 TOP_ORFS_FINAL = $(subst /flow/igloo_tbm/backend.mk,/flow/igloo_tbm/final.mk,$(TOP_ORFS_ROUTE))
 # The slice's GDS, copied with renamed via cells for the merge (flow/igloo_tbm/slice_gds.py)
 TOP_SLICE_GDS := $(CURDIR)/$(BUILD)/flow/tbm_slice/results/asap7/tbm_slice/base/6_final.gds
-top-final: top-route
+top-final: top-eco
 	$(TOP_STAGE) $(TOP_STAMPS)/final.hash $(TOP_RESULTS)/6_final.gds \
-	  $(TOP_STAMPS)/route.hash flow/igloo_tbm/backend.mk flow/igloo_tbm/final.mk \
+	  $(TOP_STAMPS)/eco.hash flow/igloo_tbm/backend.mk flow/igloo_tbm/final.mk \
 	  flow/igloo_tbm/final_report.tcl flow/igloo_tbm/slice_gds.py $(TOP_SLICE_GDS) -- \
 	  bash -c 'mkdir -p $(TOP_WORK)/slice_gds && \
 	    klayout -zz -rd in_gds=$(TOP_SLICE_GDS) -rd out_gds=$(TOP_WORK)/slice_gds/tbm_slice.gds \

@@ -268,3 +268,13 @@ cell area. Each run has its record beside this page.
      - not routed
      - not yet
      - Top level, trial to global route: slice clock mux drivers (reverted)
+   * - top_rootdelay
+     - top
+     - top_holdchains with five BUFx2 between the core clock mux and its driver; to global route, not adopted
+     - -104.4 (global route)
+     - -413 (global route)
+     - -79.7 (global route)
+     - 0
+     - not routed
+     - not yet
+     - Top level, trial to global route: core clock root delay (not adopted)

@@ -207,6 +207,25 @@ instead of 82 x 124 and 420 x 210. The top's flops were cut from 7,139 to
   slice clock muxes made global-route timing worse (run top_slicedrive)
   and was reverted. The gate's lead and the logic depth have not been
   worked on.
+- The top's ECO stage (`make top-final TOP_ECO=1`, flow/igloo_tbm/eco.tcl)
+  is off by default and has not finished a run. On a copy of run
+  top_shallow's detailed routes its repairs on the flow's own extraction
+  (which read setup -122.5 ps and hold -49.7 ps, against sign-off's -124.3
+  and -45.8 ps) cured the 8 slew misses and took hold to -22.3 ps (hold
+  buffers 9.03% of cell area), but left setup at -122.5 ps, since the
+  `u_ld_gate` enable path has nothing left to size. Detailed routing of the
+  touched nets alone then took up every net from its guide over the old
+  wires (637,381 violations a third of the way through its first pass), so
+  the stage now routes the whole top again (about two hours and up to
+  46 GB), which has not yet run.
+- A trial that delayed the whole core tree by five buffers (run
+  top_rootdelay) brought every slice within 11 ps of its allowance at SS
+  before global routing, `u_slice3` included, but lost setup (-104.4 ps)
+  and hold (-79.7 ps) at global route and is not in the flow. Its worst
+  setup path, and run top_holdchains', is a `u_cmd` register into
+  `u_slice2/ctl_data` through an `INVx6` that drives about 68 fF of wire
+  alone (1.4 ns of slew at SS on the global routes); repair left that net
+  unbuffered, and why was not traced.
 - Hold chains after global routing are bound by the specification's
   hold-buffer share: in run top_holdchains 1,465 buffers brought the top's
   hold buffers to 9.5% of its cell area and covered 372 of 1,383 short end
@@ -282,6 +301,7 @@ the project's own checks below cover what the command does not measure.
 | `make slice-place`, `make slice-abstract` | the slice flow through placement, and through GDS to its views for the top |
 | `make slice-eco SLICE_ECO=1` | the ECO on the routed slice (off by default, see Known limits) |
 | `make top-place`, `make top-final` | the top-level flow through placement, and through GDS |
+| `make top-final TOP_ECO=1` | the same with the ECO on the routed top (off by default, see Known limits) |
 | `make checks`, `make checks-bad` | flat timing of the chip, shift windows, port registers, cell shares and scan chains, and each of them on its bad input (doc/own_checks.rst) |
 | `make shift-sim`, `make reset-sim` | the 12-chain shift simulation on the netlists and the four-state reset simulation, with `-bad` targets (doc/gate_simulation.rst) |
 | `make check-floorplan` | holds the placed slice to the floorplan and scan targets |
