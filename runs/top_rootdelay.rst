@@ -54,9 +54,11 @@ run top_holdchains, 1,379 and 460 ps here). The root delay moves the
 launching register 95 ps later and ``u_slice2``'s pin only 36 ps, so that
 path lost 52 ps: bringing the slices into line with the top costs the
 top-to-slice paths what it gives the slice-to-top paths. The long
-unbuffered net is the cause to mend first; repair left it standing (the
-ECO development run on run top_shallow's routes logged ``RSZ-0075``,
-``makeBufferedNet failed``, for such drivers), and it was not traced
-further. The hold misses are the AXI read data inputs
+unbuffered net is the cause to mend first. Repair left it standing because
+nothing limits its slew: the slice's abstract Liberty gives its input pins
+no slew limit and the top's constraints set none. With a design-wide
+limit of 320 ps, a timing session on run top_holdchains' global routes
+found 236 pins over it, 234 of them slice inputs (run top_slewlimit tries
+that limit). The hold misses are the AXI read data inputs
 (``u_stage/r_seen_data``, -70.2 ps here against -45.8 ps on the W skid
 inputs in run top_holdchains); why they grew was not traced.

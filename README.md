@@ -211,13 +211,21 @@ instead of 82 x 124 and 420 x 210. The top's flops were cut from 7,139 to
   is off by default and has not finished a run. On a copy of run
   top_shallow's detailed routes its repairs on the flow's own extraction
   (which read setup -122.5 ps and hold -49.7 ps, against sign-off's -124.3
-  and -45.8 ps) cured the 8 slew misses and took hold to -22.3 ps (hold
-  buffers 9.03% of cell area), but left setup at -122.5 ps, since the
+  and -45.8 ps) left no slew miss and hold at -22.3 ps (hold buffers
+  9.03% of cell area), as timed before the new cells had wires, but left
+  setup at -122.5 ps, since the
   `u_ld_gate` enable path has nothing left to size. Detailed routing of the
   touched nets alone then took up every net from its guide over the old
   wires (637,381 violations a third of the way through its first pass), so
   the stage now routes the whole top again (about two hours and up to
   46 GB), which has not yet run.
+- The slice's abstract Liberty gives its input pins no slew limit, and the
+  top's constraints set none, so neither the flow's repair nor sign-off's
+  electrical check holds the wires into the slices to any slew: on run
+  top_holdchains' global routes 234 slice input pins were over the
+  library's 320 ps at SS, up to 1.43 ns at `u_slice2/ctl_data[0]`, behind
+  an `INVx6` that drives 257 um of wire alone. A design-wide limit in the
+  top's constraints is on trial (run top_slewlimit).
 - A trial that delayed the whole core tree by five buffers (run
   top_rootdelay) brought every slice within 11 ps of its allowance at SS
   before global routing, `u_slice3` included, but lost setup (-104.4 ps)
@@ -225,7 +233,7 @@ instead of 82 x 124 and 420 x 210. The top's flops were cut from 7,139 to
   setup path, and run top_holdchains', is a `u_cmd` register into
   `u_slice2/ctl_data` through an `INVx6` that drives about 68 fF of wire
   alone (1.4 ns of slew at SS on the global routes); repair left that net
-  unbuffered, and why was not traced.
+  unbuffered because the slice's input pins carry no slew limit (below).
 - Hold chains after global routing are bound by the specification's
   hold-buffer share: in run top_holdchains 1,465 buffers brought the top's
   hold buffers to 9.5% of its cell area and covered 372 of 1,383 short end
