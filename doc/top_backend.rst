@@ -247,6 +247,22 @@ budget the same trial placed 1,178 buffers on the worst 301 end points,
 with the worst hold slack again -11.5 ps and 599 end points still short.
 No top has been routed with it yet.
 
+The ECO stage (``flow/igloo_tbm/eco.tcl``, ``make top-final TOP_ECO=1``,
+off by default) works on the detailed routes, kept aside as
+``5_2_route_drt.odb``. It extracts them with the flow's rules, reads the
+constraints after the extraction (read before it, the input budgets
+counted from unloaded clock nets and hold at the AXI inputs read 98.8 ps
+short on run top_shallow's routes, against 45.8 ps at sign-off; read after
+it, 49.7 ps), repairs slew, setup and hold there with the delay cells and
+the hold chains, legalises only the new and changed cells and routes the
+top again. On a copy of run top_shallow's routes its repairs left no slew
+miss and hold at -22.3 ps before the new cells had wires, and setup at
+-122.5 ps. Detailed routing of the touched nets alone took up every net
+from its guide over the old wires (637,381 violations a third of the way
+through the first pass, where it was stopped), so every signal net now
+loses its wires and the whole top is routed again, which needs the
+routing stage's time and memory and has not yet run.
+
 The top routes on M2 to M7. Over each slice, M1 to M5 are blocked
 0.5 um inside its outline, so that the top's nets do not thread through
 the slice's own wiring and the pins on all four edges stay reachable. The
