@@ -57,7 +57,10 @@ TOP_ORFS_BACKEND = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # stages run at a fixed thread count, whatever NUM_CORES the caller passes (a run repeats exactly
 # only at one thread count). Detailed routing of the top peaked at 25.9 GB at 12 threads, and at
 # 46.4 GiB of the machine's 47 at 14 threads in run top_grid. At 10 threads it peaked at 35.7 GB in
-# run top_wenable and at 46.9 GB in run top_shallow, so it now takes 8.
+# run top_wenable and at 46.9 GB in run top_shallow, and at 8 threads at 46.0 GB in the release run of
+# run top_holdchains, where the kernel stopped it with 3 GB taken by another session: the peak, in
+# the stubborn-tile passes, does not follow the thread count, and the top's detailed routing needs
+# the machine to itself. It stays at 8 threads.
 TOP_ROUTE_THREADS := 8
 TOP_ORFS_ROUTE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/igloo_tbm/backend.mk WORK_HOME=$(TOP_WORK) TOP_DESIGN=$(abspath $(TOP_DESIGN)) \
