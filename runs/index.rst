@@ -278,3 +278,13 @@ cell area. Each run has its record beside this page.
      - not routed
      - not yet
      - Top level, trial to global route: core clock root delay (not adopted)
+   * - top_slewlimit
+     - top
+     - top_holdchains with the library's slew limit on every pin of the top; to global route, not yet adopted
+     - -68.2 (global route)
+     - -2,990 (global route)
+     - -68.5 (global route)
+     - 0
+     - not routed
+     - not yet
+     - Top level, trial to global route: a slew limit on every pin (not yet adopted)

@@ -224,8 +224,11 @@ instead of 82 x 124 and 420 x 210. The top's flops were cut from 7,139 to
   electrical check holds the wires into the slices to any slew: on run
   top_holdchains' global routes 234 slice input pins were over the
   library's 320 ps at SS, up to 1.43 ns at `u_slice2/ctl_data[0]`, behind
-  an `INVx6` that drives 257 um of wire alone. A design-wide limit in the
-  top's constraints is on trial (run top_slewlimit).
+  an `INVx6` that drives 257 um of wire alone. With a design-wide limit in
+  the top's constraints (trial run top_slewlimit) setup at global route
+  met before the hold chains (+5.2 ps) but the chains then took it to
+  -68.2 ps, more than their estimate allows for; that limit is not yet in
+  the flow, and sign-off's figures do not cover the slices' input slews.
 - A trial that delayed the whole core tree by five buffers (run
   top_rootdelay) brought every slice within 11 ps of its allowance at SS
   before global routing, `u_slice3` included, but lost setup (-104.4 ps)
