@@ -236,7 +236,7 @@ instead of 82 x 124 and 420 x 210. The top's flops were cut from 7,139 to
   setup path, and run top_holdchains', is a `u_cmd` register into
   `u_slice2/ctl_data` through an `INVx6` that drives about 68 fF of wire
   alone (1.4 ns of slew at SS on the global routes); repair left that net
-  unbuffered because the slice's input pins carry no slew limit (below).
+  unbuffered because the slice's input pins carry no slew limit (above).
 - Hold chains after global routing are bound by the specification's
   hold-buffer share: in run top_holdchains 1,465 buffers brought the top's
   hold buffers to 9.5% of its cell area and covered 372 of 1,383 short end
