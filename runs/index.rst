@@ -250,14 +250,14 @@ cell area. Each run has its record beside this page.
      - Top level, sixth build: a shallower clock tree, gates driving their registers
    * - top_holdchains
      - top
-     - top_shallow with per-slice chain allowances, ICGx4 gate copies, sliver V7 vias removed and hold chains; to global route
-     - -52.7 (global route)
-     - -440 (global route)
-     - -50.9 (global route)
+     - top_shallow with per-slice chain allowances, ICGx4 gate copies, sliver V7 vias removed and hold chains; routed to GDS and signed off by ``make signoff`` from a clean checkout (SIGNOFF FAIL, 25 passed; drc failed only on a stale pending row)
+     - -53.3 (sign-off)
+     - -2,062 (sign-off)
+     - -45.4 (SS), -46.5 (FF)
      - 0
-     - not yet routed
-     - not yet
-     - Top level, seventh build to global route: slice allowances, hold chains
+     - none in routing; none at sign-off
+     - 4,804.6
+     - Top level, seventh build: slice allowances, hold chains
    * - top_slicedrive
      - top
      - top_holdchains with a BUFx24 beside each slice clock mux; to global route, then reverted

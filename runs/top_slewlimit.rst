@@ -32,6 +32,9 @@ constraints rerun the floorplan and every stage after it.
    * - setup / hold at global route, after the hold chains
      - -52.7 / -50.9 ps (TNS -0.44 ns)
      - -68.2 / -68.5 ps (TNS -2.99 ns), no overflow
+   * - the same with the chain cost at 30 ps a buffer
+     - 
+     - -39.2 / -49.8 ps (TNS -1.39 ns)
 
 Setup at global route met before the hold chains (+5.2 ps, where run
 top_holdchains stood at -52.7 ps), and the chains then took it to
@@ -48,8 +51,11 @@ arrival at SS (a gated entry register). The worst hold path is
 Two attempts to shorten the chains afterwards where they left setup below
 zero stopped the global router (signal 11 in
 ``GlobalRouter::removeNet``, from ``remove_buffers``), both inside
-incremental global routing and outside it; they are not in the flow. A
-chain cost taken from this run (about 30 ps a buffer at SS) is the next
-step; it has not run. The change to the constraints is not yet adopted,
+incremental global routing and outside it; they are not in the flow. With
+the chain cost taken from this run instead (30 ps a buffer at SS, in
+``hold_fix.tcl`` on the side branch), a third global route of the same tree
+put 1,705 buffers on 754 of 1,720 short end points and ended at setup
+-39.2 ps (TNS -1.39 ns) and hold -49.8 ps, against -52.7 ps (TNS -0.44 ns)
+and -50.9 ps in run top_holdchains. Its paths were not read. The change to the constraints is not yet adopted,
 since the top's slack at global route came out worse with it, but its
 finding stands: without it, nothing holds the slices' input slews.

@@ -18,22 +18,22 @@ staggered shift clocks.
 route (run slice_vias, with the bank grid's M4 via pads trimmed for the
 top's DRC) gave **SIGNOFF PASS, 27 passed**, with setup +5.1 ps at SS, hold
 +7.8 ps at FF, register clock slew at most 52.6 ps and static IR 0.509%.
-The top's last sign-off is that of its sixth build (run top_shallow, with
-a shallower clock tree, clock gates that drive their registers and slice
-pins that carry their whole wire): SIGNOFF FAIL with 24 passed. Detailed
-routing left no violation, and routing failed only on its pending row,
-which had no miss left under it (the row is removed). IR (1.771%), power,
-LVS, equivalence, crossings, levels and the gate simulation pass. DRC
-(16 V7.AUX.1), slack (setup -124.3 ps at SS at a clock gate's enable, hold
--45.8 ps at FF on AXI inputs), clocks (port register skew, clock slew
-behind the gate copies) and electrical stay open under signoff/pending, and
-the own checks fail on flat timing and port registers. Its shift
-simulation passes all 12 chains at SS and FF on the final netlists. The
-flow has since taken a per-slice allowance for the slice clock chains,
-stronger gate copies, removal of the sliver V7 vias and hold chains after
-global routing; a seventh build with them (run top_holdchains) reached
-global route at setup -52.7 ps and hold -50.9 ps with no overflow, and has
-not been routed. The RTL is frozen, with two changes since, listed in
+The top's last sign-off is that of its seventh build (run top_holdchains:
+per-slice allowances for the slice clock chains, `ICGx4` gate copies, the
+sliver V7 vias removed, hold chains after global routing), made by
+`make signoff` from a clean checkout of commit 0e04060 into an empty build
+folder, both levels from synthesis (its first detailed route of the top was
+stopped by the kernel for memory and the same command was started again in
+that folder, which kept every stage before it). SIGNOFF FAIL with 25 passed:
+detailed routing left no violation and the DRC deck no marker, so drc
+failed only on its pending row (the row is removed). IR (1.777%), power,
+LVS, equivalence, crossings, levels and the gate simulation pass. Slack
+(setup -53.3 ps at SS on a quad input, hold -46.5 ps at FF on AXI inputs),
+clocks (port register skew 63.0 ps at SS, clock slew 74.1 ps at TT on 9
+pins) and electrical (6 data pins over the slew limit) stay open under
+signoff/pending, and the own checks fail on flat timing (setup -177.0 ps
+at SS into `u_slice2`, behind wires that nothing limits) and on port
+registers. The RTL is frozen, with two changes since, listed in
 runs/rtl_freeze.rst.
 
 ## Targets and results
@@ -50,19 +50,19 @@ runs/rtl_freeze.rst.
 | slice routed timing, func | 0 at sign-off | setup +5.1 ps at SS, hold +7.8 ps at FF (run slice_vias) | runs/slice_vias.rst |
 | top placed timing, func, SS | as above | -2.07 ps (ideal clocks, routed slice views) | runs/top_final.rst |
 | top after its clock tree, SS setup and FF hold | 0 at sign-off | -65.1 ps and -65.6 ps after repair (placement parasitics); at global route after repair -50.6 ps and -81.6 ps, no overflow | runs/top_shifthold.rst |
-| top routed, sign-off slack | 0 | run top_shallow: setup -124.3 ps at SS, hold -45.8 ps func FF, -69.4 ps shift SS; no routing violation | runs/top_shallow.rst |
-| SLVT share of cells | at most 32% | slice 25.0%, top 23.7%, chip 24.8% (routed, run top_shallow) | own check cell shares |
+| top routed, sign-off slack | 0 | run top_holdchains: setup -53.3 ps at SS, hold -46.5 ps func FF, -25.0 ps shift SS; no routing violation | runs/top_holdchains.rst |
+| SLVT share of cells | at most 32% | slice 25.0%, top 26.0%, chip 25.2% (routed, run top_holdchains) | own check cell shares |
 | scan chains | 12, at most 2,400 flops, balanced within 2% | longest 2,288, spread 0.22%, 12 DLLx1 lockups at each level, chains traced through both levels | own check scan chains (slice 6_final, top tree of run top_shifthold) |
 | slice cells | planned 27,000 | 35,001 synthesized, 37,546 routed (not padded) | runs/slice_route3.rst |
 | top cells | planned 15,000 | 23,075 placed (not padded) | runs/top_final.rst |
-| hold buffers | under 10% of cell area | slice 7.47% (run slice_vias); top 7.34% (run top_shallow, 3,384 cells); chip 7.45% | own check cell shares |
-| shift arrival windows | at least 300 ps apart, SS and FF | routed top of run top_shallow: smallest gap 402.2 ps at FF (u_slice2 to u_slice3), u_slice3 to top 448.1 ps at FF, 981.4 ps at SS (pass) | own check shift windows, runs/top_shallow.rst |
-| port registers | within 30 ps of their mean | routed top of run top_shallow: slice boundary +58.1 to +114.5 ps at SS, +16.6 to +65.3 ps at FF (miss) | own check port registers |
-| flat timing, chip | 0 at sign-off | routed top of run top_shallow, extracted: func SS setup -109.7 ps, hold -33.5 ps; func FF hold -52.0 ps; shift SS hold -69.4 ps, FF -21.9 ps (miss) | own check flat timing |
+| hold buffers | under 10% of cell area | slice 7.47% (run slice_vias); top 9.50% (run top_holdchains, 4,892 cells); chip 7.85% | own check cell shares |
+| shift arrival windows | at least 300 ps apart, SS and FF | routed top of run top_holdchains: smallest gap 429.4 ps at FF (u_slice2 to u_slice3), u_slice3 to top 444.9 ps at FF (pass) | own check shift windows, runs/top_holdchains.rst |
+| port registers | within 30 ps of their mean | routed top of run top_holdchains: slice boundary -48.6, -53.3, -31.2, +41.6 ps at SS, -40.9 to +59.8 ps at FF (miss) | own check port registers |
+| flat timing, chip | 0 at sign-off | routed top of run top_holdchains, extracted: func SS setup -177.0 ps, hold -56.3 ps; func FF hold -44.5 ps; shift SS hold -25.0 ps, FF -22.7 ps (miss) | own check flat timing |
 | 12-chain shift simulation | every chain passes | final netlists of runs top_wenable and top_shallow with slice_vias, 10.4 ns strobe: all 12 pass at SS and FF (2,596 cycles; scan_out 10.008 and 5.976 ns after its edge; the clock trees get no delay in the simulation) | doc/gate_simulation.rst, runs/top_shallow.rst |
 | four-state reset simulation | no control output unknown after reset | 13 of 13 known from the third core edge | doc/gate_simulation.rst |
-| static IR drop | 1.8% top, 0.6% slice, at workload and shift power | slice 0.509% at workload power (89.9 mW), 0.104% at shift power (run slice_vias); top 1.165% VDD, 1.771% VSS at workload power (416.0 mW), 1.164% / 1.744% in the shift variant (374.9 mW) (run top_shallow) | runs/slice_vias.rst, runs/top_shallow.rst |
-| sign-off, both levels, both modes | SIGNOFF PASS | slice: SIGNOFF PASS, 27 passed (run slice_vias); top (run top_shallow): SIGNOFF FAIL, 24 passed, failed routing (a stale pending row only), open drc, slack, clocks, electrical | runs/slice_vias.rst, runs/top_shallow.rst |
+| static IR drop | 1.8% top, 0.6% slice, at workload and shift power | slice 0.509% at workload power (89.9 mW), 0.104% at shift power (run slice_vias); top 1.165% VDD, 1.777% VSS at workload power (416.1 mW), 1.749% in the shift variant (374.9 mW) (run top_holdchains) | runs/slice_vias.rst, runs/top_holdchains.rst |
+| sign-off, both levels, both modes | SIGNOFF PASS | slice: SIGNOFF PASS, 27 passed (run slice_vias, made again by the release run); top (run top_holdchains): SIGNOFF FAIL, 25 passed, failed drc (a stale pending row only), open slack, clocks, electrical | runs/slice_vias.rst, runs/top_holdchains.rst |
 
 The slice and top cell counts are above the plan's estimates, and the
 outlines follow them: the slice is 90.8 x 136.1 um and the top 456 x 228 um
@@ -109,11 +109,14 @@ instead of 82 x 124 and 420 x 210. The top's flops were cut from 7,139 to
 - On the top's input port paths, setup and hold overlap after the tree:
   the hold pass alone met hold with 271 buffers only by taking setup to
   -222 ps. The port registers' placement or clocking has to change.
-- `make signoff` ran once in the build folder (make -j3, with every stage
-  already built, so it rebuilt nothing) but never from a clean checkout.
-  That run found two faults, since mended: the top's power check ran while
-  the slice's run had emptied its folder (the slices then counted from
-  Liberty only), and the own checks stopped at the first failing one.
+- `make signoff` ran from a clean checkout (commit 0e04060) into an empty
+  build folder and rebuilt both levels from synthesis (run
+  top_holdchains). Its top's detailed routing was stopped once by the
+  kernel for memory, while another build took 3 GB, and the same command
+  was started again in the same folder, which kept every stage up to global
+  routing by its stamps; so no single uninterrupted clean run exists yet.
+  Its stages took about five hours on this machine, besides the stopped
+  route.
 - The top's first sign-off run (run top_ingress) failed structure,
   electrical, slack, crossings and routing, and its IR check stopped on
   feed points that miss the M9 grid (signoff/pending). The `[[allow]]`
