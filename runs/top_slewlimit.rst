@@ -33,7 +33,7 @@ constraints rerun the floorplan and every stage after it.
      - -52.7 / -50.9 ps (TNS -0.44 ns)
      - -68.2 / -68.5 ps (TNS -2.99 ns), no overflow
    * - the same with the chain cost at 30 ps a buffer
-     - 
+     - (not run)
      - -39.2 / -49.8 ps (TNS -1.39 ns)
 
 Setup at global route met before the hold chains (+5.2 ps, where run
