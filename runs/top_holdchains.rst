@@ -134,6 +134,9 @@ finished. Detailed routing: no violation, 2 h 02 min at 8 threads, peak
      - PASS (smallest gap at FF 429.4 ps; top hold buffers 9.50%, SLVT
        26.0%; chip hold buffers 7.85%)
 
+Shift simulation of all 12 chains on the final netlists: all pass at SS and
+FF, ``scan_out`` 10.008 ns (SS) and 5.976 ns (FF) after its edge.
+
 The per-slice allowances overshot for ``u_slice0`` and ``u_slice1``, which
 now lead the top's registers next to them by about 50 ps at SS, and
 ``u_slice3``, whose chain was empty, stays late. The allowance is a
