@@ -28,6 +28,11 @@ set_case_analysis 0 [get_ports scan_en]
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
+# The slices' abstract gives their input pins no slew limit, so repair left long buses into them
+# unbuffered (234 slice input pins over 320 ps at SS on the global routes of run top_holdchains, up
+# to 1.43 ns at u_slice2/ctl_data[0]), and sign-off did not judge them. The library's own limit
+# holds for every pin of the top, those of the slices included.
+set_max_transition 320 [current_design]
 
 # Port budgets count from the mean clock arrival at the port registers
 source /opt/signoff/sdc.tcl

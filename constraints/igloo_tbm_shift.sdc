@@ -56,6 +56,8 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x32]
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
+# See the func constraints: the library's slew limit for every pin, the slices' inputs included
+set_max_transition 320 [current_design]
 
 # Port budgets count from the mean clock arrival at the port registers
 source /opt/signoff/sdc.tcl

@@ -34,7 +34,9 @@ proc fix_hold_with_buffers {hold_margin setup_margin {share 9.5} {limit 5000}} {
   set buffer_area [expr {[$db_master getWidth] * [$db_master getHeight] / $square}]
   set budget [expr {int(floor(($share / 100.0 * $cell_area - $hold_area) / ((1.0 - $share / 100.0) * $buffer_area)))}]
   set gain_fast 8.0
-  set cost_slow 18.0
+  # 18 ps by the tree's estimates; three chain buffers on a quad input took 38.7, 27.1 and 23.7 ps at
+  # SS on the global routes of run top_slewlimit
+  set cost_slow 30.0
   set inserted 0
   set mended 0
   set short 0
