@@ -28,6 +28,41 @@ foreach mux {u_mux_core u_mux_ring} {
     -buffer_name ${mux}_drive -net_name ${mux}_driven
 }
 
+# Core clock root
+# Every sink of core_clk, the core clock mux and the four slice clock muxes, lies in the west band
+# within 30 um of the pin's edge, but the tree builder put its root buffer 120 um east of the pin:
+# the port's BUFx2 drove 40 fF of wire (174 to 196 ps at SS, 106 to 120 ps at FF on the global
+# routes of run top_slewlimit) and the clock then ran back west, 316 ps from the pin to the core
+# clock mux at SS. Every register, slice and SRAM is clocked through that path, and on a port path
+# the 5% derate acts on it twice, since the port budgets count from a register's clock arrival:
+# late on the reference register's arrival and early on the capture register's, or the reverse for
+# hold, with no credit for the common path. The tree builder's buffers ahead of the muxes are
+# replaced by one BUFx24 at the pin (control_leaves from before_cts.tcl).
+proc root_at_pin {port_name master_name} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $port_name]
+  set root [$port getNet]
+  set leaves [control_leaves $root]
+  set name ${port_name}_root
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach iterm $leaves {
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $root
+  set pin [$port getBBox]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - [[$buffer getMaster] getWidth], ([$pin xMin] + [$pin xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [[$buffer getMaster] getHeight], ([$pin yMin] + [$pin yMax]) / 2))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 969 "$port_name: the tree ahead of [llength $leaves] pins ([join [lmap iterm $leaves {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}] {, }]) replaced by $name ($master_name) at the pin"
+}
+root_at_pin core_clk BUFx24_ASAP7_75t_L
+estimate_parasitics -placement
+
 # A lockup latch far from its leaf moves like a register, to a nearer leaf of the same root, which
 # for the lockups is the free-running core clock. Held, the first latch to move stopped the flow
 # (ODB-0370), so they are freed for the move and held again.

@@ -62,7 +62,9 @@ proc fix_hold_with_buffers {hold_margin setup_margin {share 9.5} {limit 5000}} {
     set room [expr {int(floor(($setup - $setup_margin) / $cost_slow))}]
     set count [expr {min($need, $room)}]
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if {[[$inst getMaster] isBlock]} {
+    # A slice pin takes no buffer, and neither does a held cell: insert_buffer stops the flow at a
+    # lockup latch's D pin (RSZ-3017), since the latches are held as DLLx1 (lockups.tcl).
+    if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} {
       continue
     }
     set count [expr {min($count, $budget - $inserted)}]
