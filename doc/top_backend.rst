@@ -54,6 +54,21 @@ top_slicedrive) brought ``u_slice3``'s pin 17 ps nearer its allowance but
 took setup at global route from -52.7 to -122.2 ps and hold from -50.9 to
 -71.0 ps, and was reverted.
 
+Ahead of the muxes, the tree builder put the root buffer of ``core_clk``
+120 um east of the pin, although all its sinks lie in the west band: the
+port's ``BUFx2`` driving cell drove 40 fF of wire (174 to 196 ps at SS),
+and the clock took 316.8 ps at SS from the pin to the core clock mux on
+run top_slewlimit's global routes. Every register, slice and SRAM is
+clocked through that path, and on a port path sign-off's 5% derate acts on
+all of it twice, since the port budgets count from a register's clock
+arrival and OpenSTA gives the reference register no credit for the path it
+shares with the capture register. ``root_at_pin`` in
+``flow/igloo_tbm/after_cts.tcl`` replaces those buffers by one ``BUFx24``
+at the pin. In trial run top_clockroot the balance target fell from 901.8
+to 738.8 ps at SS, and at global route setup went from -39.2 ps (TNS
+-1.39 ns) to -34.6 ps (TNS -0.18 ns) and hold from -49.8 to -44.0 ps. No
+top has been routed with it yet.
+
 The tree builder clusters the registers behind one gate by its own
 topology, and it left single registers and gates on a leaf 40 to 130 um
 away. ``flow/common/clock_outliers.tcl`` moves every clock pin more than

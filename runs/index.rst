@@ -280,11 +280,21 @@ cell area. Each run has its record beside this page.
      - Top level, trial to global route: core clock root delay (not adopted)
    * - top_slewlimit
      - top
-     - top_holdchains with the library's slew limit on every pin of the top; to global route, not yet adopted
+     - top_holdchains with the library's slew limit on every pin of the top; to global route, adopted at commit ba39030
      - -68.2 (global route)
      - -2,990 (global route)
      - -68.5 (global route)
      - 0
      - not routed
      - not yet
-     - Top level, trial to global route: a slew limit on every pin (not yet adopted)
+     - Top level, trial to global route: a slew limit on every pin
+   * - top_clockroot
+     - top
+     - commit ba39030 (slew limit, chain cost 30 ps) with the core clock's root buffer at its pin; to global route, adopted in the flow, not yet routed
+     - -34.6 (global route)
+     - -183 (global route)
+     - -44.0 (global route)
+     - 0
+     - not routed
+     - not yet
+     - Top level, trial to global route: the core clock's root buffer at its pin

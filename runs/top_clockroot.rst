@@ -77,5 +77,6 @@ registers:
   whole branches. A second trial (``flow/igloo_tbm/balance_clock.tcl``)
   gives such registers a chain of their own.
 
-Not adopted yet: the release run that was under way (run
-top_slewchains) was built without it.
+The root buffer and the skip of held cells are adopted in the flow. The
+release run that was then under way (run top_slewchains) was built
+without them, and no top has been routed with them yet.

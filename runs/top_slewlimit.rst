@@ -1,7 +1,8 @@
-Top level, trial to global route: a slew limit on every pin (not yet adopted)
-=============================================================================
+Top level, trial to global route: a slew limit on every pin
+===========================================================
 
-Run top_holdchains with one change (on a side branch, not in the flow): the
+Run top_holdchains with one change (on a side branch; adopted with the
+chain cost below at commit ba39030): the
 top's func and shift constraints set the library's slew limit for every pin
 of the design (``set_max_transition 320 [current_design]``, in ps). The
 slice's abstract Liberty gives its input pins no slew limit, so the flow's
@@ -56,6 +57,8 @@ the chain cost taken from this run instead (30 ps a buffer at SS, in
 ``hold_fix.tcl`` on the side branch), a third global route of the same tree
 put 1,705 buffers on 754 of 1,720 short end points and ended at setup
 -39.2 ps (TNS -1.39 ns) and hold -49.8 ps, against -52.7 ps (TNS -0.44 ns)
-and -50.9 ps in run top_holdchains. Its paths were not read. The change to the constraints is not yet adopted,
-since the top's slack at global route came out worse with it, but its
-finding stands: without it, nothing holds the slices' input slews.
+and -50.9 ps in run top_holdchains. Its paths were not read. The change to the constraints was held back at
+first, since the top's slack at global route came out worse with it, and
+adopted with the chain cost of 30 ps at commit ba39030, since without it
+nothing holds the slices' input slews; the release run of run
+top_slewchains routed it.
