@@ -88,6 +88,15 @@ register is early against the 99.5th percentile of all arrivals. The number
 of buffers is set by the corner that needs fewer, so that no branch ends up
 late at either corner. Two passes are run, because the buffer delay (22 ps
 at SS, 11 ps at FF) is only estimated.
+Registers that hang on a net beside other branches (clock gate copies or
+buffers) get a chain of their own ahead of them when their latest arrival
+is early: the tree builder puts free-running registers and gate copies on
+one leaf, and without such a chain the ingress control registers ran a
+gate's delay ahead of the gated registers beside them (down to -78.7 ps
+from the mean at SS in trial run top_clockroot). In trial run
+top_directbalance the port registers then lay from -26.7 to +43.5 ps about
+the mean at FF (-64.2 to +62.7 before), and hold at global route went from
+-44.0 to -29.0 ps.
 
 Sign-off wants every port register within 30 ps of the mean arrival of the
 top's registers at each corner. The constraints place each port budget

@@ -298,3 +298,13 @@ cell area. Each run has its record beside this page.
      - not routed
      - not yet
      - Top level, trial to global route: the core clock's root buffer at its pin
+   * - top_directbalance
+     - top
+     - top_clockroot with a balance chain ahead of early registers that share a net with other tree branches; to global route, adopted in the flow, not yet routed
+     - -30.6 (global route)
+     - -336 (global route)
+     - -29.0 (global route)
+     - 0
+     - not routed
+     - not yet
+     - Top level, trial to global route: early registers beside other tree branches

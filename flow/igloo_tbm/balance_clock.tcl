@@ -73,17 +73,56 @@ proc pad_branches {net target step added} {
     }
     incr inserted [pad_branches $child_net $target $step $added_below]
   }
+  # Registers on a net that also feeds gates or buffers
+  # The tree builder hangs free-running registers and clock gate copies on one leaf, and the
+  # registers then run a gate's delay ahead of their neighbours: the ingress control registers
+  # of g_ingress[2] and g_ingress[3] were 61 to 79 ps ahead of the mean at SS on a trial's global
+  # routes (run top_clockroot). Such registers get a chain of their own when they are early.
+  set name [get_full_name $net]
+  if {[llength [clock_children $net]] && [dict exists $::balance_direct $name]} {
+    set pins {}
+    set direct_latest [dict create slow -1e9 fast -1e9]
+    foreach {pin corners} [dict get $::balance_direct $name] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {[$inst isDoNotTouch]} {
+        continue
+      }
+      lappend pins $pin
+      dict for {corner time} $corners {
+        dict set direct_latest $corner [expr {max([dict get $direct_latest $corner], $time)}]
+      }
+    }
+    set counts {}
+    dict for {corner time} $target {
+      set need [expr {$time - [dict get $direct_latest $corner] - [dict get $added $corner]}]
+      lappend counts [expr {$need / [dict get $step $corner]}]
+    }
+    set count [expr {int(floor([tcl::mathfunc::min {*}$counts] + 0.25))}]
+    if {$count > 0 && [llength $pins]} {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects [lindex $pins 0]]]
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      set location [lmap value [$inst getLocation] {expr {$value / double($dbu)}}]
+      for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -load_pins $pins -buffer_cell $::balance_master -location $location \
+          -buffer_name clock_balance -net_name clock_balance_net
+      }
+      incr inserted $count
+      incr ::balance_direct_buffers $count
+    }
+  }
   return $inserted
 }
 
 proc balance_core_tree {root percentile} {
   lassign [::clock_arrival::measure core_clk] name pins means
   set arrivals {}
+  set ::balance_direct {}
   set values {}
   dict for {pin corners} $pins {
     set net [get_full_name [get_nets -of_objects $pin]]
     set times [dict map {corner seconds} $corners {expr {$seconds * 1e12}}]
     dict lappend arrivals $net $times
+    dict lappend ::balance_direct $net $pin $times
     dict for {corner time} $times {
       dict lappend values $corner $time
     }
@@ -92,9 +131,10 @@ proc balance_core_tree {root percentile} {
     lindex [lsort -real $times] [expr {int($percentile * ([llength $times] - 1))}]
   }]
   set ::balance_latest {}
+  set ::balance_direct_buffers 0
   latest_below $root $arrivals
   set inserted [pad_branches $root $target $::balance_step [dict create slow 0.0 fast 0.0]]
-  utl::info FLW 919 [format "clock balance: target %.1f ps at SS and %.1f ps at FF, %d buffers" \
-    [dict get $target slow] [dict get $target fast] $inserted]
+  utl::info FLW 919 [format "clock balance: target %.1f ps at SS and %.1f ps at FF, %d buffers (%d ahead of registers beside other branches)" \
+    [dict get $target slow] [dict get $target fast] $inserted $::balance_direct_buffers]
   return $inserted
 }
