@@ -127,11 +127,12 @@ from = ["scan_in"]
 to = ["u_slice0.scan_in"]
 reason = "scan_in reaches only the SI pins of the first flops of u_slice0's segments, and scan_en is held at 0 in func, so every scan flop takes its D pin and scan_in is never captured"
 
-# No entry for a ring flop ahead of a lockup latch: in runs top_grid and top_shifthold segment 4
-# ended on a ring flop (u_ring_head.write_data[5], write_data[1]), whose latch is on the core clock,
-# but in runs top_wenable and top_shallow every top segment ends on a core flop, and an entry that
-# matches nothing fails. The order comes from each build's placement, so a build whose segment ends
-# on a ring flop again shows here as an unlisted crossing.
+# No entry for a ring flop ahead of a lockup latch: in runs top_grid, top_shifthold and
+# top_slewchains segment 4 ended on a ring flop (u_ring_head.write_data[5], write_data[1]), whose
+# latch is on the core clock, while in runs top_wenable and top_shallow every top segment ended on a
+# core flop, and an entry that matches nothing fails. The scan reorder now keeps flops off the
+# latches' clock away from a segment's end (flow/common/scan_reorder.tcl), so a build whose segment
+# ends on a ring flop again shows here as an unlisted crossing.
 
 # The tester drives scan_in 2.5 ns after its test_clk edge, within 0.5 ns,
 # against u_slice0's group clock.

@@ -70,6 +70,37 @@ proc reorder_first_stage { name } {
   return 0
 }
 
+# whether a flop's clock comes from the net `root` (a NULL root accepts every flop), through clock
+# gates and buffers; the tree is not built yet, so the walk is short
+proc reorder_on_clock { inst root } {
+  if {$root eq "NULL"} {
+    return 1
+  }
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    if {[$net getId] == [$root getId]} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set cell [[[$driver getInst] getMaster] getName]
+    if {[string match ICG* $cell]} {
+      set net [[[$driver getInst] findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV)} $cell]} {
+      set net [[[$driver getInst] findITerm A] getNet]
+    } else {
+      return 0
+    }
+  }
+  return 0
+}
+
+proc reorder_tail_ok { inst root } {
+  return [expr {![reorder_first_stage [$inst getName]] && [reorder_on_clock $inst $root]}]
+}
+
 # the net that drives a clock group: a gate's GCLK, or no group
 proc reorder_group { inst } {
   set net [[$inst findITerm CLK] getNet]
@@ -182,11 +213,14 @@ for {set k 0} {$k < $chains} {incr k} {
     utl::error FLW 936 "segment $k lost flops in reordering"
   }
 
-  # no segment ends on a synchronizer's first stage
+  # No segment ends on a synchronizer's first stage, nor, where every latch takes
+  # SCAN_LOCKUP_CLOCK, on a flop of another clock: a ring flop ahead of the top's latch is a
+  # crossing from ring_clk to core_clk in func, which sign-off's crossings check failed in the
+  # release run of run top_slewchains (u_ring_head.write_data[1] to scan_lockup_4).
   set last [expr {[llength $ordered] - 1}]
-  if {[reorder_first_stage [[lindex $ordered $last] getName]]} {
+  if {![reorder_tail_ok [lindex $ordered $last] $lockup_clock]} {
     for {set i [expr {$last - 1}]} {$i >= 0} {incr i -1} {
-      if {![reorder_first_stage [[lindex $ordered $i] getName]]} {
+      if {[reorder_tail_ok [lindex $ordered $i] $lockup_clock]} {
         set moved [lindex $ordered $i]
         lset ordered $i [lindex $ordered $last]
         lset ordered $last $moved
@@ -194,7 +228,7 @@ for {set k 0} {$k < $chains} {incr k} {
       }
     }
     if {$i < 0} {
-      utl::error FLW 937 "every flop of segment $k is a synchronizer's first stage"
+      utl::error FLW 937 "no flop of segment $k can end it (each is a synchronizer's first stage or off the latches' clock)"
     }
   }
 
