@@ -288,6 +288,16 @@ cell area. Each run has its record beside this page.
      - not routed
      - not yet
      - Top level, trial to global route: a slew limit on every pin
+   * - top_slewchains
+     - top
+     - release run from commit ba39030: the top's slew limit on every pin, hold chains costed at 30 ps; to GDS and sign-off
+     - -72.8 (sign-off)
+     - -2,781 (sign-off)
+     - -47.1 (sign-off, FF)
+     - 0
+     - 0 (sign-off drc passes)
+     - 4,836.2
+     - Top level, eighth build: slew limit on every pin, hold chain cost from measurement
    * - top_clockroot
      - top
      - commit ba39030 (slew limit, chain cost 30 ps) with the core clock's root buffer at its pin; to global route, adopted in the flow, not yet routed

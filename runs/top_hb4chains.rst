@@ -1,0 +1,40 @@
+Top level, trials to global route: hold chains of SLVT delay cells
+==================================================================
+
+Run top_directbalance with the hold chains of ``flow/igloo_tbm/hold_fix.tcl``
+built of ``HB4xp67_ASAP7_75t_SL`` delay cells in place of SLVT ``BUFx2``
+(on the side branch; ``make top-grt`` from the kept placement, then from a
+new placement for the second trial below).
+
+On run top_directbalance's global routes the hold cells were 9.49% of the
+top's cell area: 3,114 of the resizer's ``HB4xp67_ASAP7_75t_R`` (317.8 um2),
+1,730 chain ``BUFx2_ASAP7_75t_SL`` (126.1 um2) and 144 ``BUFx4_ASAP7_75t_SL``
+(14.7 um2). The chains' budget ran out with 1,142 end points still short.
+The library gives ``HB4xp67`` in SLVT 27.4 ps at FF and 45.4 ps at SS
+(0.72 fF, 10 ps of input slew) for 0.102 um2, against 11.6 and 19.6 ps for
+``BUFx2`` in SLVT (1.44 fF) for 0.073 um2: more hold for each square micron
+of the budget at a like ratio of SS to FF delay.
+
+First trial: costs from the library
+-----------------------------------
+
+With 25 ps of hold at FF and 50 ps of setup at SS counted for each cell,
+the chains put 908 cells on 815 of 1,142 short end points, within the
+budget (1,238 cells), and 436 end points lacked the setup slack or budget
+for all they needed. Hold at global route went from -29.0 to -25.3 ps, but
+setup from -30.6 ps (TNS -0.34 ns) to -89.3 ps (TNS -5.67 ns). In a timing
+session on those global routes, two chain cells on ``quad0_data[243]``
+took 41.8 and 35.6 ps at FF and 101.1 and 81.9 ps at SS, with 3.2 and
+1.8 fF of load and wire and 90.9 ps of slew into the first: twice the
+library's figures at SS, so the chains overspent setup by that much.
+
+Second trial: costs as measured, scan segment ends
+--------------------------------------------------
+
+``hold_fix.tcl`` counts 35 ps at FF and 95 ps at SS for each cell, and the
+scan reorder keeps flops off the lockup latches' clock away from a
+segment's end (run top_slewchains). The scan change is an input of the
+placement stage, so this trial placed the top again; its tree came out as
+run top_directbalance's (balance target 715.1 ps at SS, setup -41.2 ps
+and hold -31.7 ps after repair), and segment 4 ends on
+``u_core_regs/quad_count[11]``, no longer on a ring flop.

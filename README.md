@@ -18,22 +18,27 @@ staggered shift clocks.
 route (run slice_vias, with the bank grid's M4 via pads trimmed for the
 top's DRC) gave **SIGNOFF PASS, 27 passed**, with setup +5.1 ps at SS, hold
 +7.8 ps at FF, register clock slew at most 52.6 ps and static IR 0.509%.
-The top's last sign-off is that of its seventh build (run top_holdchains:
-per-slice allowances for the slice clock chains, `ICGx4` gate copies, the
-sliver V7 vias removed, hold chains after global routing), made by
-`make signoff` from a clean checkout of commit 0e04060 into an empty build
-folder, both levels from synthesis (its first detailed route of the top was
-stopped by the kernel for memory and the same command was started again in
-that folder, which kept every stage before it). SIGNOFF FAIL with 25 passed:
-detailed routing left no violation and the DRC deck no marker, so drc
-failed only on its pending row (the row is removed). IR (1.777%), power,
-LVS, equivalence, crossings, levels and the gate simulation pass. Slack
-(setup -53.3 ps at SS on a quad input, hold -46.5 ps at FF on AXI inputs),
-clocks (port register skew 63.0 ps at SS, clock slew 74.1 ps at TT on 9
-pins) and electrical (6 data pins over the slew limit) stay open under
-signoff/pending, and the own checks fail on flat timing (setup -177.0 ps
-at SS into `u_slice2`, behind wires that nothing limits) and on port
-registers. The 12-chain shift simulation passes at SS and FF. The RTL is frozen, with two changes since, listed in
+The top's last sign-off is that of its eighth build (run top_slewchains:
+the library's slew limit on every pin of the top, the slices' inputs
+included, and hold chains costed as measured), made by `make signoff` from
+a clean checkout of commit ba39030 into an empty build folder, both levels
+from synthesis, in one uninterrupted run (its top's detailed route peaked
+at 48.8 GB, above the machine's 47 GiB, and finished only on a swap file
+added to the machine; see Known limits). SIGNOFF FAIL with 25 passed:
+detailed routing left no violation, and DRC, LVS, IR (1.776%), power,
+equivalence, levels and the gate simulation pass, as does clock slew now
+(56.9 ps at TT). Crossings failed on one scan connection from a ring flop
+into the top's lockup latch on the core clock. Slack (setup -72.8 ps at SS
+from `u_slice1/ctl_ready`, hold -47.1 ps at FF on AXI inputs, shift hold
+-72.1 ps at SS), clocks (port register skew 67.5 ps at SS) and electrical
+(17 pins up to 0.327 ns against 0.32) stay open under signoff/pending, and
+the own checks fail on flat timing (setup -72.1 ps at SS, hold -60.0 ps at
+FF) and on port registers (the slices 43 to 55 ps early at SS). Three
+trials to global route since (runs top_clockroot, top_directbalance and
+top_hb4chains) moved the core clock's root buffer to its pin, balanced
+early registers beside clock gate copies and tried delay cells for the
+hold chains; the first two are in the flow, and no top has been routed
+with them yet. The 12-chain shift simulation passes at SS and FF. The RTL is frozen, with two changes since, listed in
 runs/rtl_freeze.rst.
 
 ## Targets and results
@@ -50,19 +55,19 @@ runs/rtl_freeze.rst.
 | slice routed timing, func | 0 at sign-off | setup +5.1 ps at SS, hold +7.8 ps at FF (run slice_vias) | runs/slice_vias.rst |
 | top placed timing, func, SS | as above | -2.07 ps (ideal clocks, routed slice views) | runs/top_final.rst |
 | top after its clock tree, SS setup and FF hold | 0 at sign-off | -65.1 ps and -65.6 ps after repair (placement parasitics); at global route after repair -50.6 ps and -81.6 ps, no overflow | runs/top_shifthold.rst |
-| top routed, sign-off slack | 0 | run top_holdchains: setup -53.3 ps at SS, hold -46.5 ps func FF, -25.0 ps shift SS; no routing violation | runs/top_holdchains.rst |
-| SLVT share of cells | at most 32% | slice 25.0%, top 26.0%, chip 25.2% (routed, run top_holdchains) | own check cell shares |
+| top routed, sign-off slack | 0 | run top_slewchains: setup -72.8 ps at SS, hold -47.1 ps func FF, -72.1 ps shift SS; no routing violation | runs/top_slewchains.rst |
+| SLVT share of cells | at most 32% | slice 25.0%, top 26.9%, chip 25.4% (routed, run top_slewchains) | own check cell shares |
 | scan chains | 12, at most 2,400 flops, balanced within 2% | longest 2,288, spread 0.22%, 12 DLLx1 lockups at each level, chains traced through both levels | own check scan chains (slice 6_final, top tree of run top_shifthold) |
 | slice cells | planned 27,000 | 35,001 synthesized, 37,546 routed (not padded) | runs/slice_route3.rst |
 | top cells | planned 15,000 | 23,075 placed (not padded) | runs/top_final.rst |
-| hold buffers | under 10% of cell area | slice 7.47% (run slice_vias); top 9.50% (run top_holdchains, 4,892 cells); chip 7.85% | own check cell shares |
-| shift arrival windows | at least 300 ps apart, SS and FF | routed top of run top_holdchains: smallest gap 429.4 ps at FF (u_slice2 to u_slice3), u_slice3 to top 444.9 ps at FF (pass) | own check shift windows, runs/top_holdchains.rst |
-| port registers | within 30 ps of their mean | routed top of run top_holdchains: slice boundary -48.6, -53.3, -31.2, +41.6 ps at SS, -40.9 to +59.8 ps at FF (miss) | own check port registers |
-| flat timing, chip | 0 at sign-off | routed top of run top_holdchains, extracted: func SS setup -177.0 ps, hold -56.3 ps; func FF hold -44.5 ps; shift SS hold -25.0 ps, FF -22.7 ps (miss) | own check flat timing |
-| 12-chain shift simulation | every chain passes | final netlists of run top_holdchains with slice_vias, 10.4 ns strobe: all 12 pass at SS and FF (scan_out 10.008 and 5.976 ns after its edge; the clock trees get no delay in the simulation) | doc/gate_simulation.rst, runs/top_holdchains.rst |
+| hold buffers | under 10% of cell area | slice 7.47% (run slice_vias); top 9.49% (run top_slewchains, 4,984 cells); chip 7.85% | own check cell shares |
+| shift arrival windows | at least 300 ps apart, SS and FF | routed top of run top_slewchains: smallest gap 383.9 ps at FF (u_slice2 to u_slice3), u_slice3 to top 518.6 ps at FF (pass) | own check shift windows, runs/top_slewchains.rst |
+| port registers | within 30 ps of their mean | routed top of run top_slewchains: slice boundary -54.1, -54.7, -43.3, -50.6 ps at SS, -39.5 to -6.7 ps at FF; scan_in[10] +33.5 ps SS, +36.1 ps FF (miss) | own check port registers |
+| flat timing, chip | 0 at sign-off | routed top of run top_slewchains, extracted: func SS setup -72.1 ps, hold -67.0 ps; func FF hold -60.0 ps; shift hold -72.1 ps SS, -30.9 ps FF (miss) | own check flat timing |
+| 12-chain shift simulation | every chain passes | final netlists of run top_slewchains with slice_vias, 10.4 ns strobe: all 12 pass at SS and FF (scan_out 10.008 and 5.976 ns after its edge; the clock trees get no delay in the simulation) | doc/gate_simulation.rst, runs/top_slewchains.rst |
 | four-state reset simulation | no control output unknown after reset | 13 of 13 known from the third core edge | doc/gate_simulation.rst |
-| static IR drop | 1.8% top, 0.6% slice, at workload and shift power | slice 0.509% at workload power (89.9 mW), 0.104% at shift power (run slice_vias); top 1.165% VDD, 1.777% VSS at workload power (416.1 mW), 1.749% in the shift variant (374.9 mW) (run top_holdchains) | runs/slice_vias.rst, runs/top_holdchains.rst |
-| sign-off, both levels, both modes | SIGNOFF PASS | slice: SIGNOFF PASS, 27 passed (run slice_vias, made again by the release run); top (run top_holdchains): SIGNOFF FAIL, 25 passed, failed drc (a stale pending row only), open slack, clocks, electrical | runs/slice_vias.rst, runs/top_holdchains.rst |
+| static IR drop | 1.8% top, 0.6% slice, at workload and shift power | slice 0.509% at workload power (89.9 mW), 0.104% at shift power (run slice_vias); top 1.165% VDD, 1.776% VSS at workload power (415.9 mW), 1.750% in the shift variant (375.0 mW) (run top_slewchains) | runs/slice_vias.rst, runs/top_slewchains.rst |
+| sign-off, both levels, both modes | SIGNOFF PASS | slice: SIGNOFF PASS, 27 passed (run slice_vias, made again by the release run of run top_slewchains); top (run top_slewchains): SIGNOFF FAIL, 25 passed, failed crossings (a scan connection from a ring flop into a core-clock lockup latch), open slack, clocks, electrical | runs/slice_vias.rst, runs/top_slewchains.rst |
 
 The slice and top cell counts are above the plan's estimates, and the
 outlines follow them: the slice is 90.8 x 136.1 um and the top 456 x 228 um
@@ -109,14 +114,17 @@ instead of 82 x 124 and 420 x 210. The top's flops were cut from 7,139 to
 - On the top's input port paths, setup and hold overlap after the tree:
   the hold pass alone met hold with 271 buffers only by taking setup to
   -222 ps. The port registers' placement or clocking has to change.
-- `make signoff` ran from a clean checkout (commit 0e04060) into an empty
-  build folder and rebuilt both levels from synthesis (run
-  top_holdchains). Its top's detailed routing was stopped once by the
-  kernel for memory, while another build took 3 GB, and the same command
-  was started again in the same folder, which kept every stage up to global
-  routing by its stamps; so no single uninterrupted clean run exists yet.
-  Its stages took about five hours on this machine, besides the stopped
-  route.
+- `make signoff` ran from a clean checkout of commit ba39030 into an empty
+  build folder, uninterrupted, in about five and a half hours on this
+  machine (run top_slewchains), and rebuilt both levels from synthesis. The
+  top's detailed routing took 2 h 38 min at 8 threads and peaked at 48.8 GB
+  resident, above the machine's 47 GiB: it finished only because a 16 GiB
+  swap file had been added to the machine before the run (about 1 GiB of it
+  was used during the router's stubborn-tiles passes). The release run of
+  run top_holdchains, without swap, was stopped by the kernel at 46.0 GB.
+  The router's memory rose from 29 to 46 GB in those passes alone; we have
+  not found a setting that bounds it. A machine for `make signoff` needs
+  about 50 GB of memory and swap together.
 - The top's first sign-off run (run top_ingress) failed structure,
   electrical, slack, crossings and routing, and its IR check stopped on
   feed points that miss the M9 grid (signoff/pending). The `[[allow]]`
@@ -222,16 +230,13 @@ instead of 82 x 124 and 420 x 210. The top's flops were cut from 7,139 to
   wires (637,381 violations a third of the way through its first pass), so
   the stage now routes the whole top again (about two hours and up to
   46 GB), which has not yet run.
-- The slice's abstract Liberty gives its input pins no slew limit, and the
-  top's constraints set none, so neither the flow's repair nor sign-off's
-  electrical check holds the wires into the slices to any slew: on run
-  top_holdchains' global routes 234 slice input pins were over the
-  library's 320 ps at SS, up to 1.43 ns at `u_slice2/ctl_data[0]`, behind
-  an `INVx6` that drives 257 um of wire alone. With a design-wide limit in
-  the top's constraints (trial run top_slewlimit) setup at global route
-  met before the hold chains (+5.2 ps) but the chains then took it to
-  -68.2 ps, more than their estimate allows for; that limit is not yet in
-  the flow, and sign-off's figures do not cover the slices' input slews.
+- The slice's abstract Liberty gives its input pins no slew limit, so the
+  top's constraints set the library's 320 ps for every pin of the top
+  (since commit ba39030): on run top_holdchains' global routes 234 slice
+  input pins had been over it, up to 1.43 ns at `u_slice2/ctl_data[0]`.
+  In run top_slewchains flat setup went from -177.0 to -72.1 ps at SS, and
+  sign-off's electrical check now judges those pins: 17 at SS are just
+  over the limit, up to 0.327 ns at `u_distributor/_2840_/A2`.
 - A trial that delayed the whole core tree by five buffers (run
   top_rootdelay) brought every slice within 11 ps of its allowance at SS
   before global routing, `u_slice3` included, but lost setup (-104.4 ps)
@@ -239,7 +244,14 @@ instead of 82 x 124 and 420 x 210. The top's flops were cut from 7,139 to
   setup path, and run top_holdchains', is a `u_cmd` register into
   `u_slice2/ctl_data` through an `INVx6` that drives about 68 fF of wire
   alone (1.4 ns of slew at SS on the global routes); repair left that net
-  unbuffered because the slice's input pins carry no slew limit (above).
+  unbuffered because the slice's input pins carried no slew limit (above).
+- The flat timing check requires every end point behind the slices'
+  `scan_out` pins to be an `SI` pin with `SE` held at 0. With the slew
+  limit, repair put repeaters on some of those wires in run
+  top_slewchains, and the check reported 51 end points, three of them the
+  repeaters' outputs (`wire10209/Y`, `wire10211/Y`, `wire10213/Y`), so it
+  fails on that item as well as on slack. Why its walk stops at those
+  outputs was not traced.
 - Hold chains after global routing are bound by the specification's
   hold-buffer share: in run top_holdchains 1,465 buffers brought the top's
   hold buffers to 9.5% of its cell area and covered 372 of 1,383 short end
@@ -250,9 +262,11 @@ instead of 82 x 124 and 420 x 210. The top's flops were cut from 7,139 to
   narrowly: on its global routes `axi_rdata` to `u_stage/r_seen_data`
   misses hold by 44.9 ps at FF while the same paths are short of setup at
   SS, and `axi_wready` to the W skid registers, which clock 58 ps early,
-  misses setup by 31.2 ps. The balance pass only adds delay, branch by
-  branch, and cannot pull late registers in or split a leaf whose
-  registers differ.
+  misses setup by 31.2 ps. The balance pass only adds delay, and cannot
+  pull late registers in. Since run top_directbalance it gives registers
+  that share a leaf with clock gate copies a chain of their own, which
+  brought the port registers from -64.2..+62.7 to -26.7..+43.5 ps about
+  the mean at FF on the global routes; no top has been routed with it.
 - In run top_grid the port register `u_cmd/cmd_ready` arrived 85 ps late
   at FF because CTS placed its leaf buffer 17 to 20 um west of its sinks,
   beside a dummy load, at the end of a 115 um wire from the tree's centre.
