@@ -38,3 +38,6 @@ placement stage, so this trial placed the top again; its tree came out as
 run top_directbalance's (balance target 715.1 ps at SS, setup -41.2 ps
 and hold -31.7 ps after repair), and segment 4 ends on
 ``u_core_regs/quad_count[11]``, no longer on a ring flop.
+
+Its global route was still running when this record was committed; its
+figures follow in a later commit.
