@@ -39,5 +39,33 @@ run top_directbalance's (balance target 715.1 ps at SS, setup -41.2 ps
 and hold -31.7 ps after repair), and segment 4 ends on
 ``u_core_regs/quad_count[11]``, no longer on a ring flop.
 
-Its global route was still running when this record was committed; its
-figures follow in a later commit.
+At global route the chains put 249 cells on 249 of 1,141 short end points,
+within the budget (1,242 cells), and 919 end points lacked the setup slack
+for even one cell. Setup met (0 ps, no end point below zero) and hold fell
+to -54.1 ps: most short end points have less than 95 ps of setup slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - cells on short end points
+     - setup at global route
+     - hold at global route
+   * - SLVT ``BUFx2``, 8 ps at FF and 30 ps at SS a cell (run top_directbalance)
+     - 1,733 on 874 of 1,142 (budget spent)
+     - -30.6 ps (TNS -0.34 ns)
+     - -29.0 ps
+   * - SLVT ``HB4xp67``, 25 and 50 ps a cell (first trial)
+     - 908 on 815 of 1,142
+     - -89.3 ps (TNS -5.67 ns)
+     - -25.3 ps
+   * - SLVT ``HB4xp67``, 35 and 95 ps a cell (second trial)
+     - 249 on 249 of 1,141
+     - 0 ps
+     - -54.1 ps
+
+Neither delay-cell trial is adopted. On these short end points hold and
+setup overlap by more than one delay cell's step, so the finer ``BUFx2``
+steps serve more of them; a third trial takes whole ``HB4xp67`` steps
+where the setup slack allows and ``BUFx2`` steps after them, within one
+area budget.

@@ -103,8 +103,12 @@ route, as it did in the release run of run top_holdchains at 46.0 GB.
        of 2,283 to 2,288 flops, 12 ``DLLx1`` lockups at each level)
 
 Shift simulation of all 12 chains on the final netlists: all pass at SS and
-FF, ``scan_out`` 10.008 ns (SS) and 5.976 ns (FF) after its edge. Every own
-check failed on its bad input (``make checks-bad``).
+FF, ``scan_out`` 10.008 ns (SS) and 5.976 ns (FF) after its edge. The
+four-state reset simulation passes (no control output unknown). Every own
+check failed on its bad input (``make checks-bad``), and so did both
+simulations on theirs. The whole ``make signoff`` took 5 h 49 min 40 s of
+wall time and ended with status 2, since sign-off and the own checks
+failed; its summary is in ``excerpts/top_slewchains_summary.txt``.
 
 The scan stitch orders each segment by place and clock group, so which
 flop ends a segment follows the placement; segment 4 ended on a ring flop

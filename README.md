@@ -115,7 +115,7 @@ instead of 82 x 124 and 420 x 210. The top's flops were cut from 7,139 to
   the hold pass alone met hold with 271 buffers only by taking setup to
   -222 ps. The port registers' placement or clocking has to change.
 - `make signoff` ran from a clean checkout of commit ba39030 into an empty
-  build folder, uninterrupted, in about five and a half hours on this
+  build folder, uninterrupted, in 5 h 50 min on this
   machine (run top_slewchains), and rebuilt both levels from synthesis. The
   top's detailed routing took 2 h 38 min at 8 threads and peaked at 48.8 GB
   resident, above the machine's 47 GiB: it finished only because a 16 GiB
