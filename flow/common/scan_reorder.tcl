@@ -182,7 +182,7 @@ for {set k 0} {$k < $chains} {incr k} {
   set latch [dict get $latches $k]
 
   # source: the net on the first flop's SI, through any buffer placement put on it
-  set source [[[$block findInst $start_inst] findITerm "$start_pin\[$k\]"] getNet]
+  set source [[[lindex $flops 0] findITerm SI] getNet]
 
   # units by clock group
   set units [dict create]
@@ -289,6 +289,36 @@ for {set k 0} {$k < $chains} {incr k} {
 }
 close $order_file
 
+# Buffers that placement put on the old scan connections may now drive nothing: their loads were
+# SI and latch D pins that the stitch above took away. They are removed, chain by chain, so that no
+# dead repeater stays in the netlist (four did in run top_slewchains, behind slice scan outputs).
+set removed_buffers 0
+while {1} {
+  set dead {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^BUF} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || ([llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0)} {
+      lappend dead $inst
+    }
+  }
+  if {![llength $dead]} {
+    break
+  }
+  foreach inst $dead {
+    set output [[$inst findITerm Y] getNet]
+    [$inst findITerm A] disconnect
+    [$inst findITerm Y] disconnect
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+    incr removed_buffers
+  }
+}
+
 utl::info FLW 938 "scan: segments reordered by clock group; connections within one gated clock net\
   $joins_before before, $joins_after after, order in $order_path; $resized lockup latches set back\
-  to DLLx1"
+  to DLLx1; $removed_buffers buffers left without loads removed"

@@ -250,8 +250,15 @@ instead of 82 x 124 and 420 x 210. The top's flops were cut from 7,139 to
   limit, repair put repeaters on some of those wires in run
   top_slewchains, and the check reported 51 end points, three of them the
   repeaters' outputs (`wire10209/Y`, `wire10211/Y`, `wire10213/Y`), so it
-  fails on that item as well as on slack. Why its walk stops at those
-  outputs was not traced.
+  fails on that item as well as on slack. Those repeaters drive nothing:
+  placement put them between a slice's `scan_out` and the first flop of a
+  top segment, and the scan reorder before the tree then connected the new
+  first flop to the slice pin's own net, not to the end of that chain, and
+  left the chain without a load (four such buffers in the routed top). The
+  reorder now starts each segment from the net that fed its first flop and
+  removes buffers left without loads; on the placement of trial run
+  top_hb4chains that took the dead outputs after the reorder from four to
+  none (six buffers removed). No top has been built with it yet.
 - Hold chains after global routing are bound by the specification's
   hold-buffer share: in run top_holdchains 1,465 buffers brought the top's
   hold buffers to 9.5% of its cell area and covered 372 of 1,383 short end
