@@ -88,7 +88,8 @@ route, as it did in the release run of run top_holdchains at 46.0 GB.
        -60.0 ps (TNS -15.66 ns, ``axi_wready`` to
        ``u_stage/w_skid_data[70]``); shift hold -72.1 ps SS, -30.9 ps FF;
        three of the 51 end points behind the slices' ``scan_out`` are
-       repeater outputs, not ``SI`` pins
+       outputs of repeaters that drive nothing, left by the scan reorder
+       (fixed in the flow since: ``flow/common/scan_reorder.tcl``)
    * - own check port registers, func
      - FAIL: -48.6, -53.3, -31.2, +41.6 ps at SS
      - FAIL: ``u_slice0`` to ``u_slice3`` -54.1, -54.7, -43.3, -50.6 ps at
