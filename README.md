@@ -37,8 +37,9 @@ FF) and on port registers (the slices 43 to 55 ps early at SS). Three
 trials to global route since (runs top_clockroot, top_directbalance and
 top_hb4chains) moved the core clock's root buffer to its pin, balanced
 early registers beside clock gate copies and tried delay cells for the
-hold chains; the first two are in the flow, and no top has been routed
-with them yet. The 12-chain shift simulation passes at SS and FF. The RTL is frozen, with two changes since, listed in
+hold chains; the first two are in the flow, as are two mends of the scan
+reorder (no segment ends on a ring flop, no repeater left without a load),
+and no top has been routed with them yet. The 12-chain shift simulation passes at SS and FF. The RTL is frozen, with two changes since, listed in
 runs/rtl_freeze.rst.
 
 ## Targets and results
