@@ -318,3 +318,13 @@ cell area. Each run has its record beside this page.
      - not routed
      - not yet
      - Top level, trial to global route: early registers beside other tree branches
+   * - top_hb4chains
+     - top
+     - top_directbalance with hold chains of SLVT HB4xp67 delay cells (three trials: library costs, measured costs, mixed with BUFx2); to global route, not adopted
+     - -29.9 (global route, mixed)
+     - -296 (global route, mixed)
+     - -29.0 (global route, mixed)
+     - 0
+     - not routed
+     - not yet
+     - Top level, trials to global route: hold chains of SLVT delay cells

@@ -4,7 +4,7 @@ Top level, trials to global route: hold chains of SLVT delay cells
 Run top_directbalance with the hold chains of ``flow/igloo_tbm/hold_fix.tcl``
 built of ``HB4xp67_ASAP7_75t_SL`` delay cells in place of SLVT ``BUFx2``
 (on the side branch; ``make top-grt`` from the kept placement, then from a
-new placement for the second trial below).
+new placement for the second and third trials below).
 
 On run top_directbalance's global routes the hold cells were 9.49% of the
 top's cell area: 3,114 of the resizer's ``HB4xp67_ASAP7_75t_R`` (317.8 um2),
@@ -64,8 +64,23 @@ to -54.1 ps: most short end points have less than 95 ps of setup slack.
      - 0 ps
      - -54.1 ps
 
-Neither delay-cell trial is adopted. On these short end points hold and
-setup overlap by more than one delay cell's step, so the finer ``BUFx2``
-steps serve more of them; a third trial takes whole ``HB4xp67`` steps
-where the setup slack allows and ``BUFx2`` steps after them, within one
-area budget.
+On these short end points hold and setup overlap by more than one delay
+cell's step, so the finer ``BUFx2`` steps serve more of them.
+
+Third trial: mixed steps
+------------------------
+
+Whole ``HB4xp67`` steps (35 and 95 ps) where the setup slack allows them,
+then ``BUFx2`` steps (8 and 30 ps), within one area budget. The chains put
+1,727 cells (126.7 of 126.8 um2) on 930 of 1,141 short end points; only 28
+of them were ``HB4xp67``. At global route setup was -29.9 ps (TNS
+-0.30 ns) and hold -29.0 ps, no overflow: within a picosecond of run
+top_directbalance.
+
+The hold cells on these global routes are 9.49% of the top's cell area,
+and 317.4 um2 of the 458.7 um2 are the resizer's 3,110
+``HB4xp67_ASAP7_75t_R`` from its hold repair after the tree and at global
+route; the chains have 126.7 um2. The choice of chain cell moves little;
+the resizer's own hold cells take most of the budget.
+
+None of the three is adopted: the flow keeps SLVT ``BUFx2`` chains.

@@ -260,6 +260,13 @@ instead of 82 x 124 and 420 x 210. The top's flops were cut from 7,139 to
   removes buffers left without loads; on the placement of trial run
   top_hb4chains that took the dead outputs after the reorder from four to
   none (six buffers removed). No top has been built with it yet.
+- Hold chains of SLVT `HB4xp67` delay cells in place of `BUFx2` (run
+  top_hb4chains) did not help: in situ a cell took about 38 ps at FF for
+  90 ps at SS, most short end points lack that much setup slack, and with
+  mixed steps the global route came out within a picosecond of `BUFx2`
+  chains. Of the top's 458.7 um2 of hold cells on those global routes,
+  317.4 um2 are the resizer's own `HB4xp67` from its hold repair after the
+  tree and at global route, and 126.7 um2 the chains.
 - Hold chains after global routing are bound by the specification's
   hold-buffer share: in run top_holdchains 1,465 buffers brought the top's
   hold buffers to 9.5% of its cell area and covered 372 of 1,383 short end
