@@ -81,6 +81,11 @@ The hold cells on these global routes are 9.49% of the top's cell area,
 and 317.4 um2 of the 458.7 um2 are the resizer's 3,110
 ``HB4xp67_ASAP7_75t_R`` from its hold repair after the tree and at global
 route; the chains have 126.7 um2. The choice of chain cell moves little;
-the resizer's own hold cells take most of the budget.
+the resizer's own hold cells take most of the budget. Following each of
+those 3,110 cells through any hold cells after it to its first other load
+(an odb walk on the third trial's global routes): 952 end at a flop's
+``D`` pin (97.2 um2), 928 at an ``SI`` pin of the scan chains (94.7 um2)
+and 1,230 at a logic gate ahead of the end point (125.5 um2), such as an
+input's buffer.
 
 None of the three is adopted: the flow keeps SLVT ``BUFx2`` chains.
