@@ -328,3 +328,13 @@ cell area. Each run has its record beside this page.
      - not routed
      - not yet
      - Top level, trials to global route: hold chains of SLVT delay cells
+   * - top_mends
+     - top
+     - the flow at commit d0c8f07 (clock root at its pin, balance beside other branches, scan reorder mends); to global route
+     - -23.2 (global route)
+     - -45 (global route)
+     - -22.1 (global route)
+     - 0
+     - not routed
+     - not yet
+     - Top level, the flow at commit d0c8f07 to global route

@@ -38,8 +38,9 @@ trials to global route since (runs top_clockroot, top_directbalance and
 top_hb4chains) moved the core clock's root buffer to its pin, balanced
 early registers beside clock gate copies and tried delay cells for the
 hold chains; the first two are in the flow, as are two mends of the scan
-reorder (no segment ends on a ring flop, no repeater left without a load),
-and no top has been routed with them yet. The 12-chain shift simulation passes at SS and FF. The RTL is frozen, with two changes since, listed in
+reorder (no segment ends on a ring flop, no repeater left without a load).
+With all of them the top reached global route at setup -23.2 ps and hold
+-22.1 ps (run top_mends); no top has been routed with them yet. The 12-chain shift simulation passes at SS and FF. The RTL is frozen, with two changes since, listed in
 runs/rtl_freeze.rst.
 
 ## Targets and results
