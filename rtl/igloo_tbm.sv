@@ -67,6 +67,8 @@ module igloo_tbm (
   logic                ring_rst_async_n;
   logic                ring_rst_sync_n;
   logic                ring_logic_rst_n;
+  logic                core_port_open;
+  logic                ring_port_open;
 
   logic [3:0]          quad_valid;
   logic [3:0]          quad_ready;
@@ -406,13 +408,16 @@ module igloo_tbm (
     .busy              (axi_busy)
   );
 
-  // Every AXI valid and ready output drops with the reset pin, ahead of the
-  // clocked reset of the logic behind it.
-  assign axi_awvalid = aw_valid & core_rst_async_n;
-  assign axi_wvalid = w_valid & core_rst_async_n;
-  assign axi_bready = b_ready & core_rst_async_n;
-  assign axi_arvalid = ar_valid & core_rst_async_n;
-  assign axi_rready = r_ready & core_rst_async_n;
+  // Every AXI valid and ready output drops with the reset pin and stays low
+  // until the logic behind it has been reset: rst_async_n covers the pin, and
+  // rst_sync_n and the logic's registered copy of it cover the edges up to
+  // the logic's synchronous reset, however short the pulse.
+  assign core_port_open = core_rst_async_n & core_rst_sync_n & core_logic_rst_n;
+  assign axi_awvalid = aw_valid & core_port_open;
+  assign axi_wvalid = w_valid & core_port_open;
+  assign axi_bready = b_ready & core_port_open;
+  assign axi_arvalid = ar_valid & core_port_open;
+  assign axi_rready = r_ready & core_port_open;
   assign axi_awlen = 8'd15;
   assign axi_arlen = 8'd15;
 
@@ -449,6 +454,9 @@ module igloo_tbm (
     .core_read_data   (core_read_data)
   );
 
-  assign ring_out = ring_out_q & {8{ring_rst_async_n}};
+  // ring_out is 0x00 from the pin's fall until the ring head has been reset,
+  // in the same way as the AXI outputs.
+  assign ring_port_open = ring_rst_async_n & ring_rst_sync_n & ring_logic_rst_n;
+  assign ring_out = ring_out_q & {8{ring_port_open}};
 
 endmodule

@@ -2,7 +2,11 @@
 // request and acknowledge handshake. The ring holds the address and the write
 // flag stable while its request is high; we take them after the request has
 // been synchronized, answer from the registers one cycle later, and hold the
-// read data and the acknowledge until the request falls.
+// read data and the acknowledge until the request falls. The core reset
+// clears the acknowledge but not the fact that a request has been answered:
+// a request still high after the reset is acknowledged again with the read
+// data unchanged and without its write done again, since the ring side may
+// already be sampling that data.
 module tbm_core_regs (
   input  logic        clk,
   input  logic        rst_n,
@@ -32,6 +36,7 @@ module tbm_core_regs (
 
   logic        request_sync;
   logic        captured;
+  logic        answered;
   logic [2:0]  address;
   logic        write;
   logic        error_clear;
@@ -76,8 +81,14 @@ module tbm_core_regs (
     end
   end
 
+  // Set once the read data of the request in hand is loaded, and cleared only
+  // when the request falls, so that it needs no reset.
   always_ff @(posedge clk) begin
-    if (captured) begin
+    answered <= request_sync & (answered | captured);
+  end
+
+  always_ff @(posedge clk) begin
+    if (captured && !answered) begin
       case (address)
         ADDRESS_STATUS:        core_read_data <= {26'd0, status};
         ADDRESS_QUAD_COUNT:    core_read_data <= quad_count;
@@ -88,7 +99,7 @@ module tbm_core_regs (
     end
   end
 
-  assign error_clear = captured & write & (address == ADDRESS_ERROR_CLEAR);
+  assign error_clear = captured & ~answered & write & (address == ADDRESS_ERROR_CLEAR);
 
   // Counters. The ingress buffers register the quad accepts, and the
   // command events are registered here.
