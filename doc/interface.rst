@@ -272,7 +272,8 @@ are not reset: a slot must be cleared or loaded before quads use it.
 Memory layout
 ~~~~~~~~~~~~~
 
-Addresses are byte addresses and 1 KiB aligned. A raw tile is 8 KiB. Sample s
+Addresses are byte addresses and 1 KiB aligned. A raw tile is 8 KiB. A tile
+must lie below 2^40. Sample s
 of pixel (x, y) is the 64-bit little-endian word at offset
 ``((16 y + x) * 4 + s) * 8``, with the color in bits [63:32], the depth in
 bits [31:8] and the stencil in bits [7:0]. A resolved tile is 1 KiB: pixel
@@ -352,7 +353,9 @@ store with resolve while ``axi_wready`` is held high. Several slices storing
 at once get less than one beat a cycle in all, because a beat that waits in a
 staging buffer costs two accesses of its single-port SRAM.
 
-The command port takes one command at a time. A command waits at the port
+The command port takes one command at a time. It takes a command whenever it
+holds none, and ``cmd_ready`` then stays low until the slice has taken that
+command (a reserved opcode leaves at once). A command waits at the port
 until its slot is idle, which for a store means until its last write
 response, and a store also waits there for the last read data of every
 earlier load. A waiting command holds up later commands for other slots.
@@ -399,7 +402,9 @@ completes.
 ``core_rst_n`` is the reset of the AXI link. The L2's port must be reset
 together with it: every burst in flight is abandoned on both sides. While
 ``core_rst_n`` is low every AXI valid and ready output of the block is 0, from
-the moment the pin falls.
+the moment the pin falls. After the reset no beat or address of an abandoned
+burst appears, and the outputs stay idle until a new command issues its own
+bursts.
 
 Control ring
 ------------
@@ -410,9 +415,12 @@ The ring carries one byte each ``ring_clk`` cycle on ``ring_in`` and
 cycles by four data bytes, least significant first. The block answers each
 request with five bytes on ``ring_out``: a status byte ``{1, write, error,
 00000}`` and four data bytes, least significant first (read data, or zero for
-a write). Only one request may be outstanding: a header that arrives before
+a write or an error). Only one request may be outstanding: a header that arrives before
 the cycle in which the last byte of the previous answer is on ``ring_out``
-is ignored. A header in that cycle is taken. Error is 1 for
+is ignored. A header in that cycle is taken. The status byte goes out at the third
+``ring_clk`` edge after the edge that takes the request's last byte (the
+header of a read, the fourth data byte of a write), and by the seventh for a
+core register at the rated clocks. Error is 1 for
 an address that no register uses, a write to a read-only register, and an
 access to a core register while the core domain is in reset.
 
@@ -469,8 +477,9 @@ clear when its last row is written, a load when its last sample is written, a
 store when its last write response has arrived, and a set command when it
 takes effect. Error codes: 1 reserved opcode, 2 write response error, 3 read
 response error. Every B response and every R beat with SLVERR or DECERR counts
-as one error. Errors of one cycle add up and the lowest code among them
-becomes the first code. A write of ``ERROR_CLEAR`` wins over errors of the
+as one error. Errors whose handshakes (B response, R beat, or the acceptance of a reserved
+opcode) fall in one cycle add up, and the lowest code among them becomes the
+first code. A write of ``ERROR_CLEAR`` wins over errors of the
 same cycle. The counters and ``STATUS`` may lag the events by up to two
 cycles.
 
@@ -478,17 +487,20 @@ Resets
 ------
 
 Each domain's reset is asserted at its pin without a clock and released by
-the domain's clock. Every flop other than the synchronizers uses a
+the domain's clock. A reset pulse of any width, even shorter than one cycle
+of its clock, resets the whole domain as described here. Every flop other than the synchronizers uses a
 synchronous reset.
 
 Core reset
   ``quadN_ready`` and ``cmd_ready`` fall at a ``core_clk`` edge, no later
   than the third edge after ``core_rst_n`` falls, and no later than the edge
-  at which the logic behind them starts its reset. A transfer accepted before
-  they fall is discarded with the rest of the core domain's state. They rise
+  at which the logic behind them starts its reset. A transfer accepted after
+  ``core_rst_n`` falls and before they fall is discarded and never reaches the
+  tile. They rise
   no earlier than the fourth edge after ``core_rst_n`` rises, and a transfer
   accepted then is processed normally. The AXI valid and ready outputs fall
-  as the pin falls (see `AXI4 master`_). The reset clears the quad path, the
+  as the pin falls and rise no earlier than the fifth edge after it rises
+  (see `AXI4 master`_). The reset clears the quad path, the
   commands in progress, the staging buffers, the AXI master, the counters
   ``QUAD_COUNT`` and ``COMMAND_COUNT``, ``ERROR_LOG`` and every slot's
   stencil state and clear color. Quads, loads and clears that were in
@@ -496,13 +508,18 @@ Core reset
   a store cut off by the reset leaves its memory range partly written. The
   ring keeps running: a ring access to a
   core register during the reset is answered with error 1, and one that was
-  waiting on the core domain when the reset asserted is answered either with
-  its data or with the error.
+  waiting on the core domain when the reset asserted is answered with error 1
+  or with the value that the register had at some moment between the header
+  and the answer, which may be after the reset. An access counts as during the
+  reset if its header is sampled before the fifth ``core_clk`` edge after
+  ``core_rst_n`` rises. Within one ``ring_clk`` cycle of that edge either
+  answer can come.
 
 Ring reset
   ``ring_rst_n`` is the reset of the whole ring, so the next node is in reset
   with the block. ``ring_out`` is 0x00 while ``ring_rst_n`` is low, from the
-  moment the pin falls. A request in progress is dropped without an answer,
+  moment the pin falls, and until the answer to a request taken after the
+  reset. A request in progress is dropped without an answer,
   ``SCRATCH`` is cleared, and the core domain keeps running, its counters
   included. A header is taken again if it is sampled at the fifth
   ``ring_clk`` edge after ``ring_rst_n`` rises, or later.
@@ -548,7 +565,8 @@ Slice ports
    * - ``sts_busy``
      - out
      - 1
-     - a command is in progress or a quad is in the pipeline
+     - a command is in progress or a quad that covers a sample is in the
+       pipeline (one that covers none need not raise it)
    * - ``res_valid``, ``res_ready``, ``res_data``
      - out, in, out
      - 1, 1, 64
