@@ -46,3 +46,5 @@ signoff-own:
 	$(call signoff_step,shift-sim-bad,$(MAKE) --no-print-directory shift-sim-bad)
 	$(call signoff_step,reset-sim,$(MAKE) --no-print-directory reset-sim)
 	$(call signoff_step,reset-sim-bad,$(MAKE) --no-print-directory reset-sim-bad)
+	$(call signoff_step,crossing-probe,$(MAKE) --no-print-directory crossing-probe)
+	$(call signoff_step,crossing-probe-bad,$(MAKE) --no-print-directory crossing-probe-bad)

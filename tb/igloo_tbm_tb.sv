@@ -149,6 +149,7 @@ module igloo_tbm_tb;
   string test_name = "fill";
   int seed = 1;
   int errors = 0;
+  int error_limit = 20;
   int watchdog_cycles = 30000;
   tbm_model model = new();
 
@@ -158,6 +159,8 @@ module igloo_tbm_tb;
   bit reset_seen = 1'b0;
   int edges_after_fall = 0;
   int edges_after_rise = 100;
+  int edges_since_fall = 100;
+  bit link_quiet = 1'b1;
 
   quad_t quad_queue [4][$];
   quad_t quad_current [4];
@@ -281,14 +284,15 @@ module igloo_tbm_tb;
     bit [63:0] command_word;
 
     cycle++;
+    edges_since_fall++;
     if (core_rst_n)
       edges_after_rise++;
     else
       edges_after_fall++;
 
-    // Readies fall by the third edge after the pin and rise no earlier than
-    // the fourth edge after its release
-    ready_low = reset_seen && ((!core_rst_n && edges_after_fall >= 4) || (core_rst_n && edges_after_rise <= 4));
+    // Readies fall by the third edge after the pin, however short the pulse,
+    // and rise no earlier than the fourth edge after its release
+    ready_low = reset_seen && edges_since_fall >= 4 && (!core_rst_n || edges_after_rise <= 4);
     discard = !core_rst_n || !reset_seen;
     if (ready_checks && !shifting && ready_low) begin
       if (quad_ready != 4'd0)
@@ -367,6 +371,7 @@ module igloo_tbm_tb;
         record.bytes = 256 * bursts.size();
         stores.push_back(record);
         u_memory.expect_store(bursts);
+        link_quiet = 1'b0;
       end
       OP_LOAD: begin
         if (next_load_error != 2'd0) begin
@@ -378,6 +383,7 @@ module igloo_tbm_tb;
           next_load_error = 2'd0;
         end
         u_memory.expect_load(bursts);
+        link_quiet = 1'b0;
       end
       default: ;
     endcase
@@ -451,9 +457,62 @@ module igloo_tbm_tb;
       check_axi_quiet("while core_rst_n is low");
   end
 
+  // After the release the outputs stay low up to the fifth core_clk edge, and
+  // no valid rises before a new store or load has been taken, because every
+  // burst in flight was abandoned with the pin
+  always @(axi_awvalid or axi_wvalid or axi_arvalid or axi_bready or axi_rready) begin
+    if (armed && core_rst_n && !shifting) begin
+      if (link_quiet && (axi_awvalid || axi_wvalid || axi_arvalid))
+        fail($sformatf("AXI valid high at edge %0d after core_rst_n rose, with no store or load taken since (aw %b w %b ar %b)",
+                       edges_after_rise, axi_awvalid, axi_wvalid, axi_arvalid));
+      else if (edges_after_rise < 5)
+        check_axi_quiet($sformatf("at edge %0d after core_rst_n rose", edges_after_rise));
+    end
+  end
+
+`ifdef TBM_CROSSING_PROBE
+  // Crossing probe of the ring handshake. The sign-off bench must not look
+  // inside the design, so this part is built only with TBM_CROSSING_PROBE
+  // defined. From the core side's acknowledge until the ring head drops its
+  // request, core_read_data must hold, because the ring head may be sampling
+  // it, and a request must clear ERROR_LOG at most once.
+  bit probe_holding = 1'b0;
+  logic [31:0] probe_value;
+  int probe_clears = 0;
+  int probe_windows = 0;
+  int probe_resets_in_window = 0;
+
+  always @(posedge core_clk) begin
+    if (probe_holding && dut.u_core_regs.core_read_data !== probe_value)
+      fail($sformatf("core_read_data changed from 0x%08h to 0x%08h after its acknowledge while the ring request was high",
+                     probe_value, dut.u_core_regs.core_read_data));
+    if (dut.u_core_regs.error_clear === 1'b1) begin
+      probe_clears++;
+      if (probe_clears == 2)
+        fail("one ring write cleared ERROR_LOG twice");
+    end
+    if (dut.u_core_regs.request_sync !== 1'b1)
+      probe_clears = 0;
+    if (dut.u_ring_head.ring_request !== 1'b1)
+      probe_holding = 1'b0;
+    else if (!probe_holding && dut.u_core_regs.core_acknowledge === 1'b1) begin
+      probe_holding = 1'b1;
+      probe_value = dut.u_core_regs.core_read_data;
+      probe_windows++;
+    end
+  end
+
+  // Resets that fall while the ring head has not yet taken the acknowledge
+  always @(negedge core_rst_n)
+    if (probe_holding && dut.u_ring_head.acknowledge_sync !== 1'b1)
+      probe_resets_in_window++;
+`endif
+
   // Core reset pin: the model and the memory drop everything in flight
   always @(negedge core_rst_n) begin
     edges_after_fall = 0;
+    edges_since_fall = 0;
+    link_quiet = 1'b1;
     foreach (stores[i])
       if (u_memory.store_open(stores[i].order))
         model.forget_memory(stores[i].address, stores[i].bytes);
@@ -474,9 +533,10 @@ module igloo_tbm_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    if (test_name == "ordering" || test_name == "backpressure")
+    if (test_name == "ordering" || test_name == "backpressure" || test_name == "core_reset" || test_name == "ring_reset")
       watchdog_cycles = 80000;
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    void'($value$plusargs("error_limit=%d", error_limit));
     wait (cycle >= longint'(watchdog_cycles));
     fail($sformatf("watchdog: %0d core cycles", watchdog_cycles));
     finish();
@@ -496,8 +556,12 @@ module igloo_tbm_tb;
     $finish;
   endtask
 
+  function automatic int all_errors();
+    return errors + u_memory.errors + u_ring.errors;
+  endfunction
+
   always @(posedge core_clk) begin
-    if (errors + u_memory.errors + u_ring.errors >= 20) begin
+    if (all_errors() >= error_limit) begin
       $display("too many errors, stopping");
       finish();
     end
@@ -1259,6 +1323,247 @@ module igloo_tbm_tb;
         quad_queue[p].push_back(random_quad(2'(p), p));
     check_tiles(4'b1100);
     check_registers();
+
+    short_core_resets();
+    ring_access_across_core_resets();
+  endtask
+
+  // Waits for a ring edge, as the ring master counts them, and then for a
+  // delay after it
+  task automatic ring_edge_delay(int edge_number, real delay);
+    while (u_ring.edge_count < edge_number) begin
+      @(posedge ring_clk);
+      #0.001;
+    end
+    if (u_ring.edge_count != edge_number)
+      fail($sformatf("ring edge %0d passed before the bench could wait for it", edge_number));
+    #(delay - 0.001);
+  endtask
+
+  // A core reset pulse whose edges keep 25 ps or more from a rising core_clk
+  // edge. At the edge itself the order of events in the simulator, not the
+  // design, would decide which edge counts as the first after the pin.
+  task automatic clear_of_core_edge();
+    real phase;
+    phase = $realtime - core_edge_time;
+    if (phase < 0.025 || phase > core_period - 0.025)
+      #0.05;
+  endtask
+
+  task automatic short_core_pulse(real width);
+    clear_of_core_edge();
+    core_rst_n = 1'b0;
+    #(core_period * width);
+    clear_of_core_edge();
+    core_rst_n = 1'b1;
+  endtask
+
+  // Short core resets against the AXI link. A raw store of slot 0 writes
+  // with axi_wready high about half the time, or a load of slot 1 has read
+  // bursts open, when core_rst_n pulses low for 0.3 to 20 core cycles at one
+  // of several offsets after a core_clk edge. Nothing is offered after the
+  // pulse, so the AXI outputs must stay idle until the next case's command.
+  task automatic short_core_resets();
+    real widths [12] = '{0.3, 0.5, 0.7, 1.0, 1.3, 1.7, 2.0, 2.5, 3.5, 6.0, 11.0, 20.0};
+    real offsets [4] = '{0.05, 0.22, 0.45, 0.8};
+    int errors_before;
+    int missed;
+    int target;
+    int count;
+    bit [39:0] address;
+
+    wait_idle();
+    u_memory.w_ready_percent = 50;
+    u_memory.ar_ready_percent = 40;
+    u_memory.r_valid_percent = 50;
+    u_memory.r_delay_max = 12;
+    missed = 0;
+    for (int load_case = 0; load_case < 2; load_case++)
+      foreach (widths[w])
+        foreach (offsets[o]) begin
+          errors_before = all_errors();
+
+          // traffic in flight
+          count = 0;
+          if (load_case == 0) begin
+            target = u_memory.w_beats + 3 + (w + o) % 6;
+            void'(store_raw(2'd0));
+            while (u_memory.w_beats < target && count < 400) begin
+              @(posedge core_clk);
+              count++;
+            end
+          end else begin
+            target = u_memory.ar_count + 1 + (w + o) % 4;
+            load(2'd1, fresh_address());
+            while (u_memory.ar_count < target && count < 400) begin
+              @(posedge core_clk);
+              count++;
+            end
+          end
+          if (count >= 400)
+            fail($sformatf("%s did not start before the core reset", load_case ? "load" : "store"));
+
+          // the pulse, then quiet
+          @(posedge core_clk);
+          #(core_period * offsets[o]);
+          short_core_pulse(widths[w]);
+          wait_ready();
+          wait_cycles(16);
+          if (all_errors() != errors_before) begin
+            missed++;
+            $display("short core reset of %0.1f cycles, %0.2f of a cycle after an edge, with a %s in flight: %0d errors",
+                     widths[w], offsets[o], load_case ? "load" : "store", all_errors() - errors_before);
+          end
+        end
+    $display("short core resets: %0d of %0d cases with errors", missed, 2 * $size(widths) * $size(offsets));
+
+    // the link works again
+    u_memory.w_ready_percent = 100;
+    u_memory.ar_ready_percent = 100;
+    u_memory.r_valid_percent = 100;
+    u_memory.r_delay_max = 4;
+    clear_all();
+    for (int i = 0; i < 40; i++)
+      for (int p = 0; p < 4; p++)
+        quad_queue[p].push_back(random_quad(2'(p), p));
+    address = store_raw(2'd0);
+    load(2'd1, address);
+    check_tiles(4'b0010);
+    check_registers();
+  endtask
+
+  // Ring accesses to core registers that wait on the core domain while a
+  // short core reset comes. The pulse falls 1.5 to 9 ns after the edge at
+  // which the ring head raises its request, which steps through the window
+  // from the core side's acknowledge to the ring head's sample of it.
+  // QUAD_COUNT is nonzero before each pulse and zero after it, and each
+  // ERROR_CLEAR write meets a logged error.
+  task automatic ring_access_across_core_resets();
+    real widths [5] = '{0.3, 0.8, 1.6, 3.2, 6.5};
+    bit [31:0] count_before;
+    bit [31:0] value;
+    bit error;
+    bit dropped;
+    bit write;
+    int headers;
+    int errors_before;
+    int missed;
+    int answered;
+
+    wait_idle();
+    clear_all();
+    missed = 0;
+    answered = 0;
+    for (int write_case = 0; write_case < 2; write_case++)
+      foreach (widths[w])
+        for (int step = 0; step < 16; step++) begin
+          errors_before = all_errors();
+          write = write_case == 1;
+          for (int i = 0; i < 2; i++)
+            for (int p = 0; p < 4; p++)
+              quad_queue[p].push_back(random_quad(2'(p), p));
+          if (write)
+            cmd_queue.push_back(cmd_reserved(3'd6 + 3'(step % 2), 2'(step)));
+          wait_sent();
+          wait_cycles(4);
+          count_before = model.quad_count;
+          headers = u_ring.headers;
+
+          fork
+            u_ring.access(write, write ? REG_ERROR_CLEAR : REG_QUAD_COUNT, $urandom(), error, value, dropped);
+            begin
+              wait (u_ring.headers > headers && u_ring.request_bytes == 0);
+              ring_edge_delay(u_ring.last_byte_edge + 2, 1.5 + 0.5 * step);
+              short_core_pulse(widths[w]);
+            end
+          join
+          if (dropped)
+            fail("ring request dropped by a core reset");
+          else if (!error) begin
+            answered++;
+            if (!write && value != count_before && value != 32'd0)
+              fail($sformatf("QUAD_COUNT 0x%08h answered across a core reset, expected %0d, 0 or an error", value, count_before));
+          end
+          wait_ready();
+
+          // the next access is answered as usual
+          if (write)
+            ring_expect(REG_ERROR_LOG, model.error_log());
+          else
+            ring_expect(REG_QUAD_COUNT, model.quad_count);
+          if (all_errors() != errors_before) begin
+            missed++;
+            $display("%s with a core reset of %0.1f cycles %0.1f ns after the request: %0d errors",
+                     write ? "ERROR_CLEAR write" : "QUAD_COUNT read", widths[w], 1.5 + 0.5 * step, all_errors() - errors_before);
+          end
+        end
+    $display("ring accesses across core resets: %0d of %0d answered with data, %0d cases with errors", answered, 2 * 16 * $size(widths), missed);
+`ifdef TBM_CROSSING_PROBE
+    $display("crossing probe: %0d acknowledged requests, %0d core resets between an acknowledge and its sample",
+             probe_windows, probe_resets_in_window);
+    if (probe_resets_in_window == 0)
+      fail("crossing probe: no core reset fell between an acknowledge and its sample");
+`endif
+    check_tiles(4'b0000);
+    check_registers();
+  endtask
+
+  // Short ring resets while a read is answered or waits. The pulse falls 2
+  // to 6 ring cycles and 0.5 or 2.5 ns after the edge that takes the header
+  // and lasts 0.05 to 4 ring cycles. ring_out must stay 0x00 from the fall
+  // until the answer to the next request, which must be right.
+  task automatic short_ring_resets();
+    real widths [8] = '{0.05, 0.2, 0.45, 0.9, 1.3, 1.7, 2.5, 4.0};
+    real offsets [2] = '{0.5, 2.5};
+    bit [31:0] value;
+    bit [31:0] expected;
+    bit error;
+    bit dropped;
+    bit [5:0] address;
+    int headers;
+    int errors_before;
+    int missed;
+
+    wait_idle();
+    missed = 0;
+    for (int scratch_case = 0; scratch_case < 2; scratch_case++)
+      for (int start = 2; start <= 6; start++)
+        foreach (offsets[o])
+          foreach (widths[w]) begin
+            errors_before = all_errors();
+            if (scratch_case == 1) begin
+              address = REG_SCRATCH;
+              expected = 32'hCAFE_BABE;
+              ring_access(1'b1, REG_SCRATCH, expected, 1'b0, value);
+            end else begin
+              address = REG_QUAD_COUNT;
+              expected = model.quad_count;
+            end
+
+            headers = u_ring.headers;
+            fork
+              u_ring.access(1'b0, address, 32'd0, error, value, dropped);
+              begin
+                wait (u_ring.headers > headers);
+                ring_edge_delay(u_ring.header_edge + start, offsets[o]);
+                ring_rst_n = 1'b0;
+                #(4.0 * widths[w]);
+                ring_rst_n = 1'b1;
+              end
+            join
+            if (!dropped && (error || value != expected))
+              fail($sformatf("ring read of 0x%02h before a ring reset answered with error %0d, data 0x%08h", address, error, value));
+
+            // quiet, then the next request
+            repeat (8) @(posedge ring_clk);
+            ring_expect(REG_SCRATCH, 32'd0);
+            if (all_errors() != errors_before) begin
+              missed++;
+              $display("ring reset of %0.2f cycles %0.1f ns after edge %0d from the header of a %s read: %0d errors",
+                       widths[w], offsets[o], start, scratch_case ? "SCRATCH" : "QUAD_COUNT", all_errors() - errors_before);
+            end
+          end
+    $display("short ring resets: %0d of %0d cases with errors", missed, 2 * 5 * $size(offsets) * $size(widths));
   endtask
 
   task automatic run_ring_reset();
@@ -1323,6 +1628,8 @@ module igloo_tbm_tb;
     wait_sent();
     check_tiles(4'b0001);
     check_registers();
+
+    short_ring_resets();
   endtask
 
   // Loads whose data arrives while the slice still drains quads, so staging

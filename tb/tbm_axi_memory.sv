@@ -378,6 +378,15 @@ module tbm_axi_memory
     end
   end
 
+  // The L2's port is reset with the link, so its valids drop with the pin
+  always @(negedge rst_n) begin
+    awready = flood_in_reset && armed;
+    wready = flood_in_reset && armed;
+    arready = flood_in_reset && armed;
+    bvalid = flood_in_reset && armed;
+    rvalid = flood_in_reset && armed;
+  end
+
   // Flooded responses end with the reset
   always @(posedge rst_n) begin
     awready = 1'b0;

@@ -22,6 +22,15 @@ module tbm_ring_master (
   bit dropped = 1'b0;
   int release_edges = 0;
 
+  // Rising edges so far, and the edges at which the block takes the latest
+  // header and the request's last byte
+  int edge_count = 0;
+  int header_edge = -1;
+  int last_byte_edge = -1;
+  int headers = 0;
+  int request_length = 0;
+  int request_bytes = 0;
+
   // A second read header sent in the cycle of the last answer byte
   bit [7:0] chain_header = 8'h00;
   bit chain_armed = 1'b0;
@@ -37,24 +46,42 @@ module tbm_ring_master (
 
   // Drive on the falling edge
   always @(negedge ring_clk) begin
-    if (send_queue.size() > 0)
+    if (send_queue.size() > 0) begin
       ring_in = send_queue.pop_front();
-    else if (chain_armed && !chain_sent && waiting && answer_bytes == 4) begin
+      if (request_bytes > 0) begin
+        if (request_bytes == request_length) begin
+          header_edge = edge_count + 1;
+          headers++;
+        end
+        request_bytes--;
+        if (request_bytes == 0)
+          last_byte_edge = edge_count + 1;
+      end
+    end else if (chain_armed && !chain_sent && waiting && answer_bytes == 4) begin
       ring_in = chain_header;
       chain_sent = 1'b1;
+      header_edge = edge_count + 1;
+      last_byte_edge = edge_count + 1;
+      headers++;
     end else
       ring_in = 8'h00;
   end
 
   // Watch ring_out on the rising edge
   always @(posedge ring_clk) begin
+    edge_count++;
     release_edges = ring_rst_n ? release_edges + 1 : 0;
     if (armed && ring_rst_n) begin
       if (!waiting) begin
         if (ring_out != 8'h00)
           fail($sformatf("ring_out 0x%02h with no request outstanding", ring_out));
       end else if (answer_bytes == 0) begin
-        if (ring_out != 8'h00) begin
+        // The status byte is put out at the third edge after the one that
+        // takes the last request byte, and is seen here one edge later.
+        if (ring_out != 8'h00 && (last_byte_edge < 0 || edge_count < last_byte_edge + 4))
+          fail($sformatf("ring_out 0x%02h at edge %0d after the request's last byte, before its answer can start",
+                         ring_out, edge_count - last_byte_edge));
+        else if (ring_out != 8'h00) begin
           if (ring_out[7] != 1'b1 || ring_out[6] != waiting_write || ring_out[4:0] != 5'd0)
             fail($sformatf("status byte 0x%02h for a %s", ring_out, waiting_write ? "write" : "read"));
           answer[7:0] = ring_out;
@@ -92,6 +119,7 @@ module tbm_ring_master (
   // Ring reset drops the request in progress; ring_out is idle at once
   always @(negedge ring_rst_n) begin
     send_queue.delete();
+    request_bytes = 0;
     chain_armed = 1'b0;
     chain_sent = 1'b0;
     if (waiting) begin
@@ -121,6 +149,9 @@ module tbm_ring_master (
     end while (waiting || send_queue.size() > 0 || release_edges < 4);
     answer_done = 1'b0;
     dropped = 1'b0;
+    last_byte_edge = -1;
+    request_length = write ? 5 : 1;
+    request_bytes = request_length;
     send_queue.push_back({1'b1, write, address});
     if (write)
       for (int i = 0; i < 4; i++)
@@ -150,6 +181,9 @@ module tbm_ring_master (
     chain_header = {1'b1, 1'b0, second_address};
     chain_armed = 1'b1;
     chain_sent = 1'b0;
+    last_byte_edge = -1;
+    request_length = 1;
+    request_bytes = 1;
     send_queue.push_back({1'b1, 1'b0, first_address});
     waiting_write = 1'b0;
     answer_bytes = 0;
