@@ -61,7 +61,6 @@ set_max_transition 320 [current_design]
 
 # Port budgets count from the mean clock arrival at the port registers
 source /opt/signoff/sdc.tcl
-set scan_in_outside [at_mean_arrival shift_slice0]
 set core_outside [at_mean_arrival shift_core]
 set ring_outside [at_mean_arrival shift_ring]
 
@@ -80,10 +79,10 @@ set_output_delay {*}$ring_outside -max 2500 [get_ports {ring_out[*]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out[*]}]
 
 # Scan ports
-# The tester drives scan_in 2.5 ns after its test_clk edge, give or take 0.5 ns, and u_slice0 captures
-# it. scan_out changes when the top's last lockup latch opens on the falling edge, and must settle
-# within 1.0 ns of it (5000 - 150 - 1000 = 3850).
-set_input_delay {*}$scan_in_outside -max 3000 [get_ports {scan_in[*]}]
-set_input_delay {*}$scan_in_outside -min 2000 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -clock_fall -max 3850 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -clock_fall -min 0 [get_ports {scan_out[*]}]
+# The tester drives scan_in 2.5 ns after the test_clk edge at the pin, give or take 0.5 ns, so its
+# budget counts from test_clk itself, not from a tree; u_slice0 captures it on the first tap, which
+# is test_clk. The tester's strobe of scan_out, also counted from the pin, is in
+# igloo_tbm_shift_strobe.sdc, which sign-off and the checks read after this file. The flow reads this
+# file alone and does not time scan_out.
+set_input_delay -clock test_clk -max 3000 [get_ports {scan_in[*]}]
+set_input_delay -clock test_clk -min 2000 [get_ports {scan_in[*]}]

@@ -67,12 +67,14 @@ set_input_delay {*}$boundary -min $input_early $control_in
 
 # Scan. Segment k enters from the lockup latch of the group before this one,
 # which opens at that group's falling edge, half a period after its rising
-# edge and one shift step (470 ps at FF, about 940 ps at SS) before ours. So
-# scan_in changes between 1.5 ns and 2.1 ns after our edge: 2500 ps late and
-# 1000 ps early cover any step up to 1.5 ns. Our own latch drives scan_out
-# from our falling edge, and the next group captures it a step after our next
-# rising edge, so 500 ps of outside delay is pessimistic.
+# edge and one shift step before ours. A step is 18 inverting delay cells,
+# 872 ps at FF and 1,872 ps at SS timed alone (tbm_clock_ctrl), so scan_in
+# changes from about 0.6 ns (SS) to 1.6 ns (FF) after our edge, plus the
+# latch and the wires: 2500 ps late and 400 ps early cover any step up to
+# 2.1 ns. Our own latch drives scan_out from our falling edge, and the next
+# group captures it a step after our next rising edge, so 500 ps of outside
+# delay is pessimistic.
 set_input_delay {*}$boundary -max 2500 [get_ports {scan_in[*]}]
-set_input_delay {*}$boundary -min 1000 [get_ports {scan_in[*]}]
+set_input_delay {*}$boundary -min 400 [get_ports {scan_in[*]}]
 set_output_delay {*}$boundary -max 500 [get_ports {scan_out[*]}]
 set_output_delay {*}$boundary -min 0 [get_ports {scan_out[*]}]
