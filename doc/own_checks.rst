@@ -31,8 +31,13 @@ cannot be parsed and a table with no rows all make the check fail.
      - the specification, sections SLVT cells and Hold buffers
    * - shift windows
      - ``check-shift-windows``
-     - windows of consecutive groups at least 300 ps apart, SS and FF
+     - windows of every two groups at least 300 ps apart on one test period,
+       SS and FF
      - the specification, section Shift stagger
+   * - scan_out window
+     - ``check-scan-out``
+     - the tester's strobe inside the window that SS and FF leave
+     - the specification, sections Scan and Top ports
    * - scan chains
      - ``check-scan-chains``
      - 12 chains in the stated order, segments equal within one flop and each
@@ -48,7 +53,7 @@ cannot be parsed and a table with no rows all make the check fail.
 Running them
 ------------
 
-``make checks`` runs all five on the final databases
+``make checks`` runs all six on the final databases
 (``build/flow/*/results/asap7/*/base/6_final.*``). ``CHECK_STAGE`` picks
 another stage for both levels, and ``CHECK_SLICE_STAGE`` and
 ``CHECK_TOP_STAGE`` pick one for each. At ``6_final`` the timing checks read
@@ -176,13 +181,141 @@ Shift windows
 ``scripts/check_shift_windows.tcl`` runs in ``shift`` on the flat design, at
 SS and at FF. It takes the earliest and latest rising clock arrival at every
 register of each group (``u_slice0`` to ``u_slice3`` and the top, whose core
-and ring flops form one group), with the SRAMs left out as in the flow's own
-measurement. The gap after a group is the next group's earliest arrival less
-this group's latest one. The check fails on a gap under 300 ps, on a register
-with no shift clock and on a register clocked by another group's clock.
+and ring flops form one group), counted from the ``test_clk`` edge at the pin.
+The SRAMs are left out, as in the flow's own measurement.
 
-Bad input: ``tests/cases/shift_windows_bad.tcl`` delays the shift clock of
+A group's window can lie beyond the 5,000 ps test period. At SS the top's tap
+comes about 7.5 ns after ``test_clk``, so the top switches while the slices
+switch for the next edge, and the windows of consecutive groups in chain order
+say nothing about that. The check therefore folds every window modulo the
+period onto one cycle and compares every two groups there, with a window
+allowed to wrap across 0. A gap is negative where two folded windows
+overlap. With the top after global route, for example, the top's window at SS
+ran from 8,105 to 9,639 ps. In chain order it starts 1,228 ps after
+``u_slice3`` ends, but folded it runs from 3,105 to 4,639 ps and overlaps
+``u_slice2`` (3,953 to 4,745 ps) by 685 ps.
+
+The check fails on a gap under 300 ps between any two groups, on a window
+wider than 4,700 ps (the period less one gap, which leaves no room on the
+cycle), on a register with no shift clock and on a register clocked by
+another group's clock. The table gives each group's window as measured and
+folded, the gap of every pair and the smallest gap.
+
+The windows below come from the routed slice and the top after global route
+(``CHECK_TOP_STAGE=5_1_grt``), so the top's parasitics are placement
+estimates. The check fails at SS there. Note that every window takes the 5%
+early and late derates over the whole delay line, so a later group's window
+is wider (1,534 ps for the top at SS). No credit is taken for the part of the
+line that two groups share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - SS, ps
+     - SS folded, ps
+     - FF, ps
+   * - ``u_slice0``
+     - 473 to 650
+     - 473 to 650
+     - 283 to 415
+   * - ``u_slice1``
+     - 2,232 to 2,716
+     - 2,232 to 2,716
+     - 1,097 to 1,368
+   * - ``u_slice2``
+     - 3,953 to 4,745
+     - 3,953 to 4,745
+     - 1,901 to 2,311
+   * - ``u_slice3``
+     - 5,767 to 6,876
+     - 767 to 1,876
+     - 2,754 to 3,308
+   * - top
+     - 8,105 to 9,639
+     - 3,105 to 4,639
+     - 3,889 to 4,615
+   * - smallest gap
+     -
+     - -685 (``u_slice2`` and top), 116 (``u_slice0`` and ``u_slice3``)
+     - 443 (``u_slice2`` and ``u_slice3``)
+
+Bad inputs: ``tests/cases/shift_windows_bad.tcl`` delays the shift clock of
 ``u_slice2`` by 500 ps at FF, so its window runs into that of ``u_slice3``.
+``tests/cases/shift_windows_fold_bad.tcl`` delays both of the top's shift
+clocks by 1,400 ps at FF. The top's window then lies one period after that of
+``u_slice0``, where only the folded comparison finds it, and the check must
+report the pair ``u_slice0`` and top below 300 ps.
+
+The scan_out window
+-------------------
+
+The tester strobes ``scan_out`` at one time after each ``test_clk`` edge at
+the pin, the same at every corner. The top's last lockup latch of each chain
+passes its bit when the top's shift clock falls, so the bit that edge n
+shifts appears half a period after the top's own edge, which comes after the
+delay line, the trim chain and the top's tree. ``scripts/check_scan_out.tcl``
+runs in ``shift`` on the flat design, at SS and at FF, with the tester's
+strobe (``constraints/igloo_tbm_shift_strobe.sdc``) read after the shift
+constraints, as sign-off reads them. For each of the 12 ``scan_out`` pins it
+takes the timer's earliest and latest arrival, with the constraints' 5%
+derates, counted from the ``test_clk`` rise at the pin. Every arrival must
+come from ``shift_core``, the clock of the top's lockup latches, and the
+table gives the launching edge (the falling one on every bit so far).
+
+The bit of edge n can be strobed from its latest change at either corner plus
+the setup margin, until the earliest change at either corner plus one period,
+when the bit of edge n + 1 may appear, less the hold margin. The margins are
+the clock uncertainties that the constraints give the tester (150 ps for
+setup and 8 ps for hold), read from the timer's report for each pin. The
+check fails if the window is empty or if the strobe (``set strobe`` in the
+strobe constraints) lies outside it, and it gives the strobe's distance from
+each edge of the window and the window's centre.
+
+Each corner's session reports its bits and its own window, which contains
+the common one, and fails if the strobe lies outside that. It also fails if
+the timer's required times at a pin belong to another strobe than the one
+set, which would mean that the output delays and the strobe disagree. The
+common window is worked out by ``scripts/check_summary.py`` from both
+sessions' tables, so a corner that did not run, or left fewer than 12 bits,
+fails the check.
+
+With the routed slice and the top after global route (placement estimates
+at the top), the window is empty and the check fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - earliest change over the 12 bits
+     - 10,816 ps
+     - 6,517 ps
+   * - latest change over the 12 bits
+     - 12,409 ps
+     - 7,276 ps
+   * - window of the corner alone
+     - 12,559 to 15,808 ps
+     - 7,426 to 11,509 ps
+   * - window common to both
+     - opens at 12,559 ps and closes at 11,509 ps, empty by 1,050 ps
+     -
+
+The change at SS comes 9.6 ns of clock network (the delay line, the trim
+chain behind the top's tap and the top's tree) after the falling edge, and
+the early and late derates over that network spread each bit across about
+1.5 ns. A common window needs
+the latest change at SS to come at most 4,842 ps (the period less both
+margins) after the earliest change at FF. The strobe of 11,400 ps lies inside
+the FF window, 108 ps before it closes, and 1,159 ps before the SS window
+opens.
+
+Bad input: ``tests/cases/scan_out_bad.tcl`` moves the strobe to 2,000 ps,
+before the top's shift clock can fall, and sets the output delays to match.
+Both corners are timed with it. Each corner's session and the summary must
+fail on the strobe, so a check that fails only for a missing corner does not
+pass this test.
 
 Scan chains
 -----------

@@ -1,6 +1,6 @@
 # The project's own timing and chip checks, on the built databases of both levels
 
-.PHONY: checks check-flat-timing check-shift-windows check-port-registers check-cell-shares \
+.PHONY: checks check-flat-timing check-shift-windows check-scan-out check-port-registers check-cell-shares \
   check-scan-chains checks-bad
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -64,7 +64,7 @@ CHECK_DB_ENV = CHECK_SLICE_DB=$(CHECK_SLICE_DB) CHECK_TOP_DB=$(CHECK_TOP_DB)
 check_flat_session = $(CHECK_FLAT_ENV) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_EDIT=$(4) CHECK_REPORT=$(5) \
   sta -no_splash -threads $(CHECK_THREADS) -exit scripts/check_$(1).tcl > $(basename $(5)).log 2>&1 || true
 
-checks: check-flat-timing check-shift-windows check-port-registers check-cell-shares check-scan-chains
+checks: check-flat-timing check-shift-windows check-scan-out check-port-registers check-cell-shares check-scan-chains
 
 # setup and hold of the whole chip, both modes, SS and FF
 check-flat-timing: $(CHECK_FLAT_VIEWS)
@@ -83,6 +83,16 @@ check-shift-windows: $(CHECK_FLAT_VIEWS)
 	done
 	python3 scripts/check_summary.py shift_windows $(CHECKS)/shift_windows.txt --source "$(CHECK_SOURCE)" \
 	  $(CHECKS)/shift_windows/SS.txt $(CHECKS)/shift_windows/FF.txt
+
+# when scan_out changes after its test_clk edge, SS and FF, and the strobe
+# window that both corners leave
+check-scan-out: $(CHECK_FLAT_VIEWS)
+	rm -rf $(CHECKS)/scan_out && mkdir -p $(CHECKS)/scan_out
+	for corner in SS FF; do \
+	  $(call check_flat_session,scan_out,shift,$$corner,,$(CHECKS)/scan_out/$$corner.txt); \
+	done
+	python3 scripts/check_summary.py scan_out $(CHECKS)/scan_out.txt --source "$(CHECK_SOURCE)" \
+	  --strobe-window SS,FF $(CHECKS)/scan_out/SS.txt $(CHECKS)/scan_out/FF.txt
 
 # scan_in's flops in u_slice0, and the slice boundary in func, SS and FF
 check-port-registers: $(CHECK_FLAT_VIEWS)
@@ -129,6 +139,21 @@ checks-bad: $(CHECK_FLAT_VIEWS)
 	  || { echo "flat_timing did not fail on the free scan_en"; exit 1; }
 	$(call check_flat_session,shift_windows,shift,FF,$(CURDIR)/tests/cases/shift_windows_bad.tcl,$(CHECK_BAD)/shift_windows.txt)
 	$(call check_expect_fail,shift_windows)
+	$(call check_flat_session,shift_windows,shift,FF,$(CURDIR)/tests/cases/shift_windows_fold_bad.tcl,$(CHECK_BAD)/shift_windows_fold.txt)
+	tail -n 1 $(CHECK_BAD)/shift_windows_fold.txt | grep '^FAIL shift_windows' \
+	  && grep -q '^FF *gap u_slice0 *top .*below' $(CHECK_BAD)/shift_windows_fold.txt \
+	  || { echo "shift_windows did not fail on the top folded onto u_slice0"; exit 1; }
+	mkdir -p $(CHECK_BAD)/scan_out
+	for corner in SS FF; do \
+	  $(call check_flat_session,scan_out,shift,$$corner,$(CURDIR)/tests/cases/scan_out_bad.tcl,$(CHECK_BAD)/scan_out/$$corner.txt); \
+	done
+	python3 scripts/check_summary.py scan_out $(CHECK_BAD)/scan_out.txt --strobe-window SS,FF \
+	  $(CHECK_BAD)/scan_out/SS.txt $(CHECK_BAD)/scan_out/FF.txt > /dev/null || true
+	tail -n 1 $(CHECK_BAD)/scan_out.txt | grep '^FAIL scan_out' \
+	  && grep -q '^fault: strobe 2000.0 ps outside the window' $(CHECK_BAD)/scan_out.txt \
+	  && grep -q '^fault: .*FAIL scan_out SS$$' $(CHECK_BAD)/scan_out.txt \
+	  && grep -q '^fault: .*FAIL scan_out FF$$' $(CHECK_BAD)/scan_out.txt \
+	  || { echo "scan_out did not fail on its bad strobe at both corners"; exit 1; }
 	$(call check_flat_session,port_registers,shift,FF,$(CURDIR)/tests/cases/port_registers_bad.tcl,$(CHECK_BAD)/port_registers.txt)
 	$(call check_expect_fail,port_registers)
 	$(CHECK_DB_ENV) CHECK_EDIT=$(CURDIR)/tests/cases/cell_shares_bad.tcl CHECK_REPORT=$(CHECK_BAD)/cell_shares.txt \

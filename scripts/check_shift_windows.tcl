@@ -58,32 +58,82 @@ foreach pin [sta::all_registers -clock_pins] {
   dict lappend windows $group [list $early $late]
 }
 
+# Each window is folded onto one test period, because at SS the top's tap
+# lies past the period and its window falls among the slices' windows of the
+# next edge. Two folded windows may wrap across 0, so every pair is compared
+# on the circle. A window wider than the period less the gap leaves no room.
+set period [expr {round([[sta::find_clock test_clk] period] * 1e15) / 1000.0}]
+set width_limit [expr {$period - $gap_limit}]
+
+proc fold {time} {
+  return [expr {$time - $::period * floor($time / $::period)}]
+}
+
+# Signed distance between two folded windows on the circle, negative where they overlap
+proc circle_gap {one other} {
+  lassign $one start end
+  lassign $other other_start other_end
+  set gap Inf
+  foreach turn {-2 -1 0 1 2} {
+    set shift [expr {$turn * $::period}]
+    set gap [expr {min($gap, max($other_start + $shift - $end, $start - $other_end - $shift))}]
+  }
+  return $gap
+}
+
 set report [open $::env(CHECK_REPORT) w]
 set failed 0
-puts $report "# corner group registers first_ps last_ps width_ps gap_ps"
-set previous {}
+puts $report "# corner group registers first_ps last_ps width_ps folded_ps"
+set folded {}
 foreach group $groups {
   if {![dict exists $windows $group]} {
     puts $report "$corner $group has no clocked register"
     incr failed
-    set previous {}
     continue
   }
   set ranges [dict get $windows $group]
   set first [tcl::mathfunc::min {*}[lmap range $ranges {lindex $range 0}]]
   set last [tcl::mathfunc::max {*}[lmap range $ranges {lindex $range 1}]]
-  set gap "-"
+  set width [expr {$last - $first}]
+  set start [fold $first]
   set note ""
-  if {$previous ne ""} {
-    set gap [format %.1f [expr {$first - $previous}]]
+  if {$start + $width > $period} {
+    set note [format "  wraps to %.1f" [fold $last]]
+  }
+  if {$width > $width_limit} {
+    append note "  wider than $width_limit"
+    incr failed
+  }
+  puts $report [format "%-3s %-9s %6d %9.1f %9.1f %9.1f %9.1f to %.1f%s" $corner $group [llength $ranges] \
+    $first $last $width $start [expr {$start + $width}] $note]
+  dict set folded $group [list $start [expr {$start + $width}]]
+}
+
+set smallest {}
+set names [dict keys $folded]
+for {set one 0} {$one < [llength $names]} {incr one} {
+  for {set other [expr {$one + 1}]} {$other < [llength $names]} {incr other} {
+    set pair [list [lindex $names $one] [lindex $names $other]]
+    set spans [lmap group $pair {tcl::mathop::- {*}[lreverse [dict get $folded $group]]}]
+    if {[tcl::mathfunc::max {*}$spans] >= $period} {
+      puts $report [format "%-3s gap %-9s %-9s %9s  a window covers the whole period" $corner {*}$pair -]
+      incr failed
+      continue
+    }
+    set gap [circle_gap [dict get $folded [lindex $pair 0]] [dict get $folded [lindex $pair 1]]]
+    set note ""
     if {$gap < $gap_limit} {
       set note "  below $gap_limit"
       incr failed
     }
+    puts $report [format "%-3s gap %-9s %-9s %9.1f%s" $corner {*}$pair $gap $note]
+    if {![llength $smallest] || $gap < [lindex $smallest 0]} {
+      set smallest [list $gap {*}$pair]
+    }
   }
-  puts $report [format "%-3s %-9s %6d %9.1f %9.1f %9.1f %9s%s" $corner $group [llength $ranges] \
-    $first $last [expr {$last - $first}] $gap $note]
-  set previous $last
+}
+if {[llength $smallest]} {
+  puts $report [format "%s smallest gap %.1f ps, between %s and %s" $corner {*}$smallest]
 }
 if {[llength $unclocked]} {
   puts $report "[llength $unclocked] registers without a shift clock, first [lrange $unclocked 0 4]"

@@ -41,9 +41,12 @@ read_spef $::env(CHECK_FLAT_SPEF)
 
 set ::clock_tree_built 1
 read_sdc $root/constraints/igloo_tbm_$mode.sdc
-# Sign-off's func mode reads the scan bound after the func constraints (see that file)
+# Sign-off reads the scan bound after the func constraints, and the tester's
+# strobe of scan_out after the shift constraints (see those files)
 if {$mode eq "func"} {
   read_sdc $root/constraints/igloo_tbm_func_scan.sdc
+} elseif {$mode eq "shift"} {
+  read_sdc $root/constraints/igloo_tbm_shift_strobe.sdc
 }
 set_propagated_clock [all_clocks]
 

@@ -22,7 +22,7 @@ sdc = ["constraints/igloo_tbm_func.sdc", "constraints/igloo_tbm_func_scan.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/igloo_tbm_shift.sdc"]
+sdc = ["constraints/igloo_tbm_shift.sdc", "constraints/igloo_tbm_shift_strobe.sdc"]
 
 [[macro]]
 name = "fakeregfile_128x64"
