@@ -15,19 +15,20 @@ What is simulated
 ~~~~~~~~~~~~~~~~~
 
 The design is the top's netlist at one stage of the flow with the slice's
-netlist under ``u_slice0`` to ``u_slice3``. Where the flow has not written a
-netlist for a stage (``3_place``, for example), one is written from that
-stage's database into the build folder. Cells are the kit's Verilog models.
-The kit ships RVT models only, so the LVT and SLVT cells take the RVT model of
-the same function under their own names. The SRAMs are our own models of the
-two macros.
+netlist under ``u_slice0`` to ``u_slice3``. Both netlists are written from
+the stages' databases into the build folder (``tb/gate/write_netlist.tcl``),
+and every cell carries the delay that flat timing gives it at FF or at SS.
+Cells are the kit's Verilog models. The kit ships RVT models only, so the LVT
+and SLVT cells take the RVT model of the same function under their own names.
 
 The testbench drives the pins as a tester does in shift. ``test_mode`` and
 ``scan_en`` are 1, both resets are held inactive, ``core_clk`` and
 ``ring_clk`` are held low and every functional input is 0. ``test_clk`` runs
-at 5.0 ns, ``scan_in`` is driven 2.5 ns after each rising edge, and
-``scan_out`` is strobed 8.0 ns after the edge that launched the bit, as the
-integration notes (section Test) give it.
+at 5.0 ns and ``scan_in`` is driven 2.5 ns after each rising edge, as the
+integration notes (section Test) give it. ``scan_out`` is strobed at the time
+after the launching edge that the shift constraints set for the tester
+(``set strobe`` in ``constraints/igloo_tbm_shift_strobe.sdc``, 11.4 ns at
+present). The simulation takes the strobe from there and has none of its own.
 
 Each chain gets its own pattern, so that two crossed chains cannot hide each
 other:
@@ -39,6 +40,86 @@ other:
 Shifting then goes on until the whole pattern has left the longest chain,
 about 2,600 edges in all.
 
+Shift logic only
+~~~~~~~~~~~~~~~~
+
+With ``scan_en`` and ``test_mode`` at 1, every scan flop takes ``SI`` and
+every clock gate is held open by ``SE``, so the logic in front of the flops'
+``D`` pins and the gates' ``ENA`` pins cannot change what shifts. The netlist
+writer keeps every cell that drives, through any number of cells, the clock,
+``SI`` or ``SE`` of a scan flop, any pin of a latch or another register, the
+``CLK`` or ``SE`` of a clock gate, a slice's ``clk``, ``rst_n``,
+``test_mode``, ``scan_en`` or ``scan_in``, or ``scan_out``. It removes the
+rest, the SRAMs included, from its copy. A ``D`` or ``ENA`` left without a
+driver is unknown in the simulation, so a flop that took ``D`` or a gate that
+closed would send an unknown bit down its chain and fail it.
+
+At the top's ``4_cts`` and the slice's ``6_final`` the simulation keeps 8,684
+of the top's 39,490 instances and 9,372 of the slice's 79,758, fill and tap
+cells included. The slice's are 5,430 scan flops, 3,155 ``HB4xp67`` hold
+cells on scan connections, the clock tree and the 12 lockup latches.
+``SIM_KEEP_ALL=1`` keeps every cell. That takes much longer, because Icarus
+searches a whole scope for each annotated instance, and it has not been run
+on the chip.
+
+The writer also gives a plain name to every instance whose name needs
+escaping, because Icarus reports an error for an SDF instance name with an
+escaped dot or bracket. It writes a map of the old and new names. A net
+that shares its name with an instance, as the clock tree builder makes them,
+gets a suffix, since Verilog does not accept both in one module.
+
+Delays
+~~~~~~
+
+The delays come from one ``sta`` session of the flat chip
+(``tb/gate/write_sdf.tcl``). It loads the chip as the flat timing check does
+(``scripts/flat_design.tcl``): both netlists, the kit's Liberty at FF or SS,
+the chip's SPEF from the checks' views, and the shift constraints with
+propagated clocks. It fails if a loaded net has no parasitics, and writes the
+chip's SDF with ``write_sdf``. The testbench annotates it with
+``$sdf_annotate`` at time 0 and the simulation is compiled with
+``-gspecify -Tmax``, so each arc takes the late delay of its SDF triple.
+The SDF carries no derate, so the simulation has no on-chip variation.
+
+Icarus annotates ``IOPATH`` delays of cells with specify paths, and
+``INTERCONNECT`` delays only with ``-ginterconnect`` and only between pins of
+one module, which fails on every net across a slice's port.
+``tb/gate/fold_sdf.py`` therefore rewrites the SDF for Icarus:
+
+* the wire delay to each load pin is added to every arc of that cell that
+  starts at the pin, the rising or the falling wire delay according to the
+  edge that the Liberty arc turns into each output edge;
+* the wire from a driver to an output port is added to the driver's arcs
+  when the port is its only load;
+* a cell's conditional arcs are dropped where the cell has a plain arc
+  between the same pins, which ``write_sdf`` writes as the widest of them,
+  and are merged into one plain arc otherwise;
+* timing checks are dropped, as Icarus does not run them.
+
+A wire that ends at a pin from which no arc starts cannot be annotated this
+way. These are the ``D``, ``SI`` and ``SE`` pins of flops and the ``ENA``
+and ``SE`` pins of clock gates, so each scan bit reaches the next flop's
+``SI`` a few picoseconds early. That makes the simulation slightly
+pessimistic for hold on scan connections, and the report counts these wires.
+
+The cell models need three changes for this. Icarus does not accept an
+edge-sensitive path under ``ifnone``, which only the asynchronous flops
+use, so those lines go. The clock gate keeps only its plain path from
+``CLK`` to ``GCLK``, because Icarus would take the conditional falling-edge
+paths beside it. The models use a precision of 1 fs, so that rounding some 40
+arcs on a clock path stays well under a picosecond.
+
+The annotation is checked three ways, and any miss is a FAIL:
+
+#. every specify path of every simulated cell must have its arc in the SDF,
+   and every arc in the SDF must find its path;
+#. Icarus must report no SDF error or warning;
+#. the simulation must repeat flat timing, without derates, to within 1 ps.
+   The ``sta`` session writes the latest rising arrival after the
+   ``test_clk`` edge at the buffer that drives each group's chain 0 lockup
+   latch, and the latest rise and fall at each ``scan_out`` pin. The
+   testbench measures the same times.
+
 What is checked
 ~~~~~~~~~~~~~~~
 
@@ -47,147 +128,124 @@ script writes at each level. It is four times the flops of slice segment k
 plus the flops of top segment k. The lockup latches add no cycle. The bit
 strobed after edge e must be the bit captured at edge e - N + 1, inverted
 when N is odd, because every ``SDFH`` flop inverts (the specification, section
-Scan). The testbench also measures the latency on its own: it is the smallest
-shift, with either inversion, at which the whole strobed stream matches the
-stream that went in. A chain passes when the measured latency equals N, its
-inversion equals the parity of N, and every bit from strobe N - 1 on is the
-expected one. An unknown bit on ``scan_out`` after strobe N - 1 is a miss.
+Scan). This is the bit that edge e shifted out of the chain. The testbench
+also measures the latency on its own: it is the smallest shift, with either
+inversion, at which the whole strobed stream matches the stream that went
+in. A chain passes when the measured latency equals N, its inversion equals
+the parity of N, and every bit from strobe N - 1 on is the expected one. An
+unknown bit on ``scan_out`` after strobe N - 1 is a miss.
 
-The testbench also times the scan outputs. It records when ``scan_out``
-changes after the edge that launched the bit, and the strobe must fall after
-the latest such change and before the earliest change of the next edge.
-
-Delays
-~~~~~~
-
-A zero-delay gate simulation does not work here. The five groups would see
-one clock edge at one time, so the lockup latches would have nothing to do
-and a latch of the wrong phase would pass. Inside a group, a flop behind a
-clock gate or a clock buffer sees its edge a delta cycle later than a flop on
-the root, and it can then take the new value of the flop before it, which is
-a race that no silicon has. We therefore use a delayed clock model:
-
-.. list-table::
-   :header-rows: 1
-
-   * - element
-     - delay in the simulation
-   * - flop and latch outputs (``SDFH``, ``DFFHQN``, ``DLLx1``, ``DHLx1``)
-     - 20 ps after the clock or the open latch's input
-   * - delay cells of the shift delay line (an ``HB4xp67`` and an
-       ``INVx1`` each, the delay on the ``HB4xp67``)
-     - 48 ps each with ``SHIFT_SIM_CORNER=FF``, 104 ps with ``SS``
-   * - every other cell, clock buffers and clock gates included, and wires
-     - 0
-
-The delay cell figures come from 18 cells timed alone with the kit's
-Liberty at FF and SS (872 ps and 1,872 ps, see ``tbm_clock_ctrl``). With
-``STEP_CELLS`` = 18 a step is 0.87 ns at FF and 1.87 ns at SS, and the top's
-clock rises 3.48 ns or 7.49 ns after ``test_clk``. The testbench reports the
-modeled arrival of each group's clock at its lockup latch of chain 0.
+The testbench also records when each ``scan_out`` changes after the
+``test_clk`` edge that launched the bit. The strobe must fall after the
+latest such change and before the earliest change of the next edge.
 
 The simulation shows that the chains are connected in order through all five
 groups, that every flop shifts with ``scan_en`` and ``test_mode`` at 1 and
 every clock gate open, that the lockup latches hand each bit over between
-staggered groups, and whether the tester's strobe reads the right bit for the
-modeled stagger. It does not show clock tree insertion delay or skew inside a
-group, hold inside a group or across the boundary, or the real arrival
-windows. Those belong to shift-mode timing and to the shift window script on
-flat timing. A hold violation on a scan path would pass this simulation.
+the staggered groups, and that the tester's strobe reads the right bit, all
+with the cell and wire delays of flat timing at one corner. It does not show
+on-chip variation, clock uncertainty or the spread between early and late
+delays, which shift-mode timing and the ``scan_out`` window check cover.
 
 Results
 ~~~~~~~
 
-Chains 0 to 5 hold 2,288 flops, chains 6 to 10 hold 2,284 and chain 11
-holds 2,283 (453 or 452 in each slice segment, 476 or 475 in the top's). In
-every passing run each chain's measured latency equalled its length, only
-chain 11 came out inverted, and each run took 2,596 edges.
+Chains 0 to 5 hold 2,288 flops and chains 6 to 11 hold 2,284 (453 or 452 in
+each slice segment, 476 in the top's). Each run below took 2,596 edges, and
+in every passing run each chain's measured latency equalled its length, with
+no chain inverted since every length is even. All runs used the strobe of
+11.4 ns.
 
 .. list-table::
    :header-rows: 1
 
    * - top netlist
      - slice netlist
-     - delay line
-     - strobe
+     - corner
      - ``scan_out`` change after its edge
      - result
    * - ``3_place``
-     - ``3_place``
+     - ``6_final``
      - FF
-     - 8.0 ns
-     - 5.64 ns
+     - 7.32 to 8.63 ns on chains 5 to 11, none on chains 0 to 4
+     - fail, 12 of 12 chains
+   * - ``4_cts``
+     - ``6_final``
+     - FF
+     - 6.961 to 7.049 ns
      - pass, 12 of 12 chains
-   * - ``3_place``
-     - ``3_place``
+   * - ``4_cts``
+     - ``6_final``
      - SS
-     - 8.0 ns
-     - 8.92 ns
+     - 11.775 to 11.937 ns
      - fail, every chain one bit late
-   * - ``3_place``
-     - ``3_place``
-     - SS
-     - 10.0 ns
-     - 8.92 ns
-     - pass, 12 of 12 chains
-   * - ``4_cts``
-     - ``4_cts``
-     - FF
-     - 8.0 ns
-     - 5.64 ns
-     - pass, 12 of 12 chains
-   * - ``4_cts``
-     - ``4_cts``
-     - SS
-     - 10.0 ns
-     - 8.92 ns
-     - pass, 12 of 12 chains
-   * - ``4_cts``
+   * - ``5_1_grt``
      - ``6_final``
      - FF
-     - 8.0 ns
-     - 5.64 ns
+     - 6.961 to 7.049 ns
      - pass, 12 of 12 chains
-   * - ``4_cts``
+   * - ``5_1_grt``
      - ``6_final``
      - SS
-     - 8.0 ns
-     - 8.92 ns
+     - 11.775 to 11.937 ns
      - fail, every chain one bit late
-   * - ``4_cts``
-     - ``6_final``
+From ``4_cts`` on, every run repeated flat timing to within 0.1 ps at the
+five clock drivers and at every ``scan_out`` change, and every arc of every
+simulated cell was annotated (46,162 cells with the top's ``4_cts``, 46,207
+with its ``5_1_grt``). The top's ``3_place`` netlist has no clock tree, so
+its flops and latches hang on one unbuffered clock net with nanoseconds of
+wire delay (``scan_out`` of chains 0 to 3 changes 15.4 ns after the edge in
+flat timing), and no chain shifts correctly. Only ``4_cts`` and later stages
+can be simulated with wire delays.
+
+The shift clocks reached the driver of each group's chain 0 lockup latch at
+these times after ``test_clk`` with the top's ``4_cts``. With its
+``5_1_grt`` the slices' clocks came 40 to 85 ps earlier at FF and the top's
+at the same time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - FF
      - SS
-     - 10.0 ns
-     - 8.92 ns
-     - pass, 12 of 12 chains
+   * - ``u_slice0``
+     - 0.399 ns
+     - 0.648 ns
+   * - ``u_slice1``
+     - 1.307 ns
+     - 2.620 ns
+   * - ``u_slice2``
+     - 2.215 ns
+     - 4.569 ns
+   * - ``u_slice3``
+     - 3.121 ns
+     - 6.526 ns
+   * - top
+     - 4.345 ns
+     - 9.065 ns
 
-The top has not been routed yet, so the shift simulation on the final
-netlists of both levels, which the hand-off needs, has not run. The latest
-runs use the top's clock tree stage (``4_cts``) with the routed slice.
-
-The SS runs at 8.0 ns fail because the strobe comes before ``scan_out``
-changes. Each group's clock then rises a whole step (1.6 ns) after the one
-before it, so the top's clock rises 6.4 ns after ``test_clk`` and its lockup
-latches open 2.5 ns later, even before any tree delay. The integration
-notes take a step of about 940 ps at SS for their strobe, and the netlist's
-step of 20 cells is 1.6 ns at the modeled cell delay. This is a listed miss. A strobe of 10.0 ns lies
-inside both modeled windows (5.64 to 10.64 ns at FF, 8.92 to 13.92 ns at SS),
-but the insertion delay of the top's tree moves both windows later, so the
-strobe must be set from flat timing at FF and SS.
-
-Note that the clock tree builder names a buffer and its output net alike, and
-Verilog does not accept a net and an instance of one name in one module. The
-netlist written from the database for this simulation therefore renames each
-such net (990 at the top's ``4_cts``). A netlist that the flow writes itself
-keeps the clash, and ``SHIFT_SIM_FROM_DB=1`` makes the simulation write its
-own.
+The SS runs fail because the strobe comes 0.37 to 0.54 ns before
+``scan_out`` changes, so every chain reads the bit of the edge before. This
+is a listed miss. A strobe serves both corners only if it falls after the
+latest change at SS (11.937 ns) and before the earliest change of the next
+edge at FF (5 + 6.961 = 11.961 ns). That leaves 24 ps without on-chip
+variation, clock uncertainty or tester skew, and nothing once the late
+derate of 5% moves the SS change about 0.6 ns later. The top's stagger of
+four steps, its tree and the half period before its lockup latches open add
+up to 7.0 ns at FF and 11.9 ns at SS, and that spread of 4.9 ns is almost a
+whole test period. One strobe for both corners therefore needs a shorter
+path to ``scan_out`` at SS or a different strobe at each corner. The top has
+not been routed yet, so the shift simulation on the final netlists of both
+levels, which the hand-off needs, has not run.
 
 Bad inputs
 ~~~~~~~~~~
 
 ``make shift-sim-bad`` runs the simulation twice on a netlist that a script
-has edited in the build folder, each time with 64 bits of ``0011``. It passes
-only when the simulation fails on the edited chain and on no other.
+has edited in the build folder, each time with 64 bits of ``0011`` and with
+the SDF of the unedited chip. It passes only when the simulation fails on
+the edited chain and on no other.
 
 .. list-table::
    :header-rows: 1
@@ -203,13 +261,16 @@ only when the simulation fails on the edited chain and on no other.
      - chain 5 forty flops short, flops 10 to 19 of each slice being cut out
        into a loop
 
-On the ``3_place`` and ``4_cts`` netlists of both levels, and on the top's
-``4_cts`` with the slice's ``6_final``, with the delay line at FF, chain 3 of
-the first came out with a latency of 2,284 for 2,288 flops and chain 5 of the
-second with 2,248, every other chain passed, and both targets passed. With a
-zero-delay delay line the first bad input would pass, because every group's
-edge would then come at one time, 20 ps before the earlier group's last flop
-changes.
+The edited latch takes the delays of the ``DLLx1`` that it replaces, which
+has the same arcs. The swapped flops keep their own delays, and only the
+wires into their ``SI`` pins, which are not annotated anyway, change.
+
+With the top's ``4_cts`` and the slice's ``6_final`` at FF, chain 3 of the
+first came out with a latency of 2,284 for 2,288 flops and chain 5 of the
+second with 2,248, every other chain passed, and both targets passed. The
+latch of the wrong phase is open while its slice's clock is high, so the
+next slice's flop takes the bit that the same edge launched, and the chain
+loses one flop in each slice.
 
 Reset simulation
 ----------------
@@ -330,10 +391,20 @@ Running
    * - ``make shift-sim-bad``
      - ``shift_sim_bad.txt``
 
-``SHIFT_SIM_STAGE`` and ``SHIFT_SIM_SLICE_STAGE`` name the netlist stage of
-each level (``6_final`` by default), and ``SHIFT_SIM_STROBE`` the strobe in
-ns after the launching edge (10.4 by default). Each result file starts with one verdict
-line, PASS or FAIL, followed by the table of the run. A missing netlist,
-database or chain order file, a compile error, a time-out (90 minutes) or an
-unparsed report is a FAIL. A shift simulation of the top takes about 20
-minutes.
+``SHIFT_SIM_STAGE`` and ``SHIFT_SIM_SLICE_STAGE`` name the stage of each
+level (``6_final`` by default), and ``SHIFT_SIM_CORNER`` the corner of the
+delays (FF by default). The shift targets first build the checks' flat views
+of those stages (see the own checks, section Running them) with a second
+make, and then write the corner's SDF into ``build/sim`` unless it is newer
+than the views, ``scripts/flat_design.tcl``, ``tb/gate/write_sdf.tcl`` and
+the shift constraints. The good and the bad runs share that SDF. Each result
+file starts with one verdict line, PASS or FAIL, followed by the table of the
+run and the largest gap to flat timing. The comparison with flat timing is in
+``against_sta.txt`` and the annotation report in ``annotation.txt`` in the
+run's folder.
+
+A missing database, view or chain order file, a failed ``sta`` session, an
+SDF that cannot be parsed or folded, a missing annotation, an SDF message
+from Icarus, a compile error, a time-out (90 minutes) or an unparsed report
+is a FAIL. The flat ``sta`` session takes about three minutes and 2.6 GB,
+and the simulation 11 to 14 minutes and 0.8 GB.

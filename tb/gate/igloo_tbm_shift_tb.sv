@@ -11,12 +11,12 @@ module igloo_tbm_shift_tb;
   localparam int WALK_GAPS = 8;
   localparam int WALK_BITS = (WALK_GAPS * (WALK_GAPS + 3)) / 2;
 
-  // Tester timing from the integration notes, in ns; +strobe_ns moves the strobe
+  // Tester timing in ns; the strobe comes from the shift constraints as +strobe_ns
   localparam real PERIOD = 5.0;
   localparam real DRIVE_DELAY = 2.5;
   localparam real FIRST_EDGE = 10.0;
 
-  real strobe_delay = 10.4;
+  real strobe_delay;
 
   logic        test_clk = 1'b0;
   logic        test_mode = 1'b1;
@@ -111,8 +111,10 @@ module igloo_tbm_shift_tb;
     end
     if (!$value$plusargs("pattern_bits=%d", pattern_bits))
       pattern_bits = 256;
-    if (!$value$plusargs("strobe_ns=%f", strobe_delay))
-      strobe_delay = 10.4;
+    if (!$value$plusargs("strobe_ns=%f", strobe_delay) || strobe_delay <= 0.0) begin
+      $display("ERROR no strobe given (+strobe_ns)");
+      $finish;
+    end
     cycles = HEADER_BITS + WALK_BITS + pattern_bits + longest;
     if (cycles > MAX_CYCLES) begin
       $display("ERROR %0d cycles exceed the testbench's %0d", cycles, MAX_CYCLES);
@@ -209,19 +211,34 @@ module igloo_tbm_shift_tb;
   always @(posedge `LOCKUP_CLOCK(dut.u_slice3, 0)) count_rise(3);
   always @(posedge `LOCKUP_CLOCK(dut, 0)) count_rise(4);
 
-  // Time of every scan_out change after the test_clk edge that launched it.
-  // The top's lockup latches open when the top's clock falls, so a change
-  // belongs to the edge of that clock's latest rise.
+  // Time of every scan_out change to a known value after the test_clk edge
+  // that launched it. The top's lockup latches open when the top's clock
+  // falls, so a change belongs to the edge of that clock's latest rise.
   realtime change_earliest = 1.0e9;
   realtime change_latest = -1.0;
+  realtime chain_earliest [CHAINS];
+  realtime chain_latest [CHAINS];
+  logic [11:0] last_out = 'x;
+
+  initial
+    for (int k = 0; k < CHAINS; k++) begin
+      chain_earliest[k] = 1.0e9;
+      chain_latest[k] = -1.0;
+    end
 
   always @(scan_out) begin
     realtime delay;
     if (group_rises[4] > TIMED_EDGE && !done) begin
       delay = $realtime - (FIRST_EDGE + (group_rises[4] - 1) * PERIOD);
-      change_earliest = delay < change_earliest ? delay : change_earliest;
-      change_latest = delay > change_latest ? delay : change_latest;
+      for (int k = 0; k < CHAINS; k++)
+        if (scan_out[k] !== last_out[k] && (scan_out[k] === 1'b0 || scan_out[k] === 1'b1)) begin
+          chain_earliest[k] = delay < chain_earliest[k] ? delay : chain_earliest[k];
+          chain_latest[k] = delay > chain_latest[k] ? delay : chain_latest[k];
+          change_earliest = delay < change_earliest ? delay : change_earliest;
+          change_latest = delay > change_latest ? delay : change_latest;
+        end
     end
+    last_out = scan_out;
   end
 
   // The bit strobed after edge e must be the bit captured at edge
@@ -246,10 +263,19 @@ module igloo_tbm_shift_tb;
     return parity == 1 ? "inverted" : "true";
   endfunction
 
+  function automatic string change_text(input int k);
+    if (chain_latest[k] < 0.0)
+      return "none";
+    return $sformatf("%.4f to %.4f", chain_earliest[k], chain_latest[k]);
+  endfunction
+
   int chain_misses = 0;
   int timing_misses = 0;
 
   initial begin
+`ifdef SHIFT_SIM_SDF
+    $sdf_annotate(`SHIFT_SIM_SDF, dut);
+`endif
     read_settings();
     for (int k = 0; k < CHAINS; k++) begin
       sent[k] = '0;
@@ -261,7 +287,7 @@ module igloo_tbm_shift_tb;
     join
     done = 1'b1;
 
-    $display("CHAIN chain | flops from chain order | measured latency | inversion | unknown strobes | wrong bits | result");
+    $display("CHAIN chain | flops from chain order | measured latency | inversion | unknown strobes | wrong bits | scan_out change (ns) | result");
     for (int k = 0; k < CHAINS; k++) begin
       int measured;
       int parity;
@@ -287,17 +313,17 @@ module igloo_tbm_shift_tb;
       end
       if (measured != chain_flops[k] || parity != expected_parity || unknown != 0 || wrong != 0) begin
         chain_misses++;
-        $display("CHAIN %0d | %0d | %s | %s | %0d | %0d | FAIL", k, chain_flops[k],
-                 latency_text(measured), parity_text(parity), unknown, wrong);
+        $display("CHAIN %0d | %0d | %s | %s | %0d | %0d | %s | FAIL", k, chain_flops[k],
+                 latency_text(measured), parity_text(parity), unknown, wrong, change_text(k));
       end else begin
-        $display("CHAIN %0d | %0d | %0d | %s | 0 | 0 | pass", k, chain_flops[k], measured,
-                 parity_text(parity));
+        $display("CHAIN %0d | %0d | %0d | %s | 0 | 0 | %s | pass", k, chain_flops[k], measured,
+                 parity_text(parity), change_text(k));
       end
     end
 
     for (int group = 0; group < 5; group++)
       if (group_arrival[group] >= 0.0)
-        $display("TIMING %s shift clock at the chain 0 lockup latch | %.3f ns after test_clk, %0d rises",
+        $display("TIMING %s shift clock at the chain 0 lockup latch | %.4f ns after test_clk, %0d rises",
                  group_name[group], group_arrival[group], group_rises[group]);
       else
         $display("TIMING %s shift clock at the chain 0 lockup latch | not timed, %0d rises",
@@ -310,10 +336,10 @@ module igloo_tbm_shift_tb;
       $display("TIMING scan_out changes | none seen | FAIL");
     end else if (strobe_delay <= change_latest || strobe_delay >= change_earliest + PERIOD) begin
       timing_misses++;
-      $display("TIMING scan_out changes | %.3f to %.3f ns after the launching test_clk edge, strobe at %.1f ns outside | FAIL",
+      $display("TIMING scan_out changes | %.4f to %.4f ns after the launching test_clk edge, strobe at %.3f ns outside | FAIL",
                change_earliest, change_latest, strobe_delay);
     end else begin
-      $display("TIMING scan_out changes | %.3f to %.3f ns after the launching test_clk edge, strobe at %.1f ns inside | pass",
+      $display("TIMING scan_out changes | %.4f to %.4f ns after the launching test_clk edge, strobe at %.3f ns inside | pass",
                change_earliest, change_latest, strobe_delay);
     end
     $display("RESULT cycles %0d chain_misses %0d timing_misses %0d", cycles, chain_misses, timing_misses);
