@@ -14,7 +14,10 @@ from the west edge.
 
 ``core_rst_n`` is also the reset of the AXI link in the AXI sense. The L2's
 port must be reset together with it, because the block abandons every burst
-in flight and drops its AXI valid and ready outputs the moment the pin falls.
+in flight, drops its AXI valid and ready outputs the moment the pin falls,
+and keeps them low until the fifth ``core_clk`` edge after the pin rises. A
+reset pulse of any width, even shorter than a clock cycle, resets the whole
+domain.
 ``ring_rst_n`` must reset the whole control ring, since ``ring_out`` falls to
 idle at once. The quad and command ports need no reset of their senders:
 their readies fall at a ``core_clk`` edge.
@@ -23,19 +26,20 @@ Test
 ----
 
 ``test_mode`` is static: 0 in function and 1 for shift, with ``scan_en`` at
-1 while shifting. The tester drives ``scan_in`` 2.5 ns after its
-``test_clk`` edge, within 0.5 ns. Because the five groups shift on staggered
+1 while shifting. The tester drives ``scan_in`` 2.5 ns after the ``test_clk``
+edge at the pin, within 0.5 ns. Because the five groups shift on staggered
 clocks and the last segment ends in a lockup latch that opens on the top's
-falling edge, ``scan_out`` changes well into the next cycle: 5.98 ns after
-the launching ``test_clk`` edge at FF and 10.01 ns at SS in the shift
-simulation of run top_chains (the netlist after its clock tree, with the
-inverting delay line of 18 cells a step). A bit therefore stays valid from
-10.01 to 10.98 ns after its edge across the two corners. The simulation
-gives no delay to the clock trees or to the trim chain behind the top's tap
-(about 90 ps at FF and 180 ps at SS), which move that window later. The
-tester strobes ``scan_out`` 10.4 ns after the launching ``test_clk`` edge,
-0.4 ns into the second cycle after it. The earlier strobe of 8.0 ns, taken
-from estimates, read each bit one cycle late at SS.
+falling edge, ``scan_out`` changes well into the next cycle, and the tester
+reads the bit that edge n shifted out at a strobe a fixed time after edge n.
+
+On the top after global routing in run top_shortresets, flat timing with
+the 5% derates puts each change 6.52 to 7.28 ns after its edge at FF and
+10.82 to 12.41 ns at SS. A strobe for both corners would have to come after
+12.56 ns and before 11.51 ns (with 150 ps of setup and 8 ps of hold), so
+there is none. The constraints and the shift simulation use 12.03 ns, the
+middle of the gap, which misses by about 0.53 ns at either corner. A tester
+that knows the corner of the part can strobe inside that corner's own
+window, 12.56 to 15.81 ns at SS and 7.43 to 11.51 ns at FF.
 
 Chain k runs from ``scan_in[k]`` through a segment of each of ``u_slice0`` to
 ``u_slice3`` and then the top to ``scan_out[k]``. Every flop inverts, since
@@ -54,7 +58,8 @@ grid offset by 25 um in x and y.
 Views
 -----
 
-The hand-off views (GDS, LEF, Liberty, netlists with chain order, SPEF and
-SDC) are built by the flow once both levels are routed. They do not exist
-yet: both levels are placed, and the clock trees, routing and sign-off are
-the next work.
+``make signoff`` builds the hand-off views. Each level's GDS, netlist, SPEF,
+SDC and chain order (``6_final.gds``, ``6_final.v``, ``6_final.spef``,
+``6_final.sdc``, ``scan_chains.txt``) are left in
+``build/flow/LEVEL/results/asap7/LEVEL/base``, and the slice's LEF and
+Liberty views for each corner in ``build/flow/tbm_slice/abstract``.

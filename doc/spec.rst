@@ -432,8 +432,8 @@ Sign-off holds ``test_mode`` and ``scan_en`` by case analysis in both modes.
 clock muxes at the top, one for the top's core flops, one for the ring flops
 and one for each slice's ``clk``. In ``shift`` each mux output carries a
 generated clock of its own, and the port registers of every clock then lie in
-one group. ``scan_in`` is timed against the clock of ``u_slice0`` and
-``scan_out`` against the top's.
+one group. ``scan_in`` and ``scan_out`` are timed from the ``test_clk`` pin, where the
+tester drives and strobes them.
 
 Capture with staggered clocks is not a timed mode. A capture cycle would
 launch and capture functional paths between groups up to four steps apart, and
@@ -607,12 +607,21 @@ period (see `Shift stagger`_).
 
 The tester drives ``scan_in`` and strobes ``scan_out`` at times measured from
 the ``test_clk`` pin. ``scan_out`` comes from the top's last lockup latch and
-changes about 4.4 ns after a ``test_clk`` edge at FF and about 6.3 ns at SS,
-plus the top's insertion delay. That is four stagger steps and half a period,
-because the latch opens when the top's clock falls. A strobe about 8 ns after
-edge n, which is 3 ns after edge n + 1, lies inside the window common to both
-corners and reads the bit that edge n shifted out. The exact window is checked
-on flat timing at FF and SS.
+changes when the top's shift clock falls, half a period after the top's tap,
+so after a ``test_clk`` edge it waits for the delay line, the trim chain
+behind the top's tap, the top's tree and the latch. The tester reads at a
+strobe a fixed time after each edge the bit that this edge shifted out. The
+strobe must come after the latest change at SS and before the earliest change
+of the next edge at FF.
+
+On the top after global routing in run top_shortresets, with the 5%
+derates, the bit changes 6.52 to 7.28 ns after its edge at FF and 10.82 to
+12.41 ns at SS (own check scan_out window). With the tester's 150 ps of setup
+and 8 ps of hold, the strobe could come no earlier than 12.56 ns at SS and no
+later than 11.51 ns at FF, so no strobe serves both corners. The constraints
+place it at 12.03 ns, in the middle of the gap, where it misses by about
+0.53 ns at each corner. Most of the spread is the delay line, which is about
+twice as slow at SS as at FF.
 
 Memories
 --------
@@ -748,44 +757,66 @@ Shift stagger
 ~~~~~~~~~~~~~
 
 The shift-clock arrival windows of different groups must lie at least 300 ps
-apart at both corners. Because the delay line's cells scale with the corner as
-the trees do, the gap is smallest at FF, and we size the step there. A step is
-the 300 ps gap plus the latest arrival of the earlier group after its tap,
-less the earliest arrival of the later group after its own tap. At FF a
-slice's latest flop arrives about 205 ps after its tap, and we take no more
-than about 35 ps of the next group's insertion delay (the mux and the first
-buffer). One step is then 300 + 205 - 35 = 470 ps. The same step is used at
-every tap.
+apart at both corners, so that the supply sees one group switch at a time. A
+window runs from the earliest to the latest rising arrival at the group's
+register clock pins, with the 5% derates, after a ``test_clk`` edge at the
+pin. Each group shifts once a test period, so the windows are compared
+folded onto one 5 ns period, every pair of groups, not only neighbours.
 
-At SS every delay is about twice as long. The kit's ``HB4xp67`` takes about
-45 ps at FF and 90 ps at SS at light load. A step is therefore about ten
-cells, about 940 ps at SS, and the gap there grows to about 600 ps. The last
-group (the top) arrives four steps after the first, about 1.9 ns later at FF
-and 3.8 ns at SS.
+A step of the delay line is 18 delay cells, each an ``HB4xp67`` and an
+inverter, so that every tap keeps the polarity of ``test_clk``. Timed alone
+with the kit's Liberty, a step is 872 ps at FF and 1,872 ps at SS, and the
+top's tap lies four steps after ``test_clk``, 3.5 ns at FF and 7.5 ns at SS.
+The step was sized at FF, where the line spans less than a period and the
+groups follow each other in chain order. At SS the line is longer than the
+period, so u_slice3 and the top fold back among the earlier groups of the
+next edge, and the derates widen each window with its distance down the
+line.
 
-A lockup latch works while the later group's edge, including the difference of
-insertion delays, comes before the earlier group's clock falls. At SS one step
-and an insertion difference of up to 0.4 ns come to about 1.3 ns against the
-2.5 ns half period, which leaves about 1.2 ns.
+The windows of the top after global routing in run top_shortresets (flat
+timing with the routed slice, placement estimates at the top), in ps after the
+``test_clk`` edge:
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
-     - estimate
-     - from runs
-   * - step at FF
-     - 470 ps
-     - not yet run
-   * - step at SS
-     - 940 ps
-     - not yet run
-   * - smallest gap between groups, FF and SS
-     - 300 ps, 600 ps
-     - not yet run
-   * - last group after the first, SS
-     - 3.8 ns
-     - not yet run
+   * - group
+     - FF
+     - SS
+     - SS folded
+   * - ``u_slice0``
+     - 283 to 415
+     - 473 to 650
+     - 473 to 650
+   * - ``u_slice1``
+     - 1,097 to 1,368
+     - 2,232 to 2,716
+     - 2,232 to 2,716
+   * - ``u_slice2``
+     - 1,901 to 2,311
+     - 3,953 to 4,745
+     - 3,953 to 4,745
+   * - ``u_slice3``
+     - 2,754 to 3,308
+     - 5,767 to 6,876
+     - 767 to 1,876
+   * - top
+     - 3,889 to 4,615
+     - 8,105 to 9,639
+     - 3,105 to 4,639
+   * - smallest gap
+     - 443 (``u_slice2``, ``u_slice3``)
+     -
+     - -685 (``u_slice2``, top)
+
+The requirement is met at FF and missed at SS. The five windows at SS are
+4.10 ns wide together, which leaves 0.90 ns of the period for five gaps that
+need 1.5 ns, so no step of this delay line can meet it at SS.
+
+A lockup latch works while the later group's edge, including the difference of
+insertion delays, comes before the earlier group's clock falls. At SS a step
+of 1.87 ns leaves about 0.6 ns of the 2.5 ns half period for that
+difference. Sign-off times these crossings in ``shift``.
 
 IR drop
 ~~~~~~~
@@ -882,7 +913,8 @@ timing of both levels must pass as well.
 Top ports
 ~~~~~~~~~
 
-Top port budgets count from the mean clock arrival at the port registers, with
+Top port budgets count from the mean clock arrival at the port registers,
+except that the scan ports count from the ``test_clk`` pin, with
 ``BUFx2_ASAP7_75t_R`` as the driving cell and a 10 fF load. Every port
 register sits at its edge, and the inside path is only a pin, a buffer and a
 flop (about 90 ps at SS into a register, 155 ps out of one).
@@ -911,13 +943,13 @@ flop (about 90 ps at SS into a register, 155 ps out of one).
      - 1.6 ns
      - 4,000 - 120 - 1,600 = 2,280 ps
    * - ``scan_in``
-     - shift clock of ``u_slice0``
+     - ``test_clk`` pin
      - 2.0 to 3.0 ns
-     - 5,000 - 150 - 3,000 = 1,850 ps
+     - 5,000 - 150 - 3,000 = 1,850 ps and ``u_slice0``'s clock latency
    * - ``scan_out``
-     - falling edge of the top's shift clock
-     - 4.5 ns (proposed)
-     - 5,000 - 150 - 4,500 = 350 ps
+     - ``test_clk`` pin
+     - strobe 12.03 ns after the edge
+     - see `Scan`_
    * - ``core_rst_n``, ``ring_rst_n``
      -
      - ``set_max_delay`` 0.9 ns
@@ -929,16 +961,12 @@ flop (about 90 ps at SS into a register, 155 ps out of one).
 
 The ready outputs of the quad and command ports carry the same budget as their
 inputs and come straight from a flop. The tester drives ``scan_in`` 2.5 ns
-after its ``test_clk`` edge, within 0.5 ns, which leaves the first flop of
-each chain about 1.85 ns of setup and 2 ns of hold. ``scan_out`` is launched
-by the top's last lockup latch when the top's shift clock falls, and its
-budget counts from that edge. The 4.5 ns budget keeps the latch and its route
-to the pin under 350 ps at SS. The last latch of each chain must therefore sit
-near its ``scan_out`` pin. Taking the top's insertion delay as about 0.4 ns at
-SS and 0.2 ns at FF, the strobe window then opens about 6.3 + 0.4 + 0.35 =
-7.05 ns after a ``test_clk`` edge at SS and closes about 5 + 4.4 + 0.2 =
-9.6 ns after it at FF. A strobe at 8 ns has about 0.95 ns on one side and
-1.6 ns on the other. The window itself is checked on flat timing at FF and SS.
+after the ``test_clk`` edge at its pin, within 0.5 ns, and ``u_slice0``
+captures it on the first tap, which is ``test_clk`` itself. That leaves the
+first flop of each chain about 1.85 ns of setup and 2 ns of hold, plus the
+slice's clock latency. ``scan_out`` is launched by the top's last lockup latch
+and strobed at a time after the ``test_clk`` edge at the pin (see `Scan`_),
+so its last latch must sit near its ``scan_out`` pin.
 
 Hold buffers
 ~~~~~~~~~~~~

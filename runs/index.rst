@@ -338,3 +338,13 @@ cell area. Each run has its record beside this page.
      - not routed
      - not yet
      - Top level, the flow at commit d0c8f07 to global route
+   * - top_shortresets
+     - both
+     - both levels from synthesis with the reset gates of the AXI and ring outputs and the ring handshake kept across a core reset; the slice signed off (SIGNOFF PASS, 28 passed); the top to detailed route
+     - -0.9 (global route)
+     - -0.9 (global route)
+     - -26.3 (global route)
+     - 0
+     - in progress
+     - not yet
+     - Both levels rebuilt with the reset gates and the ring handshake kept across a core reset

@@ -56,5 +56,21 @@ Changes after the freeze
        99.7% of branches, 27 of 30 and 19 of 20 mutants caught; slice 15 of
        15, 100% and 100%, 28 of 30 and 19 of 20.
 
+   * - The AXI valid and ready outputs and ``ring_out`` are gated by the
+       reset synchronizer's two outputs and the domain's registered logic
+       reset together, not by ``rst_async_n`` alone. ``tbm_core_regs`` keeps
+       an unreset flag for a request whose data has been loaded, so a core
+       reset during a ring access neither reloads ``core_read_data`` nor
+       repeats a write to ``ERROR_CLEAR``.
+     - Resets shorter than about two cycles let abandoned AXI bursts and the
+       answer of a dropped ring request reach the ports, and a core reset
+       during a ring read could change ``core_read_data`` while the ring head
+       sampled it. The new bench cases failed on commit 37a4e2a (43 of 96, 76
+       of 160 and 76 of 160) and the crossing probe 72 times.
+     - ``signoff run --only lock,design,bench,coverage,mutants`` at the top:
+       5 passed (17 of 17 bench items), 100% of lines, 99.7% of branches,
+       28 of 30 and 19 of 20 mutants caught; ``make crossing-probe`` and
+       ``crossing-probe-bad`` pass; CI, 9 passed.
+
 After these changes the SHA-256 of the RTL files in name order begins
-1d1d8c18af9f2afc.
+5d0e6edca4bf3588.
