@@ -27,7 +27,7 @@ The testbench drives the pins as a tester does in shift. ``test_mode`` and
 at 5.0 ns and ``scan_in`` is driven 2.5 ns after each rising edge, as the
 integration notes (section Test) give it. ``scan_out`` is strobed at the time
 after the launching edge that the shift constraints set for the tester
-(``set strobe`` in ``constraints/igloo_tbm_shift_strobe.sdc``, 11.4 ns at
+(``set strobe`` in ``constraints/igloo_tbm_shift_strobe.sdc``, 12.03 ns at
 present). The simulation takes the strobe from there and has none of its own.
 
 Each chain gets its own pattern, so that two crossed chains cannot hide each
@@ -153,8 +153,7 @@ Results
 Chains 0 to 5 hold 2,288 flops and chains 6 to 11 hold 2,284 (453 or 452 in
 each slice segment, 476 in the top's). Each run below took 2,596 edges, and
 in every passing run each chain's measured latency equalled its length, with
-no chain inverted since every length is even. All runs used the strobe of
-11.4 ns.
+no chain inverted since every length is even. The runs below used the earlier strobe of 11.4 ns.
 
 .. list-table::
    :header-rows: 1

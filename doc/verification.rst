@@ -148,11 +148,8 @@ can be seen at the ports in function:
 Gate-level and reset simulations
 --------------------------------
 
-The sign-off runs simulate the slice's synthesized and final netlists
-(gatesim, 24 of 24 items in run slice_route3). The four-state reset
-simulation passes on the RTL, and the shift simulation passes through all
-twelve chains on the top's netlist after its clock tree with the routed
-slice's netlist, at FF with the 8.0 ns strobe and at SS only with a 10.0 ns
-strobe. The gate-level simulation page gives the method, its limits and
-the runs. Not run yet: the shift simulation on the top's final netlist,
-which does not exist yet.
+The sign-off runs simulate each level's synthesized and final netlists
+(gatesim). The four-state reset simulation runs on the RTL, and the shift
+simulation runs all twelve chains on both levels' netlists with the delays
+of flat timing at FF and SS. The gate-level simulation page gives the method,
+its limits and the results.
