@@ -10,7 +10,8 @@
 # FF. On the top's global routes of run top_shortresets the bit changes 10.82 to 12.41 ns after its
 # edge at SS and 6.52 to 7.28 ns at FF, so with the tester's margins the window would open at
 # 12.56 ns and close at 11.51 ns: no strobe serves both corners. It sits in the middle of that gap,
-# and misses by about 0.53 ns at each corner (scripts/check_scan_out.tcl).
+# and on the routed chip, where the window would open at 12.34 ns and close at 11.36 ns, it misses
+# by 0.31 ns at SS and 0.67 ns at FF (scripts/check_scan_out.tcl).
 set strobe 12030
 
 # OpenSTA pairs the latch's opening on the top's falling shift edge (2500 ps) with the test_clk rise

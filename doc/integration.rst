@@ -32,14 +32,14 @@ clocks and the last segment ends in a lockup latch that opens on the top's
 falling edge, ``scan_out`` changes well into the next cycle, and the tester
 reads the bit that edge n shifted out at a strobe a fixed time after edge n.
 
-On the top after global routing in run top_shortresets, flat timing with
-the 5% derates puts each change 6.52 to 7.28 ns after its edge at FF and
-10.82 to 12.41 ns at SS. A strobe for both corners would have to come after
-12.56 ns and before 11.51 ns (with 150 ps of setup and 8 ps of hold), so
-there is none. The constraints and the shift simulation use 12.03 ns, the
-middle of the gap, which misses by about 0.53 ns at either corner. A tester
-that knows the corner of the part can strobe inside that corner's own
-window, 12.56 to 15.81 ns at SS and 7.43 to 11.51 ns at FF.
+On the routed chip of run top_shortresets, flat timing with the 5% derates
+puts each change 6.37 to 7.13 ns after its edge at FF and 10.60 to 12.19 ns
+at SS. A strobe for both corners would have to come after 12.34 ns and before
+11.36 ns (with 150 ps of setup and 8 ps of hold), so there is none. The
+constraints and the shift simulation use 12.03 ns, which misses by 0.31 ns at
+SS and 0.67 ns at FF. A tester that knows the corner of the part can strobe
+inside that corner's own window, 12.34 to 15.60 ns at SS and 7.28 to
+11.36 ns at FF.
 
 Chain k runs from ``scan_in[k]`` through a segment of each of ``u_slice0`` to
 ``u_slice3`` and then the top to ``scan_out[k]``. Every flop inverts, since

@@ -614,14 +614,14 @@ strobe a fixed time after each edge the bit that this edge shifted out. The
 strobe must come after the latest change at SS and before the earliest change
 of the next edge at FF.
 
-On the top after global routing in run top_shortresets, with the 5%
-derates, the bit changes 6.52 to 7.28 ns after its edge at FF and 10.82 to
-12.41 ns at SS (own check scan_out window). With the tester's 150 ps of setup
-and 8 ps of hold, the strobe could come no earlier than 12.56 ns at SS and no
-later than 11.51 ns at FF, so no strobe serves both corners. The constraints
-place it at 12.03 ns, in the middle of the gap, where it misses by about
-0.53 ns at each corner. Most of the spread is the delay line, which is about
-twice as slow at SS as at FF.
+On the routed chip of run top_shortresets, with the 5% derates, the bit
+changes 6.37 to 7.13 ns after its edge at FF and 10.60 to 12.19 ns at SS (own
+check scan_out window). With the tester's 150 ps of setup and 8 ps of hold,
+the strobe could come no earlier than 12.34 ns at SS and no later than
+11.36 ns at FF, so no strobe serves both corners. The constraints place it at
+12.03 ns, the middle of the gap on the same run's global routes, where it
+misses by 0.31 ns at SS and 0.67 ns at FF. Most of the spread is the delay
+line, which is about twice as slow at SS as at FF.
 
 Memories
 --------
@@ -773,9 +773,8 @@ period, so u_slice3 and the top fold back among the earlier groups of the
 next edge, and the derates widen each window with its distance down the
 line.
 
-The windows of the top after global routing in run top_shortresets (flat
-timing with the routed slice, placement estimates at the top), in ps after the
-``test_clk`` edge:
+The windows of the routed chip of run top_shortresets (flat timing on
+both levels' extracted parasitics), in ps after the ``test_clk`` edge:
 
 .. list-table::
    :header-rows: 1
@@ -785,33 +784,35 @@ timing with the routed slice, placement estimates at the top), in ps after the
      - SS
      - SS folded
    * - ``u_slice0``
-     - 283 to 415
-     - 473 to 650
-     - 473 to 650
+     - 275 to 406
+     - 455 to 630
+     - 455 to 630
    * - ``u_slice1``
-     - 1,097 to 1,368
-     - 2,232 to 2,716
-     - 2,232 to 2,716
+     - 1,086 to 1,356
+     - 2,201 to 2,684
+     - 2,201 to 2,684
    * - ``u_slice2``
-     - 1,901 to 2,311
-     - 3,953 to 4,745
-     - 3,953 to 4,745
+     - 1,897 to 2,308
+     - 3,928 to 4,719
+     - 3,928 to 4,719
    * - ``u_slice3``
-     - 2,754 to 3,308
-     - 5,767 to 6,876
-     - 767 to 1,876
+     - 2,748 to 3,304
+     - 5,735 to 6,841
+     - 735 to 1,841
    * - top
-     - 3,889 to 4,615
-     - 8,105 to 9,639
-     - 3,105 to 4,639
+     - 3,787 to 4,524
+     - 7,899 to 9,438
+     - 2,899 to 4,438
    * - smallest gap
-     - 443 (``u_slice2``, ``u_slice3``)
+     - 441 (``u_slice2``, ``u_slice3``)
      -
-     - -685 (``u_slice2``, top)
+     - -509 (``u_slice2``, top)
 
-The requirement is met at FF and missed at SS. The five windows at SS are
-4.10 ns wide together, which leaves 0.90 ns of the period for five gaps that
-need 1.5 ns, so no step of this delay line can meet it at SS.
+The requirement is met at FF and missed at SS, where the top also lies
+within 215 ps of ``u_slice1`` and ``u_slice3`` within 104 ps of
+``u_slice0``. The five windows at SS are 4.09 ns wide together, which
+leaves 0.91 ns of the period for five gaps that need 1.5 ns, so no step of
+this delay line can meet it at SS.
 
 A lockup latch works while the later group's edge, including the difference of
 insertion delays, comes before the earlier group's clock falls. At SS a step

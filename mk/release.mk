@@ -43,7 +43,8 @@ signoff-own:
 	$(call signoff_step,checks-bad,$(MAKE) --no-print-directory checks-bad)
 	$(call signoff_step,shift-sim,$(MAKE) --no-print-directory shift-sim)
 	$(call signoff_step,shift-sim-SS,$(MAKE) --no-print-directory shift-sim SHIFT_SIM_CORNER=SS)
-	$(call signoff_step,shift-sim-bad,$(MAKE) --no-print-directory shift-sim-bad)
+	# The bad inputs run at SS, where the good simulation passes at the present strobe.
+	$(call signoff_step,shift-sim-bad,$(MAKE) --no-print-directory shift-sim-bad SHIFT_SIM_CORNER=SS)
 	$(call signoff_step,reset-sim,$(MAKE) --no-print-directory reset-sim)
 	$(call signoff_step,reset-sim-bad,$(MAKE) --no-print-directory reset-sim-bad)
 	$(call signoff_step,crossing-probe,$(MAKE) --no-print-directory crossing-probe)

@@ -340,11 +340,11 @@ cell area. Each run has its record beside this page.
      - Top level, the flow at commit d0c8f07 to global route
    * - top_shortresets
      - both
-     - both levels from synthesis with the reset gates of the AXI and ring outputs and the ring handshake kept across a core reset; the slice signed off (SIGNOFF PASS, 28 passed); the top to detailed route
-     - -0.9 (global route)
-     - -0.9 (global route)
-     - -26.3 (global route)
+     - both levels from synthesis with the reset gates of the AXI and ring outputs and the ring handshake kept across a core reset; slice SIGNOFF PASS, 28 passed; top routed, SIGNOFF FAIL, 23 passed
+     - -78.5
+     - -3,579
+     - -6.6 (FF -25.5)
      - 0
-     - in progress
-     - not yet
+     - 1 marker (V4.S.1-2-3)
+     - 4,691.6
      - Both levels rebuilt with the reset gates and the ring handshake kept across a core reset

@@ -9,19 +9,19 @@ igloo_tbm,bench_shift_start_ns,15
 igloo_tbm,bench_workload_end_ns,1219
 igloo_tbm,bench_workload_start_ns,310
 igloo_tbm,blended_fill_per_lane,4000
-igloo_tbm,cell_area_um2,4836.23
+igloo_tbm,cell_area_um2,4691.55
 igloo_tbm,core_area_um2,102435
 igloo_tbm,die_area_um2,103968
-igloo_tbm,excepted_endpoints,3928
+igloo_tbm,excepted_endpoints,3962
 igloo_tbm,exceptions,19
-igloo_tbm,hold_slack_ns,-0.072125
+igloo_tbm,hold_slack_ns,-0.665675
 igloo_tbm,max_delays_ns,0.9
 igloo_tbm,period_ns,0.909
-igloo_tbm,power_mw,415.859
-igloo_tbm,setup_slack_ns,-0.072768
-igloo_tbm,synth_cells,21484
-igloo_tbm,timed_endpoints,25807
-igloo_tbm,wire_length_um,577392
+igloo_tbm,power_mw,415.117
+igloo_tbm,setup_slack_ns,-0.306303
+igloo_tbm,synth_cells,21658
+igloo_tbm,timed_endpoints,25812
+igloo_tbm,wire_length_um,572045
 tbm_slice,bench_blend_lanes,2
 tbm_slice,bench_blended_samples_per_kcycle,8000
 tbm_slice,bench_cycles,5050

@@ -35,17 +35,81 @@ chains:
      - none
      - none
 
-The own checks were first run on these global routes (placement estimates
-at the top, the routed slice), where they found two misses that the layout
-cannot close:
+On these global routes (placement estimates at the top, the routed slice)
+the new own checks already found the two misses below, which the layout
+cannot close, and the strobe of the constraints was set in the middle of the
+scan_out gap there, at 12.03 ns (10.82 to 12.41 ns at SS, 6.52 to 7.28 ns at
+FF).
 
-- scan_out window: the bit changes 10.82 to 12.41 ns after its ``test_clk``
-  edge at SS and 6.52 to 7.28 ns at FF, so a strobe would have to come
-  after 12.56 ns and before 11.51 ns. The strobe of the constraints is set
-  in the middle of that gap, at 12.03 ns.
-- shift windows: at FF the smallest gap is 443 ps, at SS the folded
-  windows of ``u_slice2`` and the top overlap by 685 ps.
+Detailed routing left no violation after 4 h 18 min at 8 threads (the
+stubborn tiles passes went from 51 to 3 violations and then to 0), with a
+peak of 48.8 GB resident on the machine's 47 GiB and its 16 GiB swap file.
 
-The shift simulation with the SDF delays of flat timing, at the earlier
-11.4 ns strobe, passed at FF (``scan_out`` 6.96 to 7.05 ns after its edge)
-and read every bit one edge late at SS (11.78 to 11.94 ns).
+.. image:: img/top_shortresets_final.png
+
+Own checks and simulations on the routed chip (both levels extracted):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run top_slewchains
+     - this run
+   * - flat timing, func SS setup and hold
+     - -72.1 ps, -67.0 ps
+     - -78.5 ps, -68.6 ps
+   * - flat timing, func FF hold
+     - -60.0 ps
+     - -44.1 ps
+   * - flat timing, end points behind the slices' ``scan_out``
+     - 3 of 51 repeater outputs
+     - 48, every one an ``SI`` pin with ``SE`` at 0
+   * - scan_out window
+     - not checked
+     - 10.60 to 12.19 ns at SS, 6.37 to 7.13 ns at FF; a strobe would need
+       to come after 12.34 ns and before 11.36 ns (miss); 12.03 ns misses by
+       0.31 ns at SS and 0.67 ns at FF
+   * - shift windows, folded, smallest gap
+     - not checked folded (383.9 ps at FF between neighbours)
+     - FF 441 ps; SS -509 ps, ``u_slice2`` and the top (miss)
+   * - port registers, slices at SS
+     - -54.1, -54.7, -43.3, -50.6 ps
+     - -57.9, -71.8, -97.0, -4.8 ps (miss)
+   * - cell shares: SLVT, hold buffers of the top
+     - 26.9%, 9.49%
+     - 22.4%, 7.06% (pass)
+   * - scan chains
+     - pass
+     - pass
+   * - shift simulation, SDF delays, 12.03 ns strobe
+     - (no clock delays, 10.4 ns strobe) pass
+     - SS pass, ``scan_out`` 11.55 to 11.73 ns; FF every chain one bit
+       early, 6.81 to 6.91 ns (miss)
+   * - reset simulation, crossing probe, their bad inputs
+     - reset simulation pass
+     - all pass
+
+The shift simulation's bad inputs at FF could not fail as one chain alone,
+since every chain misses there at this strobe; they run at SS instead.
+
+Sign-off of the top (``signoff run signoff/igloo_tbm.toml --record``):
+SIGNOFF FAIL, 23 passed. DRC, LVS, IR (1.778%), power (415.1 mW),
+equivalence, gate simulation, levels and clock slew (43.5 ps at TT) pass.
+
+- crossings failed only on its pending row: no segment ends on a ring flop
+  any more, and the row is removed.
+- sdc: the locked limits count the scan ports' budgets from the mean clock
+  arrival (scan_in -6.68 to -5.68 ns, scan_out 1.65 ns read that way),
+  while the constraints count them from the ``test_clk`` pin, as the
+  specification asks. Listed as pending.
+- drc: one V4.S.1-2-3 marker at (427.04, 125.48), not traced.
+- slack: setup -78.5 ps at SS (``g_ingress[1]`` read pointer into the
+  distributor), hold -6.6 / -19.4 / -25.5 ps in func at SS / TT / FF
+  (``axi_wready`` to ``u_stage/w_data``), shift hold -63.2 ps at SS, and
+  ``scan_out`` against the strobe (-306.3 ps setup at SS, -665.7 ps hold at
+  FF).
+- clocks: port register skew 49.2 ps at SS (at most 45.45).
+- electrical: one pin at 0.3202 ns (at most 0.32).
+
+Not done in this run: the ECO stages (off), and a second sign-off of the top
+after the removal of the crossings row.

@@ -12,22 +12,22 @@ the L2 and is the head of the GPU's control ring. It is built in ASAP7 at
 one hardened slice (`tbm_slice`) placed four times, with 12 scan chains on
 staggered shift clocks.
 
-![Placed top level with its four slices](runs/img/top_place_final.png)
-
 **Status: the slice is signed off; the top is not.** Run top_shortresets
-rebuilds both levels from synthesis on the RTL with the reset gates of the
-AXI and ring outputs and the ring handshake kept across a core reset. The
-slice came out as before and signed off again: **SIGNOFF PASS, 28 passed**,
-setup +5.1 ps at SS, hold +7.8 ps at FF, register clock slew at most
-52.6 ps and static IR 0.509%. The top reached global route at setup -0.9 ps
-and hold -26.3 ps with no overflow; its detailed route, sign-off and the own
-checks on it are running at this commit and are not reported here yet. The
-top's last completed sign-off (run top_slewchains, commit ba39030, the RTL
-before these changes) was SIGNOFF FAIL with 25 passed, with crossings,
-slack, clocks and electrical open (signoff/pending). On the global routes the
-own checks find no strobe for `scan_out` that serves both SS and FF, and
-shift windows that overlap at SS once folded onto the test period (Known
-limits).
+rebuilt both levels from synthesis into an empty build folder on the RTL with
+the reset gates of the AXI and ring outputs and the ring handshake kept
+across a core reset. The slice came out as before and signed off again:
+**SIGNOFF PASS, 28 passed**, with setup +5.1 ps at SS, hold +7.8 ps at FF,
+register clock slew at most 52.6 ps and static IR 0.509%. The top routed to
+GDS with no detailed-routing violation (4 h 18 min at 8 threads, peak
+48.8 GB, which needs the swap file described under Known limits). Its sign-off is SIGNOFF FAIL with 23 passed: DRC, LVS, IR (1.778%), power (415.1 mW), equivalence, gate simulation and levels pass; sdc fails because the locked limits count the scan ports from the mean clock arrival, not from the test_clk pin; DRC fails on one V4 spacing marker; crossings failed only on its pending row, now removed as the scan reorder mend cured it; slack (setup -78.5 ps at SS, hold -25.5 ps at FF), port skew (49.2 ps) and one slew pin (0.3202 ns) stay open under signoff/pending.
+The own checks fail on flat timing, port registers, the shift windows at SS
+and the scan_out strobe window, and the shift simulation misses at FF: no
+tester strobe serves both SS and FF, and the delay line's windows overlap at
+SS once folded onto the test period (Known limits). Shift windows at FF,
+cell shares, scan chains, the reset simulation, the crossing probe and every
+check's bad input pass.
+
+![Routed top level with its four slices](runs/img/top_shortresets_final.png)
 
 ## Targets and results
 
@@ -43,20 +43,20 @@ limits).
 | slice routed timing, func | 0 at sign-off | setup +5.1 ps at SS, hold +7.8 ps at FF (run slice_vias) | runs/slice_vias.rst |
 | top placed timing, func, SS | as above | -2.07 ps (ideal clocks, routed slice views) | runs/top_final.rst |
 | top after its clock tree, SS setup and FF hold | 0 at sign-off | -65.1 ps and -65.6 ps after repair (placement parasitics); at global route after repair -50.6 ps and -81.6 ps, no overflow | runs/top_shifthold.rst |
-| top routed, sign-off slack | 0 | run top_slewchains: setup -72.8 ps at SS, hold -47.1 ps func FF, -72.1 ps shift SS; no routing violation | runs/top_slewchains.rst |
-| SLVT share of cells | at most 32% | slice 25.0%, top 26.9%, chip 25.4% (routed, run top_slewchains) | own check cell shares |
-| scan chains | 12, at most 2,400 flops, balanced within 2% | longest 2,288, spread 0.22%, 12 DLLx1 lockups at each level, chains traced through both levels | own check scan chains (slice 6_final, top tree of run top_shifthold) |
+| top routed, sign-off slack | 0 | run top_shortresets: setup -78.5 ps at SS, hold -25.5 ps func FF, -63.2 ps shift SS; scan_out against the strobe -306.3 ps SS, -665.7 ps FF; no routing violation | runs/top_shortresets.rst |
+| SLVT share of cells | at most 32% | slice 25.0%, top 22.4%, chip 24.6% (routed, run top_shortresets) | own check cell shares |
+| scan chains | 12, at most 2,400 flops, balanced within 2% | longest 2,288, spread 0.22%, 12 DLLx1 lockups at each level, chains traced through both levels (routed, run top_shortresets) | own check scan chains |
 | slice cells | planned 27,000 | 35,001 synthesized, 37,546 routed (not padded) | runs/slice_route3.rst |
 | top cells | planned 15,000 | 23,075 placed (not padded) | runs/top_final.rst |
-| hold buffers | under 10% of cell area | slice 7.47% (run slice_vias); top 9.49% (run top_slewchains, 4,984 cells); chip 7.85% | own check cell shares |
-| shift arrival windows | at least 300 ps apart on one test period, every pair of groups, SS and FF | global routes of run top_shortresets: FF smallest gap 443 ps (u_slice2, u_slice3, pass); SS u_slice2 and the top overlap by 685 ps (miss) | own check shift windows |
-| scan_out strobe window | one strobe inside the window at SS and FF | global routes of run top_shortresets: window empty, opens 12.56 ns at SS, closes 11.51 ns at FF; strobe 12.03 ns (miss) | own check scan_out window |
-| port registers | within 30 ps of their mean | routed top of run top_slewchains: slice boundary -54.1, -54.7, -43.3, -50.6 ps at SS, -39.5 to -6.7 ps at FF; scan_in[10] +33.5 ps SS, +36.1 ps FF (miss) | own check port registers |
-| flat timing, chip | 0 at sign-off | routed top of run top_slewchains, extracted: func SS setup -72.1 ps, hold -67.0 ps; func FF hold -60.0 ps; shift hold -72.1 ps SS, -30.9 ps FF (miss) | own check flat timing |
-| 12-chain shift simulation | every chain passes | with flat timing's delays by SDF, global routes of run top_shortresets at an 11.4 ns strobe: all 12 pass at FF (scan_out 6.96 to 7.05 ns after its edge), all 12 read one bit late at SS (11.78 to 11.94 ns); not yet run at the 12.03 ns strobe or on the final netlist | doc/gate_simulation.rst |
-| four-state reset simulation | no control output unknown after reset | 13 of 13 known from the third core edge | doc/gate_simulation.rst |
-| static IR drop | 1.8% top, 0.6% slice, at workload and shift power | slice 0.509% at workload power (89.9 mW), 0.104% at shift power (run slice_vias); top 1.165% VDD, 1.776% VSS at workload power (415.9 mW), 1.750% in the shift variant (375.0 mW) (run top_slewchains) | runs/slice_vias.rst, runs/top_slewchains.rst |
-| sign-off, both levels, both modes | SIGNOFF PASS | slice: SIGNOFF PASS, 27 passed (run slice_vias, made again by the release run of run top_slewchains); top (run top_slewchains): SIGNOFF FAIL, 25 passed, failed crossings (a scan connection from a ring flop into a core-clock lockup latch), open slack, clocks, electrical | runs/slice_vias.rst, runs/top_slewchains.rst |
+| hold buffers | under 10% of cell area | slice 7.47%, top 7.06% (3,330 cells), chip 7.40% (routed, run top_shortresets) | own check cell shares |
+| shift arrival windows | at least 300 ps apart on one test period, every pair of groups, SS and FF | routed chip of run top_shortresets: FF smallest gap 441 ps (u_slice2, u_slice3, pass); SS u_slice2 and the top overlap by 509 ps (miss) | own check shift windows |
+| scan_out strobe window | one strobe inside the window at SS and FF | routed chip of run top_shortresets: window empty, opens 12.34 ns at SS, closes 11.36 ns at FF; strobe 12.03 ns (miss) | own check scan_out window |
+| port registers | within 30 ps of their mean | routed chip of run top_shortresets: slice boundary -57.9, -71.8, -97.0, -4.8 ps at SS, -49.5 to +3.1 ps at FF; scan_in[10] +33.5 ps SS, +36.2 ps FF (miss) | own check port registers |
+| flat timing, chip | 0 at sign-off | routed chip of run top_shortresets, extracted: func SS setup -78.5 ps, hold -68.6 ps; func FF hold -44.1 ps; shift SS hold -63.2 ps; scan_out against the strobe -306.3 ps SS, -665.7 ps FF (miss) | own check flat timing |
+| 12-chain shift simulation | every chain passes | final netlists of run top_shortresets with the delays of flat timing by SDF, 12.03 ns strobe: all 12 pass at SS (scan_out 11.55 to 11.73 ns after its edge); all 12 read each bit one edge early at FF (6.81 to 6.91 ns) (miss) | doc/gate_simulation.rst |
+| four-state reset simulation | no control output unknown after reset | pass (run top_shortresets) | doc/gate_simulation.rst |
+| static IR drop | 1.8% top, 0.6% slice, at workload and shift power | slice 0.509% at workload power (89.9 mW); top 1.778% at workload power (415.1 mW) (run top_shortresets) | runs/top_shortresets.rst |
+| sign-off, both levels, both modes | SIGNOFF PASS | slice: SIGNOFF PASS, 28 passed; top: SIGNOFF FAIL, 23 passed, failed crossings (its stale pending row, since removed), drc (one V4 spacing marker), sdc (scan ports counted from the mean by the locked limits), open slack, clocks, electrical (run top_shortresets) | runs/top_shortresets.rst |
 
 The slice and top cell counts are above the plan's estimates, and the
 outlines follow them: the slice is 90.8 x 136.1 um and the top 456 x 228 um
@@ -65,21 +65,23 @@ instead of 82 x 124 and 420 x 210. The top's flops were cut from 7,139 to
 
 ## Known limits
 
-- No tester strobe serves both corners. On the global routes of run
-  top_shortresets `scan_out` changes 6.52 to 7.28 ns after its `test_clk` edge
-  at FF and 10.82 to 12.41 ns at SS (flat timing with the 5% derates), so the
-  window for the bit of one edge opens at 12.56 ns at SS and closes at
-  11.51 ns at FF, 1.05 ns before it opens. The constraints put
-  the strobe at 12.03 ns, in the middle of that gap, and sign-off's
-  shift timing and the shift simulation miss at both corners
-  (signoff/pending). The delay line, about twice as slow at SS as at FF,
-  sets the spread; a `scan_out` launched from a clock near the pin would
-  remove it, which is a change of the design.
-- The shift windows meet 300 ps at FF (443 ps) but not at SS, where the
-  line is longer than the test period and the folded windows of
-  `u_slice2` and the top overlap by 685 ps. The five windows at SS are
-  4.10 ns wide together, most of it the derates on the delay
-  line.
+- No tester strobe serves both corners. On the routed chip of run
+  top_shortresets `scan_out` changes 6.37 to 7.13 ns after its `test_clk`
+  edge at FF and 10.60 to 12.19 ns at SS (flat timing with the 5% derates),
+  so the window for the bit of one edge opens at 12.34 ns at SS and closes
+  at 11.36 ns at FF, 0.97 ns before it opens. The constraints put the strobe
+  at 12.03 ns, the middle of that gap on the global routes, which misses by
+  0.31 ns at SS and 0.67 ns at FF. Sign-off's shift timing fails at both
+  corners, and the shift simulation, which takes late delays without
+  derates, passes at SS and reads each bit one edge early at FF. The delay
+  line, about twice as slow at SS as at FF, sets the spread; a `scan_out`
+  launched from a clock near the pin would remove it, which is a change of
+  the design.
+- The shift windows meet 300 ps at FF (441 ps) but not at SS, where the
+  line is longer than the test period and the folded windows of `u_slice2`
+  and the top overlap by 509 ps. The five windows at SS are 4.09 ns wide
+  together, most of it the derates on the delay line, which leaves 0.91 ns
+  for five gaps of 300 ps.
 - Several slices storing at once share the AXI write channel at 0.62 to 0.73
   beats a cycle, not one: a beat that waits in the single-port staging SRAMs
   costs two accesses. One slice alone resolves at the full two pixels a
