@@ -90,7 +90,8 @@ Own checks and simulations on the routed chip (both levels extracted):
      - all pass
 
 The shift simulation's bad inputs at FF could not fail as one chain alone,
-since every chain misses there at this strobe; they run at SS instead.
+since every chain misses there at this strobe. At SS they fail as intended
+(the wrong-phase lockup on chain 3, the swapped scan inputs on chain 5).
 
 Sign-off of the top (``signoff run signoff/igloo_tbm.toml --record``):
 SIGNOFF FAIL, 23 passed. DRC, LVS, IR (1.778%), power (415.1 mW),
