@@ -3,12 +3,13 @@ Design review
 
 The plan was reviewed before any design work, against the requirements
 alone, by working concrete cases through it. Each row gives a case that
-failed in the plan as it then stood, its severity, the fix that is now in the
-specification (Igloo-TBM specification) or the interface specification
-(Igloo-TBM interface), and the run or check that covers it. Rows DR1 to DR13
-come from the review of the plan and rows SR1 to SR3 from a second review of
-it. A cover marked "planned" is not built yet. The run records give the
-results of the others.
+failed in the plan as it then stood, its severity, the fix as it is built and
+stated in the specification (Igloo-TBM specification) or the interface
+specification (Igloo-TBM interface), or the miss and the reason that there is
+no fix, and the run or check that covers it. Rows DR1 to DR13 come from the
+review of the plan and rows SR1 to SR3 from a second review of it. Every
+cover named here exists; where one that a row needs was not built, the row
+says so. The run records give the results.
 
 .. list-table::
    :header-rows: 1
@@ -37,8 +38,8 @@ results of the others.
        two ports always failed.
      - high
      - Each clock mux output carries a generated clock in ``shift``.
-       ``scan_in`` is timed against the clock of ``u_slice0`` and
-       ``scan_out`` against the top's.
+       ``scan_in`` and ``scan_out`` are timed from the ``test_clk`` pin,
+       where the tester drives and strobes them (see SR3).
      - shift-mode timing, its clock and constraint checks
    * - DR3
      - Quads A, C and B enter in cycles 0, 1 and 2, with A and B on one
@@ -47,8 +48,9 @@ results of the others.
      - high
      - The forwarding table serves k = 2 from the C5 loop register into the
        C4 destination register.
-     - same_sample run at every distance from 1 to 8 cycles, pipeline model
-       (planned)
+     - same_sample run at every distance from 1 to 9 cycles; pipeline model
+       (``make model``, outside CI), whose counterexample P2 in the model
+       checking document is this case with the k = 2 path removed
    * - DR4
      - A's write lands at edge 7 and B reads at edge k + 2, so B reads a
        stale word for k up to 5. A's entry left ``tbm_hazard`` after k = 3,
@@ -57,7 +59,8 @@ results of the others.
      - An entry stays until every quad that read the bank before its write
        landed has merged. The bank model returns the old word when a read
        and a write share an edge.
-     - same_sample run, pipeline model (planned)
+     - same_sample run; pipeline model (``make model``, outside CI), whose
+       counterexample P1 is this case with one key fewer kept after C5
    * - DR5
      - The quad's fields filled all 280 bits without the stencil function,
        operations and masks that D24S8 needs. With them a quad needed at least
@@ -84,9 +87,12 @@ results of the others.
      - C4 forms 255 minus the source alpha and the source term. C5 sums the
        partial products, the rounding constant and the source term in one
        tree with one carry-propagate add.
-     - placed timing of the slice at SS with the loop's worst path in the run
-       record (planned), exhaustive check of the blend arithmetic against the
-       reference model (planned)
+     - placed timing of the slice at SS with the C5 loop's worst path in
+       run record slice_place; the resolve run's blend rounding sweep, which
+       checks against the reference model every pair of destination and
+       inverse source alpha whose rounded divide lies within 128 of a carry,
+       in every lane and channel. No exhaustive check of the blend
+       arithmetic is built.
    * - DR8
      - ``core_rst_n`` falls between edges E0 and E1, and ``quad0_ready``,
        a flop with a synchronous reset, stays 1 until E1, so a quad is taken
@@ -116,7 +122,8 @@ results of the others.
      - The banks are clocked about 40 ps ahead of the registers that feed
        them, from their own leaf, and hold repair may use the kit's delay
        cells.
-     - hold-buffer share script on the routed slice and top (planned)
+     - own check cell shares on the routed slice, top and chip (hold buffers
+       7.47%, 7.06% and 7.40% of cell area in run top_shortresets)
    * - DR11
      - A 256x128 buffer of single-port SRAMs moves 128 bits a cycle, but a
        load at two samples a cycle needs a 128-bit write and a 128-bit read
@@ -132,10 +139,14 @@ results of the others.
        ring flops about 40 ps after theirs, and a 350 ps step left 185 ps
        between ``u_slice3`` and the top, short of 300 ps.
      - medium
-     - The step is derived at FF from both groups' windows and insertion
-       delays, about 470 ps, and the ring flops' shift clock is balanced to
-       the top's core tree.
-     - shift-window script on flat timing at SS and FF (planned)
+     - The step is 18 inverting delay cells, 872 ps at FF and 1,872 ps at
+       SS, and the ring flops' shift clock is balanced to the top's core
+       tree. FF passes with 441 ps. SS is a listed miss: there ``u_slice2``
+       and the top overlap by 509 ps (run top_shortresets), and the five
+       windows are 4.09 ns wide together, which leaves too little of the
+       5 ns period for five 300 ps gaps at any step of this delay line.
+     - own check shift windows on flat timing of the routed chip at SS and
+       FF
    * - DR13
      - Two columns of four banks are 134.4 um tall, but the slice that 48%
        utilization gives is about 124 um tall. Stretched to 135 um at 1:1.5,
@@ -143,7 +154,8 @@ results of the others.
      - medium
      - The banks stand in four columns of two, an even half and an odd half,
        each pair facing a channel.
-     - floorplan check in CI (planned), utilization of the placed slice
+     - floorplan check in CI (four columns of two banks, utilization of the
+       placed slice within 3 points of 48%)
    * - SR1
      - A store of slot 0 to address X is accepted, then a load of slot 1
        from X. The master sends the load's AR while the store's data is
@@ -170,6 +182,12 @@ results of the others.
        the previous bit on a slow part, where it changes about 6.3 ns after.
      - high
      - The tester strobes ``scan_out`` at a time measured from the
-       ``test_clk`` pin, inside the window common to FF and SS, about 8 ns
-       after the edge.
-     - scan_out window check on flat timing at FF and SS (planned)
+       ``test_clk`` pin, and the constraints place the strobe 12.03 ns after
+       the edge. No strobe serves both corners, a listed miss: on the routed
+       chip of run top_shortresets it would have to come after 12.34 ns at SS
+       and before 11.36 ns at FF. The spread is mostly the delay line, about
+       twice as slow at SS as at FF, and only a design change that launches
+       ``scan_out`` from a clock near the pin, or a strobe for each corner,
+       would close it; neither is built.
+     - own check scan_out window on flat timing of the routed chip at SS and
+       FF; the shift simulation with flat timing's delays

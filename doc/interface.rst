@@ -420,7 +420,9 @@ the cycle in which the last byte of the previous answer is on ``ring_out``
 is ignored. A header in that cycle is taken. The status byte goes out at the third
 ``ring_clk`` edge after the edge that takes the request's last byte (the
 header of a read, the fourth data byte of a write), and by the seventh for a
-core register at the rated clocks. Error is 1 for
+core register at the rated clocks, or by the eleventh if ``core_rst_n`` was
+low at any time from eight ``ring_clk`` cycles before that edge until the
+answer. Error is 1 for
 an address that no register uses, a write to a read-only register, and an
 access to a core register while the core domain is in reset.
 

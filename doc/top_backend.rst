@@ -150,10 +150,12 @@ a clock gate whose SE pin is held at 1.
 The gap between ``u_slice3`` and the top was 330.8 ps at FF on the tree's
 estimates but 258.6 ps after routing (run top_ingress). The top's two
 muxes therefore take the last tap through a trim chain of
-``TOP_SHIFT_TRIM_BUFFERS`` ``BUFx2`` cells (eight, about 88 ps at FF and
-twice that at SS). The chain lies on the shift path alone. It also moves
-``scan_out`` later at SS, where the shift simulation already reads one bit
-late with the 8.0 ns strobe.
+``TOP_SHIFT_TRIM_BUFFERS`` ``BUFx2`` cells. There are 24, which on the
+extracted chip of run top_shortresets take 242 to 273 ps at FF and 443 to
+505 ps at SS (rising edge, early to late with the 5% derates). The chain lies
+on the shift path alone. It also moves ``scan_out`` later by the same amount,
+which widens the spread between the corners (see the specification, section
+Scan).
 
 The flow times the top on its functional clocks, on which ``core_clk`` and
 ``ring_clk`` are unrelated, so chain links between core and ring flops got
