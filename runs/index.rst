@@ -348,3 +348,13 @@ cell area. Each run has its record beside this page.
      - 1 marker (V4.S.1-2-3)
      - 4,691.6
      - Both levels rebuilt with the reset gates and the ring handshake kept across a core reset
+   * - top_sdcpin
+     - top
+     - sign-off again on the layout of run top_shortresets with the scan ports' budgets as the specification gives them; SIGNOFF FAIL, 24 passed (lock failed on an against key, since removed); sdc open as a fault of the command; DRC marker traced to a via beside a slice's own via
+     - -78.5
+     - -3,579
+     - -6.6 (FF -25.5)
+     - 0
+     - 1 marker (V4.S.1-2-3)
+     - 4,691.6
+     - Top sign-off with the scan ports' budgets counted from the test_clk pin

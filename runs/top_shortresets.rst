@@ -99,10 +99,13 @@ equivalence, gate simulation, levels and clock slew (43.5 ps at TT) pass.
 
 - crossings failed only on its pending row: no segment ends on a ring flop
   any more, and the row is removed.
-- sdc: the locked limits count the scan ports' budgets from the mean clock
-  arrival (scan_in -6.68 to -5.68 ns, scan_out 1.65 ns read that way),
-  while the constraints count them from the ``test_clk`` pin, as the
-  specification asks. Listed as pending.
+- sdc: ``scan_in`` read -6.68 to -5.68 ns and ``scan_out`` 1.65 ns against
+  the mean clock arrival. The cause given here at first, the locked limits,
+  was wrong: the top's own sign-off configuration still held the scan ports'
+  earlier budgets, which the shift constraints of this run no longer used.
+  Run top_sdcpin states them as the specification gives them and finds that
+  the command counts both ports from the top's group clock (a ``tool:``
+  pending row).
 - drc: one V4.S.1-2-3 marker at (427.04, 125.48), not traced.
 - slack: setup -78.5 ps at SS (``g_ingress[1]`` read pointer into the
   distributor), hold -6.6 / -19.4 / -25.5 ps in func at SS / TT / FF

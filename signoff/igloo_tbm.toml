@@ -134,19 +134,24 @@ reason = "scan_in reaches only the SI pins of the first flops of u_slice0's segm
 # latches' clock away from a segment's end (flow/common/scan_reorder.tcl), so a build whose segment
 # ends on a ring flop again shows here as an unlisted crossing.
 
-# The tester drives scan_in 2.5 ns after its test_clk edge, within 0.5 ns,
-# against u_slice0's group clock.
+# The scan ports' budgets as the specification gives them (sections Scan and Top ports), counted
+# from the test_clk pin, as the shift constraints count them. The command counts a budget in this file
+# from the mean clock arrival at the port registers, and for these two ports it takes the top's group
+# clock shift_core (8.68 ns after the test_clk edge at SS); an against key here fails the lock check.
+# So sdc reads both ports wrongly, and the miss stands under pending as a fault of the command.
+#
+# The tester drives scan_in 2.5 ns after the test_clk edge at the pin, within 0.5 ns.
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
 input_ns = [2.0, 3.0]
 
-# The last lockup latch opens on the falling edge of the top's group clock
-# and its output settles within 1.0 ns of the next rising edge.
+# The tester strobes scan_out 12.03 ns after the test_clk edge at the pin that shifted the bit. The
+# shift strobe constraints give that as an output delay of 5.0 - 12.03 = -7.03 ns for both bounds.
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
-output_ns = [0.0, 3.85]
+output_ns = [-7.03, -7.03]
 
 # In shift the tester holds the functional inputs and ignores the outputs.
 [[timing.port]]

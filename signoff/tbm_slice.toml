@@ -34,11 +34,14 @@ sdc = ["constraints/tbm_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/tbm_slice_shift.sdc"]
 
-# Scan segments pass between staggered groups; the shift constraints derive them.
+# Scan segments pass between staggered groups, counted from the mean arrival of the slice's shift
+# clock. scan_in comes from the previous group's lockup latch, which opens at that group's falling
+# edge one shift step before ours: the slice's shift constraints give it 0.4 ns early and 2.5 ns
+# late. scan_out goes to the next group's first flop a step after our next rising edge: 0 to 0.5 ns.
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [1.0, 2.5]
+input_ns = [0.4, 2.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 

@@ -19,7 +19,17 @@ across a core reset. The slice came out as before and signed off again:
 **SIGNOFF PASS, 28 passed**, with setup +5.1 ps at SS, hold +7.8 ps at FF,
 register clock slew at most 52.6 ps and static IR 0.509%. The top routed to
 GDS with no detailed-routing violation (4 h 18 min at 8 threads, peak
-48.8 GB, which needs the swap file described under Known limits). Its sign-off is SIGNOFF FAIL with 23 passed: DRC, LVS, IR (1.778%), power (415.1 mW), equivalence, gate simulation and levels pass; sdc fails because the locked limits count the scan ports from the mean clock arrival, not from the test_clk pin; DRC fails on one V4 spacing marker; crossings failed only on its pending row, now removed as the scan reorder mend cured it; slack (setup -78.5 ps at SS, hold -25.5 ps at FF), port skew (49.2 ps) and one slew pin (0.3202 ns) stay open under signoff/pending.
+48.8 GB, which needs the swap file described under Known limits). Its sign-off
+on that layout (run top_sdcpin) is SIGNOFF FAIL with 24 passed: LVS, IR
+(1.778%), power (415.1 mW), equivalence, gate simulation, crossings and
+levels pass. Lock failed there on an `against` key that the configuration no
+longer has; a run of lock and sdc on the committed configuration passes lock.
+Open under signoff/pending: sdc, where the command counts the
+scan ports' budgets from the top's group clock instead of the `test_clk` pin
+that the specification and the constraints count from (a `tool:` row, see
+Known limits); DRC, with one V4 spacing marker where the top's router put a
+via next to a slice's own via on a slice pin; slack (setup -78.5 ps at SS,
+hold -25.5 ps at FF), port skew (49.2 ps) and one slew pin (0.3202 ns).
 The own checks fail on flat timing, port registers, the shift windows at SS
 and the scan_out strobe window, and the shift simulation misses at FF: no
 tester strobe serves both SS and FF, and the delay line's windows overlap at
@@ -56,7 +66,7 @@ check's bad input pass.
 | 12-chain shift simulation | every chain passes | final netlists of run top_shortresets with the delays of flat timing by SDF, 12.03 ns strobe: all 12 pass at SS (scan_out 11.55 to 11.73 ns after its edge); all 12 read each bit one edge early at FF (6.81 to 6.91 ns) (miss) | doc/gate_simulation.rst |
 | four-state reset simulation | no control output unknown after reset | pass (run top_shortresets) | doc/gate_simulation.rst |
 | static IR drop | 1.8% top, 0.6% slice, at workload and shift power | slice 0.509% at workload power (89.9 mW); top 1.778% at workload power (415.1 mW) (run top_shortresets) | runs/top_shortresets.rst |
-| sign-off, both levels, both modes | SIGNOFF PASS | slice: SIGNOFF PASS, 28 passed; top: SIGNOFF FAIL, 23 passed, failed crossings (its stale pending row, since removed), drc (one V4 spacing marker), sdc (scan ports counted from the mean by the locked limits), open slack, clocks, electrical (run top_shortresets) | runs/top_shortresets.rst |
+| sign-off, both levels, both modes | SIGNOFF PASS | slice: SIGNOFF PASS, 28 passed (run top_shortresets); top: SIGNOFF FAIL, 24 passed, open drc (one V4 spacing marker), sdc (the command's reference for the scan ports, `tool:`), slack, clocks, electrical (run top_sdcpin, layout of run top_shortresets) | runs/top_sdcpin.rst |
 
 The slice and top cell counts are above the plan's estimates, and the
 outlines follow them: the slice is 90.8 x 136.1 um and the top 456 x 228 um
@@ -93,9 +103,24 @@ instead of 82 x 124 and 420 x 210. The top's flops were cut from 7,139 to
   is not checked for pulses under three edges. No simulated ring access
   across a core reset was answered with the error. A pulse edge is never
   closer than 25 ps to a rising clock edge.
-- The top's detailed route takes about 2 h 40 min at 8 threads and peaks
-  near 49 GB, above the machine's 47 GiB: it needs a swap file, which the
-  flow does not create (`cat /proc/swaps`).
+- The top's detailed route took 4 h 18 min at 8 threads in run
+  top_shortresets and peaks near 49 GB, above the machine's 47 GiB: it
+  needs a swap file, which the flow does not create (`cat /proc/swaps`).
+- `signoff` cannot judge the scan ports' budgets as the specification
+  gives them, counted from the `test_clk` pin (pending row `igloo_tbm:sdc`,
+  `tool:`). It counts both `scan_in` and `scan_out` from the top's group
+  clock `shift_core`, 8.68 ns after the `test_clk` edge at SS by its mean
+  and 8.20 ns at its mux output with `against = "pin"`, although
+  `scan_in` is captured by `u_slice0` on the first tap; and an `against`
+  key outside the locked limits fails its lock check. Two own checks stand
+  in: flat timing times `scan_in` from the pin with the constraints'
+  delays at SS and FF, and the scan_out window times `scan_out` from the
+  pin against the strobe.
+- The top's router can put a via on a slice pin next to the slice's own via
+  there, since the slice's abstract has no cut layers. Sign-off's DRC saw
+  one such V4 pair in the windows it drew; `scripts/probe_slice_cuts.py`
+  finds 8 on the whole die of run top_shortresets (pending row
+  `igloo_tbm:drc`). Mending it needs a new top route.
 - The top's hold buffers are bound by the specification's share of cell
   area: the hold chains after global routing stop at 9.5%, and short end
   points are left (signoff/pending, slack).
@@ -179,4 +204,4 @@ chain order (`scan_chains.txt`).
 | `designs/` | design descriptions read by `signoff` |
 | `doc/` | specification, interface, model checking, design review |
 | `runs/` | the table of runs and a record of each deciding run |
-| `scripts/`, `tests/` | the project's own checks and their test inputs |
+| `scripts/`, `tests/` | the project's own checks and their test inputs, and a probe of the vias across the slices' edges (not a check) |
