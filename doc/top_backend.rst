@@ -289,6 +289,21 @@ through the first pass, where it was stopped), so every signal net now
 loses its wires and the whole top is routed again, which needs the
 routing stage's time and memory and has not yet run.
 
+A second ECO, ``flow/igloo_tbm/eco_vias.tcl``, is a trial outside the flow.
+The slice's abstract carries no cut layers, so the top's router cannot see
+the vias that the slice puts on its own pins, and in run top_shortresets it
+reached eight slice pins with a V4 24 nm from the slice's own (the deck
+wants 33 nm). The script lists the slice's cuts near its pins from the
+slice's GDS (``flow/igloo_tbm/slice_pin_cuts.py``), finds the top's nets
+with a cut too near one of them, and routes those nets again in place. It
+found the eight nets in under 20 s. The routing stage leaves every net's
+guide in the database, and detailed routing assigns tracks to every net
+that has one; with the other nets' guides cleared it assigned them to the
+eight nets only. Either way its first pass over the routed database read
+back counted thousands of violations (9,800 at its end in one trial, nearly
+all metal spacing on M1 and M2) where the routing stage had ended with
+none, so the script is not in the flow (run record top_ecovias_trial).
+
 The top routes on M2 to M7. Over each slice, M1 to M5 are blocked
 0.5 um inside its outline, so that the top's nets do not thread through
 the slice's own wiring and the pins on all four edges stay reachable. The

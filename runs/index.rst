@@ -358,3 +358,13 @@ cell area. Each run has its record beside this page.
      - 1 marker (V4.S.1-2-3)
      - 4,691.6
      - Top sign-off with the scan ports' budgets counted from the test_clk pin
+   * - top_ecovias_trial
+     - top
+     - trials outside the flow on copies of run top_shortresets's detailed routes: the eight nets with a via beside a slice's own via found in under 20 s, but detailed routing of them in place counted thousands of violations in its first pass; no layout changed
+     - -78.5
+     - -3,579
+     - -6.6 (FF -25.5)
+     - 0
+     - 1 marker (V4.S.1-2-3)
+     - 4,691.6
+     - Top, trial: routing again the nets with a via beside a slice's own via
