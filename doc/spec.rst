@@ -531,7 +531,8 @@ port, the ring head, the clock control with its delay line, and the test pins.
 The south strip, about 50 um tall, holds the staging SRAMs upright in a row
 near the AXI pins, with the load and store logic beside and above them facing
 the slices' south pins. The top registers every slice input and output next to
-the slice's pins, and every top port register sits at its edge.
+the slice's pins, except each slice's ``quad_ready`` (see `Slice boundary`_),
+and every top port register sits at its edge.
 
 .. list-table::
    :header-rows: 1
@@ -837,22 +838,23 @@ levels add, we share the 2.4% out as 1.8% for the top (bumps, M9 to M6) and
      - from runs
    * - static IR drop, top, at workload power
      - 1.8%
-     - not yet run
+     - 1.778% at 415.1 mW (run top_shortresets)
    * - static IR drop, slice, at workload power
      - 0.6%
-     - not yet run
+     - 0.509% at 89.9 mW (run top_shortresets)
    * - static IR drop, top, at shift power
      - 1.8%
-     - not yet run
+     - 1.750% at 374.7 mW (run top_shortresets)
    * - static IR drop, slice, at shift power
      - 0.6%
-     - not yet run
+     - 0.104% at 18.6 mW (run top_shortresets)
 
 Slice boundary
 ~~~~~~~~~~~~~~
 
-The top registers every slice input and output next to the slice's pins, and
-its tree delivers ``clk`` early by the slice's insertion delay. A path across
+The top registers every slice input and output next to the slice's pins,
+except ``quad_ready``, and its tree delivers ``clk`` early by the slice's
+insertion delay. A path across
 the boundary then runs between two flops that see the same edge. Its top-side
 part is short and fixed, and the slice gets the rest of the cycle. Budgets
 count from the mean clock arrival at the slice's port registers, as sign-off
@@ -900,16 +902,29 @@ timing of both levels must pass as well.
      - from runs
    * - worst slack at the slice's inputs, slice alone, SS
      - not estimated
-     - not yet run
+     - +217.8 ps, ``ld_valid`` to the enable of the load gate of
+       ``u_write_xbar``
    * - worst slack at the slice's outputs, slice alone, SS
      - not estimated
-     - not yet run
+     - +186.9 ps, ``res_data[5]``
    * - worst slack across the boundary, flat, SS
      - not estimated
-     - not yet run
+     - -33.7 ps, ``u_slice0``'s ``quad_ready`` flop to the enable of a
+       clock gate of ``u_distributor``'s output stage for slot 0
    * - skew between a slice's flops and the top's port registers, flat
      - 0 ps
-     - not yet run
+     - the slices' port registers -57.9, -71.8, -97.0 and -4.8 ps from the
+       top's at SS (own check port registers)
+
+The figures are from the routed chip of run top_shortresets at SS: the
+slice alone on sign-off's extraction, and flat on the flow's extraction of
+both levels (the flat timing check's session, ``report_checks`` through the
+slices' functional pins). The top does not register ``quad_ready``: the
+distributor grants a slot whenever its output register is empty or being
+taken (``tbm_distributor``), so the slice's ``quad_ready`` passes through
+the grant logic to the load enable of that output register, and this path
+is the worst across the boundary. Its top-side part is not the short fixed
+one that the slice's 100 ps output budget assumes.
 
 Top ports
 ~~~~~~~~~
@@ -998,10 +1013,10 @@ the bank's derated setup.
      - from runs
    * - hold buffers, slice, share of cell area
      - under 10%, 1.8% at bank inputs
-     - not yet run
+     - 7.47% (run top_shortresets, own check cell shares)
    * - hold buffers, top, share of cell area
      - under 10%
-     - not yet run
+     - 7.06% (run top_shortresets, own check cell shares)
 
 SLVT cells
 ~~~~~~~~~~
@@ -1018,10 +1033,10 @@ applies to the measured counts.
      - from runs
    * - SLVT share, slice
      - 32%
-     - not yet run
+     - 25.0% (run top_shortresets, own check cell shares)
    * - SLVT share, top
      - 32%
-     - not yet run
+     - 22.4% (run top_shortresets, own check cell shares)
 
 Throughput
 ~~~~~~~~~~
@@ -1049,20 +1064,20 @@ one slice resolves two pixels a cycle, 2,000 a kcycle.
        different slices
      - 16,000
      - at least 15,900
-     - not yet run
+     - 16,000 (bench, run top_sdcpin)
    * - ``blended_samples_per_kcycle`` and ``blend_lanes``
      - workload
      - the same count while all four ports stream blended quads to four
        different slices, and ``BLEND_LANES``. The bar applies to their ratio.
      - 4,000 a lane
      - at least 3,975 a lane
-     - not yet run
+     - 8,000 with 2 lanes, 4,000 a lane (bench, run top_sdcpin)
    * - ``resolve_pixels_per_kcycle``
      - resolve
      - pixels of one store with resolve from its first to its last write
        beat, with ``axi_wready`` held high
      - 2,000, two pixels a cycle
      - at least 1,980
-     - not yet run
+     - 2,000 (bench, run top_sdcpin)
 
 The workload run also gives the switching activity for power.
