@@ -143,7 +143,8 @@ instead of 82 x 124 and 420 x 210. The top's flops were cut from 7,139 to
   register, a longer top-side path than the slice's 100 ps output budget
   assumes. Flat at SS it is the worst path across the slice boundary,
   -33.7 ps on the routed chip of run top_shortresets; only flat timing
-  judges it.
+  judges it. Whether other slice outputs reach the top's logic before a
+  register was not checked.
 - In func, the slices' `scan_out` connections (half-cycle paths from a
   lockup latch into the next segment's `SI`) get only a bound from
   `constraints/igloo_tbm_func_scan.sdc`. The flat timing check fails unless
