@@ -530,9 +530,10 @@ distributor output over its slice's quad pins. The west band holds the command
 port, the ring head, the clock control with its delay line, and the test pins.
 The south strip, about 50 um tall, holds the staging SRAMs upright in a row
 near the AXI pins, with the load and store logic beside and above them facing
-the slices' south pins. The top registers every slice input and output next to
-the slice's pins, except each slice's ``quad_ready`` (see `Slice boundary`_),
-and every top port register sits at its edge.
+the slices' south pins. The top registers every slice input and the resolve
+data next to the slice's pins; the slices' handshake outputs reach the top's
+control logic first (see `Slice boundary`_). Every top port register sits at
+its edge.
 
 .. list-table::
    :header-rows: 1
@@ -852,9 +853,11 @@ levels add, we share the 2.4% out as 1.8% for the top (bumps, M9 to M6) and
 Slice boundary
 ~~~~~~~~~~~~~~
 
-The top registers every slice input and output next to the slice's pins,
-except ``quad_ready``, and its tree delivers ``clk`` early by the slice's
-insertion delay. A path across
+The top registers every slice input and ``res_data`` next to the slice's
+pins, and its tree delivers ``clk`` early by the slice's insertion delay.
+The handshake outputs ``quad_ready``, ``ctl_ready``, ``sts_busy``,
+``res_valid`` and ``ld_ready`` pass through the top's control logic before a
+register (below). For the registered pins, a path across
 the boundary then runs between two flops that see the same edge. Its top-side
 part is short and fixed, and the slice gets the rest of the cycle. Budgets
 count from the mean clock arrival at the slice's port registers, as sign-off
@@ -919,12 +922,17 @@ timing of both levels must pass as well.
 The figures are from the routed chip of run top_shortresets at SS: the
 slice alone on sign-off's extraction, and flat on the flow's extraction of
 both levels (the flat timing check's session, ``report_checks`` through the
-slices' functional pins). The top does not register ``quad_ready``: the
-distributor grants a slot whenever its output register is empty or being
-taken (``tbm_distributor``), so the slice's ``quad_ready`` passes through
-the grant logic to the load enable of that output register, and this path
-is the worst across the boundary. Its top-side part is not the short fixed
-one that the slice's 100 ps output budget assumes.
+slices' functional pins). On the same chip the fan-in of every slice input
+is a top flop with only an inverter or buffers after it, and so is the
+fan-out of ``res_data``; the fan-out of each handshake output holds the
+top's control logic (``get_fanout`` and ``get_fanin`` on ``u_slice1``'s pins
+in the same session). For ``quad_ready`` the distributor grants a slot
+whenever its output register is empty or being taken
+(``tbm_distributor``), so the slice's ``quad_ready`` passes through the
+grant logic to the load enable of that output register, and this path is
+the worst across the boundary. The top-side parts of these paths are not the
+short fixed ones that the slice's 100 ps output budget assumes; only flat
+timing judges them.
 
 Top ports
 ~~~~~~~~~

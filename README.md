@@ -138,13 +138,14 @@ instead of 82 x 124 and 420 x 210. The top's flops were cut from 7,139 to
   to them at SS (own check port registers). Their clock chains are sized
   before global routing with a per-slice allowance; sizing them on the
   extracted routed top has not been written.
-- The top does not register each slice's `quad_ready`: it passes the
-  distributor's grant logic into the load enable of that slot's output
-  register, a longer top-side path than the slice's 100 ps output budget
-  assumes. Flat at SS it is the worst path across the slice boundary,
-  -33.7 ps on the routed chip of run top_shortresets; only flat timing
-  judges it. Whether other slice outputs reach the top's logic before a
-  register was not checked.
+- The top does not register the slices' handshake outputs (`quad_ready`,
+  `ctl_ready`, `sts_busy`, `res_valid`, `ld_ready`) next to their pins:
+  they reach the top's control logic first, a longer top-side path than the
+  slice's 100 ps output budget assumes. `quad_ready` passes the
+  distributor's grant logic into the load enable of its slot's output
+  register, the worst path across the slice boundary at SS, -33.7 ps flat
+  on the routed chip of run top_shortresets. Only flat timing judges these
+  paths. Every slice input and `res_data` are registered next to the pins.
 - In func, the slices' `scan_out` connections (half-cycle paths from a
   lockup latch into the next segment's `SI`) get only a bound from
   `constraints/igloo_tbm_func_scan.sdc`. The flat timing check fails unless
