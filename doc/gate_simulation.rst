@@ -188,6 +188,7 @@ no chain inverted since every length is even. The runs below used the earlier st
      - SS
      - 11.775 to 11.937 ns
      - fail, every chain one bit late
+
 From ``4_cts`` on, every run repeated flat timing to within 0.1 ps at the
 five clock drivers and at every ``scan_out`` change, and every arc of every
 simulated cell was annotated (46,162 cells with the top's ``4_cts``, 46,207
@@ -234,9 +235,34 @@ derate of 5% moves the SS change about 0.6 ns later. The top's stagger of
 four steps, its tree and the half period before its lockup latches open add
 up to 7.0 ns at FF and 11.9 ns at SS, and that spread of 4.9 ns is almost a
 whole test period. One strobe for both corners therefore needs a shorter
-path to ``scan_out`` at SS or a different strobe at each corner. The top has
-not been routed yet, so the shift simulation on the final netlists of both
-levels, which the hand-off needs, has not run.
+path to ``scan_out`` at SS or a different strobe at each corner.
+
+On the final netlists of both levels (run top_shortresets), with the delays
+of flat timing written as SDF and the strobe at 12.03 ns, each run took
+2,596 edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``scan_out`` change after its edge
+     - result
+   * - FF
+     - 6.810 to 6.913 ns
+     - fail, 12 of 12 chains, 145 to 152 wrong bits each: the next edge's
+       bit arrives at 11.81 to 11.91 ns, before the strobe. Chains 0, 2, 4,
+       6, 8 and 10 match their pattern at a latency one less than their
+       length, the others at no latency.
+   * - SS
+     - 11.552 to 11.725 ns
+     - pass, 12 of 12 chains at the latency of their length
+
+The shift clocks reached the driver of each group's chain 0 lockup latch at
+0.319, 1.224, 2.130, 3.078 and 4.239 ns after ``test_clk`` at FF and at
+0.514, 2.470, 4.408, 6.430 and 8.875 ns at SS, for ``u_slice0`` to
+``u_slice3`` and the top. Both runs agreed with flat timing within 0.1 ps
+at the clock drivers and at every ``scan_out`` change. The FF miss is a
+listed miss, the same as the ``scan_out`` window check's.
 
 Bad inputs
 ~~~~~~~~~~

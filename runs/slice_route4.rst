@@ -60,7 +60,7 @@ SS, so the routed wire must detour, probably round a bank column. That has
 not been traced. The record row in runs/signoff.csv was written by this run.
 
 Trial: leaf buffers at the centre of their registers' box
---------------------------------------------------------
+---------------------------------------------------------
 
 In a copy of the build folder, the step after the tree that moves a leaf
 buffer back to its registers was changed: a leaf whose farthest register

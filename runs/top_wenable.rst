@@ -94,7 +94,7 @@ electrical.
 bench, coverage, mutants, gatesim, lvs, equiv, power and IR pass.
 
 Own checks on the routed top (``make -k checks``, with the slice's 6_final)
--------------------------------------------------------------------------
+---------------------------------------------------------------------------
 
 .. list-table::
    :header-rows: 1
