@@ -57,15 +57,36 @@ Detailed routing of those eight nets did not work out:
        V4, and 5 on M4 (end of line, short, end-of-line keep-out); stopped
        at the start of the second pass
 
+   * - 5
+     - none
+     - kept
+     - no change at all, the routed database read back and routed for one
+       pass: 9,787 violations at its end (62 min, peak 31.3 GB), metal
+       spacing 8,480 on M1 and 1,307 on M2, the same counts as trial 4 at
+       every tenth of the pass
+
 The routing stage of run top_shortresets ended with no violation on the same
 wires. Trials 2 to 4 counted nearly the same violations at the same points
 of the pass whether 27,521 obstructions stood or 20, and whether the other
 nets had guides or not, so the violations come from detailed routing's view
 of the routed database read back, not from the eight nets or the
-obstructions. Nearly all are metal spacing on M1 and M2, the layers of the
-cells' pins. Whether the eight V4 cut-spacing violations are the eight
-nets' new vias is not known: the report of violations is written only at
-the end of detailed routing, which no trial reached. The first pass of detailed routing also visits the whole die
+obstructions, and trial 5 shows it: read back with no change, the routed
+top gives 9,787. Trial 4 has those and 13 more (8 V4 cut spacing and 5 on
+M4), which the eight rerouted nets brought.
+
+Trial 5's report of violations names the nets. Every one of the 9,787
+names a clock net (a gated clock, a clock tree or balance net). Counted by
+the unit of the nets that they name, 4,780 lie in the ingress buffers,
+2,308 in the distributor, 2,211 in ``u_stage``, 438 in ``u_cmd`` and 96
+touch the ``scan_en`` tree as well. The tree builder gives the
+clock nets non-default rules (547 nets carry a ``CTS_NDR_*`` rule in the
+database), which double the spacing. The likely reading is that detailed
+routing, on a database read back, holds those nets' fixed wires to the
+rule's spacing against the cells' pins and rails, which it did not do while
+it routed them. Sign-off's DRC holds such nets to the LEF's spacing and
+finds none of these. Clearing the rules before an ECO's detailed routing,
+so that the read-back wires are held to the LEF's spacing, has not been
+tried. The first pass of detailed routing also visits the whole die
 for eight nets, at about the pace of the routing stage's own first pass
 (10% in 7.5 to 9 min against 2.3 min there).
 
