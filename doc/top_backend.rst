@@ -302,11 +302,13 @@ that has one; with the other nets' guides cleared it assigned them to the
 eight nets only. Either way its first pass over the routed database read
 back counted thousands of violations (9,800 at its end in one trial, nearly
 all metal spacing on M1 and M2) where the routing stage had ended with
-none, so the script is not in the flow (run record top_ecovias_trial). The
-routed database read back and routed for one pass with no change at all
-gives the same violations, each on a clock net, and the clock nets carry
-the tree builder's non-default rules of double spacing; clearing those
-rules before an ECO's detailed routing has not been tried.
+none (run record top_ecovias_trial). The routed database read back and
+routed for one pass with no change at all gives the same violations, each
+on a clock net, and the clock nets carry the tree builder's non-default
+rules of double spacing. With those rules cleared first, the same pass
+finds no violation. The script now clears them before its detailed
+routing, but has not been run since, so it is not in the flow yet. eco.tcl
+does not clear them.
 
 The top routes on M2 to M7. Over each slice, M1 to M5 are blocked
 0.5 um inside its outline, so that the top's nets do not thread through

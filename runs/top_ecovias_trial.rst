@@ -64,6 +64,12 @@ Detailed routing of those eight nets did not work out:
        pass: 9,787 violations at its end (62 min, peak 31.3 GB), metal
        spacing 8,480 on M1 and 1,307 on M2, the same counts as trial 4 at
        every tenth of the pass
+   * - 6
+     - none
+     - kept
+     - as trial 5, with the non-default rules of all 547 nets cleared
+       first: no violation at any tenth of the pass nor at its end (40 min,
+       peak 30.9 GB)
 
 The routing stage of run top_shortresets ended with no violation on the same
 wires. Trials 2 to 4 counted nearly the same violations at the same points
@@ -84,14 +90,18 @@ database), which double the spacing. The likely reading is that detailed
 routing, on a database read back, holds those nets' fixed wires to the
 rule's spacing against the cells' pins and rails, which it did not do while
 it routed them. Sign-off's DRC holds such nets to the LEF's spacing and
-finds none of these. Clearing the rules before an ECO's detailed routing,
-so that the read-back wires are held to the LEF's spacing, has not been
-tried. The first pass of detailed routing also visits the whole die
+finds none of these. Trial 6 confirms it: with the rules cleared, the
+same pass over the read-back database finds no violation.
+
+``eco_vias.tcl`` now clears the rules before its detailed routing. It has
+not been run with that change, so whether it then reroutes the eight nets
+clean, and how many passes that takes, is not known. The first pass of detailed routing also visits the whole die
 for eight nets, at about the pace of the routing stage's own first pass
 (10% in 7.5 to 9 min against 2.3 min there).
 
-What stands: the detection is sound and fast, and the routing step of the
-stage does not converge on this database. The DRC marker stays open under
+What stands: the detection is sound and fast, and the routing step
+counted thousands of violations on this database until the clock nets'
+non-default rules were cleared. The DRC marker stays open under
 signoff/pending. Cut obstructions in the slice's abstract, so that the
 routing stage itself keeps clear of the slice's vias, would need a new
 route of the top.

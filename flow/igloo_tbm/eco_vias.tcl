@@ -10,10 +10,12 @@
 # none is placed where another net's cut already lies within 34 nm), and they are removed again
 # before the database is written.
 #
-# The detection finds the eight conflicts of run top_shortresets in under 20 s. The detailed routing
-# does not converge: on that database its first pass counts thousands of violations, with or
-# without the other nets' guides and obstructions (run record top_ecovias_trial). So make does not
-# run this stage. To run it on a copy of the routed top in a work folder of its own (WORK):
+# The detection finds the eight conflicts of run top_shortresets in under 20 s. Its detailed routing
+# counted thousands of violations in its first pass, with or without the other nets' guides and the
+# obstructions, since the clock nets' non-default rules hold their read-back wires to double
+# spacing; the stage now clears those rules first, and has not been run since (run record
+# top_ecovias_trial). So make does not run it. To run it on a copy of the routed top in a work
+# folder of its own (WORK):
 #
 #   klayout -zz -rd gds=SLICE_GDS -rd lef=SLICE_LEF -rd out=WORK/slice_pin_cuts.txt \
 #     -r flow/igloo_tbm/slice_pin_cuts.py
@@ -259,6 +261,19 @@ if {[dict size $flagged]} {
     }
   }
   utl::info FLW 988 "eco vias: guides of $cleared other nets cleared"
+  # The tree builder's non-default rules double the clock nets' spacing, and detailed routing holds
+  # the read-back wires of those nets to them against the cells' pins and rails: the routed top read
+  # back with no change gave 9,787 violations in one pass, each on a clock net, and none once the
+  # rules were cleared (run record top_ecovias_trial, trials 5 and 6). Sign-off holds those nets to
+  # the LEF's spacing too.
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  utl::info FLW 992 "eco vias: non-default rules of $cleared nets cleared"
 
   set route_args {}
   append_env_var route_args dbProcessNode -db_process_node 1

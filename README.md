@@ -121,12 +121,14 @@ instead of 82 x 124 and 420 x 210. The top's flops were cut from 7,139 to
   one such V4 pair in the windows it drew; `scripts/probe_slice_cuts.py`
   finds 8 on the whole die of run top_shortresets (pending row
   `igloo_tbm:drc`). `flow/igloo_tbm/eco_vias.tcl` finds the same eight
-  nets on the routed database, but routing them again in place did not
-  converge: detailed routing counted 9,800 violations, nearly all metal
-  spacing on M1 and M2, in its first pass over the routed database read
-  back (runs/top_ecovias_trial.rst), so
-  the stage is not in the flow. Mending it needs cut obstructions in the
-  slice's abstract and a new top route.
+  nets on the routed database. Routing them again in place counted 9,800
+  violations in the first pass, nearly all on clock nets: detailed routing
+  holds the read-back clock wires to the tree builder's double-spacing
+  rules, and with those rules cleared a pass over the routed database read
+  back is clean (runs/top_ecovias_trial.rst). The stage now clears them but
+  has not been run since, so it is not in the flow yet. The marker needs
+  that stage run to a clean route, or cut obstructions in the slice's
+  abstract and a new top route.
 - The top's hold buffers are bound by the specification's share of cell
   area: the hold chains after global routing stop at 9.5%, and short end
   points are left (signoff/pending, slack).
