@@ -307,8 +307,9 @@ routed for one pass with no change at all gives the same violations, each
 on a clock net, and the clock nets carry the tree builder's non-default
 rules of double spacing. With those rules cleared first, the same pass
 finds no violation. The script now clears them before its detailed
-routing, but has not been run since, so it is not in the flow yet. eco.tcl
-does not clear them.
+routing; one trial of it left 14 violations around the eight nets after its
+first pass, and its later passes were not seen, so it is not in the flow
+yet. eco.tcl does not clear them.
 
 The top routes on M2 to M7. Over each slice, M1 to M5 are blocked
 0.5 um inside its outline, so that the top's nets do not thread through

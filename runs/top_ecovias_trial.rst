@@ -70,6 +70,14 @@ Detailed routing of those eight nets did not work out:
      - as trial 5, with the non-default rules of all 547 nets cleared
        first: no violation at any tenth of the pass nor at its end (40 min,
        peak 30.9 GB)
+   * - 7
+     - as trial 3
+     - cleared
+     - the stage as committed, with the non-default rules cleared: 14
+       violations at the end of the first pass (36 min), 7 V4 cut spacing
+       and 7 shorts or rechecks on M3 and M4, all around the eight nets;
+       the second pass had begun when this record was written, and its end
+       is not known
 
 The routing stage of run top_shortresets ended with no violation on the same
 wires. Trials 2 to 4 counted nearly the same violations at the same points
@@ -93,9 +101,11 @@ it routed them. Sign-off's DRC holds such nets to the LEF's spacing and
 finds none of these. Trial 6 confirms it: with the rules cleared, the
 same pass over the read-back database finds no violation.
 
-``eco_vias.tcl`` now clears the rules before its detailed routing. It has
-not been run with that change, so whether it then reroutes the eight nets
-clean, and how many passes that takes, is not known. The first pass of detailed routing also visits the whole die
+``eco_vias.tcl`` now clears the rules before its detailed routing. Trial 7
+ran it so: the first pass left 14 violations where the eight nets were
+routed again, among them 7 V4 cut-spacing ones, which may be the very
+spacing to the slice's vias that the stage exists to mend. Whether the
+later passes clear them was not seen. The first pass of detailed routing also visits the whole die
 for eight nets, at about the pace of the routing stage's own first pass
 (10% in 7.5 to 9 min against 2.3 min there).
 

@@ -13,9 +13,9 @@
 # The detection finds the eight conflicts of run top_shortresets in under 20 s. Its detailed routing
 # counted thousands of violations in its first pass, with or without the other nets' guides and the
 # obstructions, since the clock nets' non-default rules hold their read-back wires to double
-# spacing; the stage now clears those rules first, and has not been run since (run record
-# top_ecovias_trial). So make does not run it. To run it on a copy of the routed top in a work
-# folder of its own (WORK):
+# spacing; the stage now clears those rules first, and a trial of it so left 14 violations around
+# the eight nets after its first pass (run record top_ecovias_trial). So make does not run it. To
+# run it on a copy of the routed top in a work folder of its own (WORK):
 #
 #   klayout -zz -rd gds=SLICE_GDS -rd lef=SLICE_LEF -rd out=WORK/slice_pin_cuts.txt \
 #     -r flow/igloo_tbm/slice_pin_cuts.py

@@ -126,7 +126,8 @@ instead of 82 x 124 and 420 x 210. The top's flops were cut from 7,139 to
   holds the read-back clock wires to the tree builder's double-spacing
   rules, and with those rules cleared a pass over the routed database read
   back is clean (runs/top_ecovias_trial.rst). The stage now clears them but
-  has not been run since, so it is not in the flow yet. The marker needs
+  has not been run to an end since (a trial left 14 violations around the
+  eight nets after its first pass), so it is not in the flow yet. The marker needs
   that stage run to a clean route, or cut obstructions in the slice's
   abstract and a new top route.
 - The top's hold buffers are bound by the specification's share of cell
